@@ -68,6 +68,7 @@ localparam int MAX_CROSS_PASS = 16;
 localparam int MAX_OUTSTANDING = 10;   // eight verdict FIFO entries and two payload buffers
 localparam longint NEVER = 64'sh1000_0000_0000;
 localparam int CLEAR_CYCLES = 256;
+localparam int READY_SLACK = 10;       // core ready flag, slave state and registered readies
 
 // TRANSACTIONS
 
@@ -343,6 +344,7 @@ class Bench;
   longint lite_l0 = 0;
   longint lite_r0 = NEVER;
   bit     bypass = 0;            // test_mode high
+  bit     ready_watch = 1;       // the first access after a core reset is still to come
   longint      vrd_low_last = -1000;
   bit          src_discarding = 0;
   logic [15:0] case_got_vrd[$];
@@ -1200,6 +1202,19 @@ class Bench;
       fail($sformatf("read of %04h returned %08h, expected %08h", q.addr, q.rdata, exp));
   endfunction
 
+  // The readies return when the 256-cycle state clear ends, so an access that was already waiting is taken
+  // within READY_SLACK cycles of it. The frame table clear of a power-up reset runs beside it and ends with it.
+  function void check_ready_rise(AxiReq q);
+    longint due;
+    if (!ready_watch || core_r0 == NEVER || q.t_acc < core_c0 + 4) return;
+    ready_watch = 0;
+    due = core_r0 + (bypass ? 0 : 3) + CLEAR_CYCLES - 1;
+    if (lite_r0 != NEVER && lite_r0 + 2 > due) due = lite_r0 + 2;
+    if (q.t_issue <= due && q.t_acc > due + READY_SLACK)
+      fail($sformatf("first access after a core reset taken at edge r0+%0d, more than %0d cycles after the state clear ends at r0+%0d",
+                     q.t_acc - core_r0, READY_SLACK, due - core_r0));
+  endfunction
+
   // AXI4-LITE MASTER (acts at the clk_core falling edge before each clk_lite rising edge)
 
   AxiReq       ax_q[$];
@@ -1297,12 +1312,14 @@ class Bench;
     if (ax_w != null && ax_w.aw_done && ax_w.w_done && !ax_w.accepted) begin
       ax_w.accepted = 1;
       ax_w.t_acc = cyc;
+      check_ready_rise(ax_w);
       on_write_accept(ax_w);
     end
     if (axil_arvalid && axil_arready) begin
       ar_fire = 1;
       ax_r.accepted = 1;
       ax_r.t_acc = cyc;
+      check_ready_rise(ax_r);
       on_read_accept(ax_r);
     end
     if (axil_bvalid && rst_lite_n) begin
@@ -2197,6 +2214,7 @@ module lionrock_spc_tb;
       end
       tb.core_c0 = first;
       tb.core_r0 = NEVER;
+      tb.ready_watch = 1;
     end
     if (lite) begin
       rst_lite_n = 1'b0;
@@ -2837,6 +2855,64 @@ module lionrock_spc_tb;
     check_states(32, 49);
   endtask
 
+  // A rule index rewritten after a short frame's last beat was let in and before the frame starts. The old
+  // index does not touch the short frame, so it was admitted at once. The new index names the long frame's last
+  // two signals, which are the short frame's two, so the short frame must then wait for the evaluation of the
+  // long frame's commit, with its descriptors fetched ahead.
+  task automatic index_race(int q, int d, ref int waited, ref int certain);
+    Frame        a;
+    Frame        b;
+    AxiReq       w;
+    longint      va[16];
+    longint      vb[2];
+    logic [63:0] xa;
+    logic [63:0] xb;
+    bit          seen_a;
+    bit          seen_b;
+    tb.wr(A_RULE + 16'(16 * q), {1'b1, 6'h00, 9'd39, 7'h00, 9'd40});
+    settle_sync();
+    a = tb.new_frame(8'h78, 4'd1, tb.next_ts());
+    for (int j = 0; j < 16; j++) begin
+      va[j] = tb.urange(-3000, 3000);
+      tb.put_value(a, 40 + j, va[j]);
+    end
+    tb.build_beats(a, 4, 8'hFF);
+    b = tb.new_frame(8'h79, 4'd1, tb.next_ts());
+    vb[0] = tb.urange(3001, 6000);
+    vb[1] = tb.urange(1, 3000);
+    tb.put_value(b, 54, vb[0]);
+    tb.put_value(b, 55, vb[1]);
+    tb.build_beats(b, 1, 8'hFF);
+    xa = tb.cross_alert(tb.cross_sum(32'h0100_0100, 32'h0, va[14], va[15]), q, a.ts);
+    xb = tb.cross_alert(tb.cross_sum(32'h0100_0100, 32'h0, vb[0], vb[1]), q, b.ts);
+    tb.case_got_alerts.delete();
+    tb.case_record = 1;
+    tb.src_q.push_back(a);
+    tb.src_q.push_back(b);
+    while (a.sent < a.bdata.size()) @(posedge clk_core);
+    repeat (d) @(posedge clk_core);
+    w = tb.issue(1, A_RULE + 16'(16 * q), {1'b1, 6'h00, 9'd55, 7'h00, 9'd54}, 4'hF, 1);
+    wait_frames();
+    drain();
+    tb.case_record = 0;
+    seen_a = 0;
+    seen_b = 0;
+    foreach (tb.case_got_alerts[n]) begin
+      if (tb.case_got_alerts[n] === xa) seen_a = 1;
+      if (tb.case_got_alerts[n] === xb) seen_b = 1;
+    end
+    // The operand copy of signal 54 is at E4 of the long frame's second to last signal, four cycles before
+    // the verdict write and five before vrd_valid. A write whose response is seen by then was performed before it.
+    if (w.t_valid >= 0 && w.t_valid <= a.t_vrd - 5) begin
+      certain++;
+      if (!seen_a)
+        tb.fail($sformatf("rule %0d written before the long frame copied its new operands: no cross alert %016h for that commit",
+                          q, xa));
+      if (!seen_b) tb.fail($sformatf("rule %0d: no cross alert %016h for the short frame's commit", q, xb));
+      if (b.t_last < a.t_vrd && b.t_vrd - a.t_vrd > 8) waited++;
+    end
+  endtask
+
   task automatic t_cross();
     longint      lv[16];
     int          delay;
@@ -2847,6 +2923,8 @@ module lionrock_spc_tb;
     logic [63:0] waiting[$];
     Frame        f;
     logic [31:0] tols[6];
+    int          race_waited;
+    int          race_certain;
     tb.cross_drop_ok = 0;
     // signals 0..15 are 32-bit words of the payload, 16..23 the first word of one-beat frames
     for (int j = 0; j < 16; j++) begin
@@ -3014,6 +3092,27 @@ module lionrock_spc_tb;
                           q, q < waiting.size() ? waiting[q] : 64'h0, want));
     end
     if (waiting.size() != 16) tb.fail($sformatf("%0d cross alerts after the alert FIFO drained, expected 16", waiting.size()));
+    check_quiet();
+
+    // a rule index rewritten in the cycles between a short frame's admission and its start
+    for (int r = 0; r < 16; r++) tb.wr(A_RULE + 16'(16 * r), 32'h0);
+    for (int j = 0; j < 16; j++) begin
+      tb.set_desc(40 + j, tb.mk_desc(j < 14 ? 32 + 16 * j : 16 * (j - 14), 16, 0, 1, 256, 0, 0, 0));
+      tb.set_lim(40 + j, tb.mk_lim(-8388608, 8388607, 65535));
+    end
+    tb.set_ft(8'h78, tb.mk_ft(1, 1, 40, 16));
+    tb.set_ft(8'h79, tb.mk_ft(1, 1, 54, 2));
+    settle_sync();
+    for (int q = 0; q < 16; q++) begin
+      tb.set_rule(q, 0, 0, 0, 16'h0100, 16'h0100, 32'h0, 32'h0);
+      race_waited = 0;
+      race_certain = 0;
+      for (int d = 0; d < 20; d++) index_race(q, d, race_waited, race_certain);
+      tb.wr(A_RULE + 16'(16 * q), 32'h0);
+      if (race_waited == 0)
+        tb.fail($sformatf("rule %0d: no short frame let in before the index write was held back for the long frame's evaluation (%0d writes in time)",
+                          q, race_certain));
+    end
     check_quiet();
 
     // all rules on random operands of long frames
