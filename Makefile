@@ -59,7 +59,8 @@ $(eval $(call content_hash,place_detail,$(FLOW)/place_detail.tcl $(FLOW_LIBRARY)
 $(eval $(call content_hash,cts,$(FLOW)/cts.tcl $(FLOW_LIBRARY) constraints/func.sdc,$(HASH_DIR)/place_detail.hash))
 $(eval $(call content_hash,route_global,$(FLOW)/route_global.tcl $(FLOW_LIBRARY) constraints/func.sdc,$(HASH_DIR)/cts.hash))
 $(eval $(call content_hash,route_detail,$(FLOW)/route_detail.tcl $(FLOW_LIBRARY),$(HASH_DIR)/route_global.hash))
-$(eval $(call content_hash,finish,$(FLOW)/finish.tcl $(FLOW)/liberty.tcl $(FLOW_LIBRARY) constraints/func.sdc,$(HASH_DIR)/route_detail.hash))
+$(eval $(call content_hash,eco,$(FLOW)/eco.tcl $(FLOW_LIBRARY) constraints/func.sdc,$(HASH_DIR)/route_detail.hash))
+$(eval $(call content_hash,finish,$(FLOW)/finish.tcl $(FLOW)/liberty.tcl $(FLOW_LIBRARY) constraints/func.sdc,$(HASH_DIR)/eco.hash))
 $(eval $(call content_hash,gds,scripts/stream_gds.py,$(HASH_DIR)/finish.hash))
 
 $(AGED_LIBS) $(SRAM_VIEWS) &: $(HASH_DIR)/views.hash
@@ -98,21 +99,24 @@ $(BUILD)/9_groute.odb: $(HASH_DIR)/route_global.hash | $(BUILD)/8_cts.odb
 $(BUILD)/10_droute.odb: $(HASH_DIR)/route_detail.hash | $(BUILD)/9_groute.odb
 	$(call run_stage,10_droute,$(OPENROAD) $(FLOW)/route_detail.tcl)
 
+$(BUILD)/11_eco.odb: $(HASH_DIR)/eco.hash | $(BUILD)/10_droute.odb
+	$(call run_stage,11_eco,$(OPENROAD) $(FLOW)/eco.tcl)
+
 # The final database and the hand-off views: netlist, SPEF, SDC, LEF
 # abstract, and the Liberty model at the aged slow corner.
-$(BUILD)/final.odb: $(HASH_DIR)/finish.hash | $(BUILD)/10_droute.odb
-	$(call run_stage,11_final,$(OPENROAD) $(FLOW)/finish.tcl)
-	$(call run_stage,11_liberty,$(OPENROAD) $(FLOW)/liberty.tcl)
+$(BUILD)/final.odb: $(HASH_DIR)/finish.hash | $(BUILD)/11_eco.odb
+	$(call run_stage,12_final,$(OPENROAD) $(FLOW)/finish.tcl)
+	$(call run_stage,12_liberty,$(OPENROAD) $(FLOW)/liberty.tcl)
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 GDS_LEFS := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(foreach sram,$(SRAMS),$(abspath $(BUILD)/sram/$(sram).lef))
 GDS_CELLS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(foreach sram,$(SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(sram).gds)
 
 $(BUILD)/final.gds: $(HASH_DIR)/gds.hash | $(BUILD)/final.odb
-	$(call run_stage,12_gds,klayout -zz -r scripts/stream_gds.py -rd def_file=$(BUILD)/final.def -rd out_file=$@ \
+	$(call run_stage,13_gds,klayout -zz -r scripts/stream_gds.py -rd def_file=$(BUILD)/final.def -rd out_file=$@ \
 		-rd lyt=$(PLATFORM_DIR)/sky130hd.lyt -rd lef_files="$(GDS_LEFS)" -rd gds_files="$(GDS_CELLS)")
 
-.PHONY: views synth floorplan pdn global-place place cts global-route detail-route final gds clock-picture floorplan-rules early FORCE
+.PHONY: views synth floorplan pdn global-place place cts global-route detail-route eco final gds clock-picture layout-picture floorplan-rules early FORCE
 views: $(AGED_LIBS) $(SRAM_VIEWS)
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -122,6 +126,7 @@ place: $(BUILD)/7_placed.odb
 cts: $(BUILD)/8_cts.odb
 global-route: $(BUILD)/9_groute.odb
 detail-route: $(BUILD)/10_droute.odb
+eco: $(BUILD)/11_eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
@@ -131,13 +136,43 @@ clock-picture: $(BUILD)/8_cts.odb
 	CLOCK_DB=$(BUILD)/8_cts.odb EDGE_FILE=$(BUILD)/reports/8_cts_tree.txt $(OPENROAD) scripts/clock_tree_edges.tcl
 	klayout -zz -r scripts/clock_tree_picture.py -rd edge_file=$(BUILD)/reports/8_cts_tree.txt -rd out_file=$(BUILD)/reports/8_cts_tree.png
 
+FLOORPLAN_CHECK_DB ?= $(BUILD)/7_placed.odb
+# A picture of the routed layout, about 1,000 pixels wide.
+layout-picture: $(BUILD)/final.odb
+	PICTURE_DB=$(BUILD)/final.odb PICTURE_FILE=$(BUILD)/reports/final.png $(OPENROAD) scripts/layout_picture.tcl
+
 floorplan-rules: $(BUILD)/7_placed.odb
-	FLOORPLAN_DB=$(BUILD)/7_placed.odb $(OPENROAD) scripts/check_floorplan.tcl
+	FLOORPLAN_DB=$(FLOORPLAN_CHECK_DB) $(OPENROAD) scripts/check_floorplan.tcl
 
 early: $(BUILD)/7_placed.odb
 	signoff run -j 8 signoff/$(BLOCK).toml --early $(BUILD)/7_placed.odb --out build/signoff-early
 
 FORCE:
+
+# ---------------------------------------------------------------------------
+# SIGN-OFF
+# ---------------------------------------------------------------------------
+# The layout to GDS, the sign-off command over every group in both modes and
+# at every corner, and the project's own checks on the final database. Every
+# step runs even when one before it fails; the target fails if any did.
+# SIGNOFF_ARGS=--record writes runs/signoff.csv.
+SIGNOFF_OUT := build/signoff/$(BLOCK)
+SIGNOFF_ARGS ?=
+FINAL_CHECKS := build/checks-final
+
+.PHONY: signoff
+signoff:
+	$(MAKE) gds
+	@failed=""; \
+	signoff run -j 8 signoff/$(BLOCK).toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	$(MAKE) check-scan SCAN_DB=$(BUILD)/final.odb CHECKS_BUILD=$(FINAL_CHECKS) || failed="$$failed check-scan"; \
+	$(MAKE) check-xprop CHECKS_BUILD=$(FINAL_CHECKS) || failed="$$failed check-xprop"; \
+	$(MAKE) check-clocks CLOCK_DB=$(BUILD)/final.odb CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics CHECKS_BUILD=$(FINAL_CHECKS) || failed="$$failed check-clocks"; \
+	$(MAKE) check-trunks TRUNK_DB=$(BUILD)/final.odb CHECKS_BUILD=$(FINAL_CHECKS) || failed="$$failed check-trunks"; \
+	$(MAKE) check-cross-pass CHECKS_BUILD=$(FINAL_CHECKS) || failed="$$failed check-cross-pass"; \
+	$(MAKE) floorplan-rules FLOORPLAN_CHECK_DB=$(BUILD)/final.odb || failed="$$failed floorplan-rules"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
 
 # ---------------------------------------------------------------------------
 # CONTINUOUS INTEGRATION

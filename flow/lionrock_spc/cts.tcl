@@ -90,11 +90,13 @@ proc pin_location {iterm} {
     return [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
 }
 
-# A clock cell at (x y) that drives the given input pins from a new net.
+# A clock cell at (x y) that drives the given input pins from a new net. The
+# net is named after the cell with _out added: Verilog allows no net and
+# instance of one name in a module.
 proc clock_cell {master_name name location input_net loads} {
     global db db_block
     set inst [odb::dbInst_create $db_block [$db findMaster $master_name] $name]
-    set net [odb::dbNet_create $db_block $name]
+    set net [odb::dbNet_create $db_block ${name}_out]
     $net setSigType CLOCK
     [$inst findITerm A] connect $input_net
     [$inst findITerm X] connect $net
@@ -134,7 +136,7 @@ foreach inst $gates {
         foreach pin {CLK GATE SCE} {
             [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
         }
-        set net [odb::dbNet_create $db_block "[$inst getName]_split$index"]
+        set net [odb::dbNet_create $db_block "[$inst getName]_split${index}_out"]
         $net setSigType CLOCK
         [$copy findITerm GCLK] connect $net
         foreach item $group {
@@ -260,7 +262,7 @@ for {set step 0} {$step < 8} {incr step} {
     set pin_box [[lindex [$bterm getBPins] 0] getBBox]
     set location [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] [expr {$core_top - 12.0}]]
     insert_buffer -buffer_cell $delay_cell -net [[$bterm getNet] getName] -location $location \
-        -buffer_name clk_lite_match_$step -net_name clk_lite_match_$step
+        -buffer_name clk_lite_match_$step -net_name clk_lite_match_${step}_out
     estimate_parasitics -placement
 }
 

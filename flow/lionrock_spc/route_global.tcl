@@ -44,9 +44,12 @@ global_route -congestion_iterations 50 -verbose \
 # On the global route's parasitics, with the routes updated incrementally.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+# The slew margin leaves room for the longer routed wires and the antenna
+# diodes that come after; the hold margin for the routed parasitics, which
+# took 0.05 ns more at the fast corners than the global route's (run r04).
+repair_design -slew_margin 30 -cap_margin 20
 repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.1
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/9_groute_congestion_incremental.rpt
