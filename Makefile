@@ -59,7 +59,7 @@ $(eval $(call content_hash,place_detail,$(FLOW)/place_detail.tcl $(FLOW_LIBRARY)
 $(eval $(call content_hash,cts,$(FLOW)/cts.tcl $(FLOW_LIBRARY) constraints/func.sdc,$(HASH_DIR)/place_detail.hash))
 $(eval $(call content_hash,route_global,$(FLOW)/route_global.tcl $(FLOW_LIBRARY) constraints/func.sdc,$(HASH_DIR)/cts.hash))
 $(eval $(call content_hash,route_detail,$(FLOW)/route_detail.tcl $(FLOW_LIBRARY),$(HASH_DIR)/route_global.hash))
-$(eval $(call content_hash,eco,$(FLOW)/eco.tcl $(FLOW_LIBRARY) constraints/func.sdc,$(HASH_DIR)/route_detail.hash))
+$(eval $(call content_hash,eco,$(FLOW)/eco.tcl $(FLOW)/extract.tcl $(FLOW_LIBRARY) constraints/func.sdc,$(HASH_DIR)/route_detail.hash))
 $(eval $(call content_hash,finish,$(FLOW)/finish.tcl $(FLOW)/liberty.tcl $(FLOW_LIBRARY) constraints/func.sdc,$(HASH_DIR)/eco.hash))
 $(eval $(call content_hash,gds,scripts/stream_gds.py,$(HASH_DIR)/finish.hash))
 

@@ -1,5 +1,6 @@
 include = "signoff/lionrock_spc.limits.toml"
 design = "design.json"
+patience = 4                        # a flat layout of about 66,000 cells
 related_clocks = [["clk_core", "clk_lite"]]
 
 [files]

@@ -36,15 +36,10 @@ flow::set_wire_estimates
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # PARASITICS
-# The platform's extraction rules at their nominal corner, for every timing
-# corner.
-proc extract_all {name} {
-    global platform_dir build_dir corners
-    define_process_corner -ext_model_index 0 nominal
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $build_dir/$name.spef
+proc read_parasitics {spef} {
+    global corners
     foreach corner $corners {
-        read_spef -corner $corner $build_dir/$name.spef
+        read_spef -corner $corner $spef
     }
 }
 
@@ -61,7 +56,9 @@ proc report_stage {name} {
     puts [exec cat $report]
 }
 
-extract_all 11_eco_before
+set ::env(EXTRACT_STAGE) 10_droute
+exec openroad -no_init -exit $flow_dir/lionrock_spc/extract.tcl >@ stdout 2>@ stderr
+read_parasitics $build_dir/10_droute.spef
 report_stage 11_eco_before_timing
 
 # The pins of every net, and the master of every cell, before the repair.
@@ -131,7 +128,41 @@ puts "eco: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells add
 global_route -end_incremental -congestion_report_file $report_dir/11_eco_congestion.rpt
 
 # DETAILED ROUTE
-detailed_route -output_drc $report_dir/11_eco_drc.rpt -verbose 1
+# The router can stop on a pin that its neighbours' old wires leave without
+# an access point (DRT-1231), on nets that were not touched. The wires of
+# that pin's net are then removed too, and the route runs again.
+proc route_again {name} {
+    global report_dir
+    set block [ord::get_db_block]
+    for {set attempt 0} {$attempt < 4} {incr attempt} {
+        set log $report_dir/${name}_$attempt.log
+        if {![catch {tee -file $log "detailed_route -output_drc $report_dir/$name.rpt -verbose 1"} message]} {
+            return
+        }
+        set channel [open $log r]
+        set text [read $channel]
+        close $channel
+        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+        if {![llength $pins]} {
+            error "eco: detailed routing stopped: $message"
+        }
+        foreach {match pin} $pins {
+            set inst [$block findInst [file dirname $pin]]
+            if {$inst eq "NULL"} {
+                error "eco: no instance of pin $pin"
+            }
+            set net [[$inst findITerm [file tail $pin]] getNet]
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            puts "eco: wires of [$net getName] removed, since $pin had no access point"
+        }
+    }
+    error "eco: detailed routing stopped on pins without access points $attempt times"
+}
+
+route_again 11_eco_drc
 
 # ANTENNAS
 # One repair iteration a round, as the router asks after detailed routing. A
@@ -142,7 +173,7 @@ set diode_cell sky130_fd_sc_hd__diode_2
 for {set round 0} {$round < 3} {incr round} {
     if {[check_antennas -report_file $report_dir/11_eco_antennas_$round.txt] == 0} break
     set stopped [catch {repair_antennas $diode_cell -iterations 1 -ratio_margin 10} message]
-    detailed_route -output_drc $report_dir/11_eco_drc_antennas_$round.rpt -verbose 1
+    route_again 11_eco_drc_antennas_$round
     if {$stopped} {
         puts "eco: antenna repair stopped in round $round: $message"
         break
@@ -157,7 +188,11 @@ flow::check_supplies_connected
 flow::save_stage 11_eco
 
 # REPORTS
-extract_all 11_eco_after
+# The database is saved, so extraction can run in this session.
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/11_eco.spef
+read_parasitics $build_dir/11_eco.spef
 report_stage 11_eco_timing
 flow::report_clock_insertion $report_dir/11_eco_insertion.txt
 puts [exec cat $report_dir/11_eco_insertion.txt]
