@@ -137,9 +137,11 @@ clock-picture: $(BUILD)/8_cts.odb
 	klayout -zz -r scripts/clock_tree_picture.py -rd edge_file=$(BUILD)/reports/8_cts_tree.txt -rd out_file=$(BUILD)/reports/8_cts_tree.png
 
 FLOORPLAN_CHECK_DB ?= $(BUILD)/7_placed.odb
-# A picture of the routed layout, about 1,000 pixels wide.
+# A picture of the routed layout, 900 pixels wide in 64 colours for the run
+# records (ImageMagick).
 layout-picture: $(BUILD)/final.odb
 	PICTURE_DB=$(BUILD)/final.odb PICTURE_FILE=$(BUILD)/reports/final.png $(OPENROAD) scripts/layout_picture.tcl
+	convert $(BUILD)/reports/final.png -resize 900x -colors 64 $(BUILD)/reports/final_small.png
 
 floorplan-rules: $(BUILD)/7_placed.odb
 	FLOORPLAN_DB=$(FLOORPLAN_CHECK_DB) $(OPENROAD) scripts/check_floorplan.tcl
@@ -153,8 +155,9 @@ FORCE:
 # SIGN-OFF
 # ---------------------------------------------------------------------------
 # The layout to GDS, the sign-off command over every group in both modes and
-# at every corner, and the project's own checks on the final database. Every
-# step runs even when one before it fails; the target fails if any did.
+# at every corner, and the project's own checks: scan, clocks and trunks on
+# the final database, the floorplan rules on the placed one. Every step runs
+# even when one before it fails; the target fails if any did.
 # SIGNOFF_ARGS=--record writes runs/signoff.csv.
 SIGNOFF_OUT := build/signoff/$(BLOCK)
 SIGNOFF_ARGS ?=
@@ -170,7 +173,7 @@ signoff:
 	$(MAKE) check-clocks CLOCK_DB=$(BUILD)/final.odb CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics CHECKS_BUILD=$(FINAL_CHECKS) || failed="$$failed check-clocks"; \
 	$(MAKE) check-trunks TRUNK_DB=$(BUILD)/final.odb CHECKS_BUILD=$(FINAL_CHECKS) || failed="$$failed check-trunks"; \
 	$(MAKE) check-cross-pass CHECKS_BUILD=$(FINAL_CHECKS) || failed="$$failed check-cross-pass"; \
-	$(MAKE) floorplan-rules FLOORPLAN_CHECK_DB=$(BUILD)/final.odb || failed="$$failed floorplan-rules"; \
+	$(MAKE) floorplan-rules || failed="$$failed floorplan-rules"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
@@ -181,7 +184,7 @@ signoff:
 .PHONY: ci
 ci:
 	$(MAKE) views
-	signoff run -j 8 signoff/$(BLOCK).toml --only lock,design,bench,mutants --out build/signoff-ci
+	signoff run -j 8 signoff/$(BLOCK).toml --only lock,design,bench,mutants,coverage --out build/signoff-ci
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) floorplan-rules

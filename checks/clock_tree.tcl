@@ -72,6 +72,8 @@ foreach port {clk_core clk_lite} {
             if {[$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
             set kind [sink_kind $iterm]
+            # antenna diodes load the net but take no clock
+            if {[regexp {^sky130_fd_sc_hd__diode_} [[$inst getMaster] getName]]} continue
             if {$kind ne ""} {
                 lappend sinks($port) [list [pin_name $iterm] $kind [[$inst getMaster] getName]]
                 if {$kind ne "gate"} continue

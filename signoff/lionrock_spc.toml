@@ -114,8 +114,13 @@ names = ["vrd_data[15]"]
 reason = "Bit 15 of the verdict word is reserved and always 0."
 
 [[allow]]
+what = "constant_output"
+names = ["axil_bresp[0]", "axil_rresp[0]"]
+reason = "The slave answers only OKAY (00) and SLVERR (10), so bit 0 of each response is always 0."
+
+[[allow]]
 what = "unread_input"
-names = ["axil_awaddr[1:0]", "axil_araddr[1:0]"]
+names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]"]
 reason = "Register addresses are word addresses; bits 1:0 are ignored."
 
 # MUTANTS

@@ -7,31 +7,38 @@ cross-signal rules, and returns a verdict per frame to the router and alerts to 
 and counters are reached over AXI4-Lite. It is one flat block, `lionrock_spc`, on sky130hd (sky130A) with nine
 SRAM macros, built for 78.125 MHz at the aged slow corner.
 
-![clock tree over the floorplan](runs/r03_clock_tree.png)
+![routed layout, run r05](runs/r05_layout.png)
 
-**Status: not signed off.** RTL, bench, models and the flow to a routed GDS exist. The bench passes its eleven
-runs, coverage is 98.7% of lines and 97.7% of branches, and the bench catches 27 of 30 mutants (19 of 20 in
-control logic). The first layout routes clean, but the sign-off command has not yet run on it, hold misses at the
-fast corners, clock skew misses, and the layout predates the last RTL fix. RTL freeze is not declared. The figures
-below come from commit af8dbcc (bench) and the runs named in each row.
+**Status: not signed off.** The whole flow runs from RTL to GDS, and `make signoff` has run end to end once (run
+r06): the sign-off command in both modes at all four corners, then the project's own checks. 18 of its checks
+pass, among them bench, gate simulation, equivalence, crossings, power, IR drop and antenna. Routing, DRC, LVS and
+parasitics fail on 95 clock trunk nets that a second routing pass damaged, and hold, clock skew, clock transition
+and one net's data transition miss. The `rtl` check fails because synthesis drops registers whose next state is
+constant; the RTL change for it is described under RTL freeze. The figures below come from commit 5ee47fa (layout
+and sign-off) and the runs named in each row.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 12.8 ns at ss, 1.60 V, 100 C, +6% aging | setup slack +0.45 ns after routing (flow extraction, estimate) | r04 |
-| Hold | ff, fresh and aged | -0.05 ns (aged), -0.04 ns (fresh): open | r04 |
-| Throughput | 17 cycles per 16-signal frame | 17 | bench `test=workload` |
-| Verdict latency | at most 32 cycles | 27 | bench `test=workload` |
-| Cross pass | at most 16 cycles | 15 at one lane, 3 at four | bench `test=workload`, `make check-cross-pass` |
-| Clock insertion | at most 3.5 ns | 2.63 to 3.36 ns | r03 |
-| Clock skew | at most 0.6 ns | 0.72 ns: open | r03 |
-| Clock transition | at most 0.5 ns | 0.45 ns at sinks, 0.82 ns on one trunk net: open | r03 |
-| Clock trunks | met3 and met4, double width and spacing | rule on 204 trunk nets; routed layers not yet checked | r03 |
-| Data transition | at most 0.75 ns | up to 1.27 ns after routing: open | r04 |
-| Static IR drop | at most 3% per rail | not measured | |
-| Size | about 36,000 cells | 50,671 (47,908 without buffers) | r01 |
-| Utilization | 45% at the start | 49% after placement | r02 |
+| Clock | 12.8 ns at ss, 1.60 V, 100 C, +6% aging | setup slack +0.04 ns | r06 |
+| Hold | every corner | -0.30 ns (ss), -0.23 ns (tt), -0.18 ns (ff): open | r06 |
+| Throughput | 17 cycles per 16-signal frame | 17 | r06, bench `test=workload` |
+| Verdict latency | at most 32 cycles | 27 | r06, bench `test=workload` |
+| Cross pass | at most 16 cycles | 15 at one lane, 3 at four | r06, `make check-cross-pass` |
+| Clock insertion | at most 3.5 ns | up to 3.73 ns: open | r06, `make check-clocks` |
+| Clock skew | at most 0.6 ns | 1.80 ns at ss: open | r06, `make check-clocks` |
+| Clock transition | at most 0.5 ns, and 150 ps at register pins at tt | 0.88 ns on a trunk pin, 324 ps at tt: open | r06 |
+| Port skew | at most 0.5 ns | 0.76 ns: open | r06 |
+| Clock trunks | met3 and met4, double width and spacing | 2,807 wire faults off met3 and met4: open | r06, `make check-trunks` |
+| Data transition | at most 0.75 ns | 6.0 ns on one net: open | r06 |
+| Static IR drop | at most 3% per rail | 0.30% (5.3 mV) | r06 |
+| Power | about 40 mW planned | 103.6 mW, 68.4 mW of it in the SRAMs (Liberty and 4 mW each) | r06 |
+| DRC, LVS | clean | 268 markers, 95 opens: open | r06 |
+| Size | about 36,000 cells | 50,788 synthesized (48,026 logic cells), 66,685 placed | r06 |
+| Utilization | 45% at the start | 48.8% placed, 49.9% routed | r06 |
+| Coverage | 90% lines and branches | 99.7% lines, 99.4% branches | r06 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | r06 |
 
 ## Layout of the repository
 
@@ -54,34 +61,44 @@ below come from commit af8dbcc (bench) and the runs named in each row.
 The project needs the machine's sign-off command `signoff`, Yosys (with read_slang), OpenROAD, Verilator,
 Icarus Verilog, KLayout, Magic and Netgen, the sky130A PDK with sky130_fd_sc_hd and sky130_sram_macros under
 `$PDK_ROOT`, and OpenROAD-flow-scripts' sky130hd platform under `$FLOW_HOME`. `make model` also needs Rumur
-(Debian package `rumur`). Only SIGNOFF PASS from `signoff` counts as signed off.
+(Debian package `rumur`), and `make layout-picture` ImageMagick. Only SIGNOFF PASS from `signoff` counts as
+signed off.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench`, the flow through placement, `signoff run --early` on the placed database, and the floorplan and scan rules |
+| `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement, `signoff run --early` on the placed database, and the floorplan and scan rules |
+| `make signoff` | the flow to GDS, the whole sign-off command (both modes, four corners) and every own check; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make place` | synthesis to detailed placement in `build/lionrock_spc/` |
-| `make cts`, `make detail-route`, `make final`, `make gds` | clock tree, routing, hand-off views and GDS |
-| `make check-scan`, `check-xprop`, `check-clocks`, `check-trunks`, `check-cross-pass` | the project's own checks |
+| `make cts`, `make detail-route`, `make eco`, `make final`, `make gds` | clock tree, routing, repair after routing, hand-off views and GDS |
+| `make check-scan`, `check-xprop`, `check-clocks`, `check-trunks`, `check-cross-pass`, `floorplan-rules` | the project's own checks |
+| `make layout-picture` | a picture of the routed layout for the run records (needs ImageMagick) |
 | `make model` | the Murphi models (outside CI) |
 | `make model-test` | the reference model's unit tests |
 
 `.ci/run` installs what the run needs and calls `make ci`. `build/` is the output folder; every result is rebuilt
-from the committed files.
+from the committed files, and a stage runs again only when the content of its inputs changes.
 
 ## Open items
 
 The pending list (`signoff/pending`) holds each known miss with its figure. In short:
 
-- `make signoff` (the sign-off command on a clean rebuild, both modes, every corner) has not run yet.
-- Hold at the fast corners, data transition and three antenna nets after routing; no repair after routing yet.
-- Clock skew (0.72 ns) and one trunk net's transition (0.82 ns).
-- Size: the delay-driven mapping gives 50,671 cells. Area recovery gives 39,053 but leaves the dv subtract and the
-  cross lane's sum as ripple chains that miss the period (run r01); those stages need shortening in the RTL first.
-- Mutants that survive the bench: `u_state.e2_write` never reset, `u_sequencer.start_block[3]` stuck at 0,
-  `u_frame_in` clear end stuck, `u_sequencer.transfer` stuck at 1. None was caught by the tests tried so far.
-- The sequencer's descriptor fetch-ahead queue is never pushed by any bench run, so its lines are not covered.
+- Repair after routing: routing a database read back from disk damaged 95 clock trunk nets (opens, minimum-area
+  markers), and a plain second route of the routed database stops on a pin without an access point (r06). The
+  repairs must move before detailed routing, or the second route must keep the trunks.
+- Clock tree: skew, insertion, the trunks' layers and the transition at the register clock pins at the typical
+  corner (150 ps) all miss. The leaf stage needs smaller groups or stronger cells, and balancing must not weaken
+  leaf cells (r05, r06).
+- Hold at every corner and the port skew, judged on open clock nets; one net's data transition (6.0 ns).
+- Size: 50,788 cells against about 36,000. Area recovery gives 39,053 but leaves the dv subtract and the cross
+  lane's sum as ripple chains that miss the period (r01).
+- Power: 103.6 mW against the plan's estimate of about 40 mW. The SRAMs' share rests on their typical-only view.
+- Mutants that survive: `u_state.e2_write` never reset, and `u_sequencer.transfer` stuck at 1. Neither can change
+  an output that the interface defines: the reset lasts at least three clock edges, which reload `e2_write` from a
+  register held in reset, and a last beat is taken at the earliest one cycle before the end slot, where the frame
+  registers load the same values either way.
+- The descriptor fetch-ahead queue fills only when a rule index is rewritten between a short frame's admission and
+  its start (bench `test=cross`); other legal traffic never fills it.
 - The locked limits give a planned size of 72,000 cells, twice the requirements' 36,000, so the size check is
   looser than the requirement. The run records hold the design to 36,000.
-- The plan's SRAM figures rest on the kit's typical-only SRAM view with a 10% derate, and are estimates.
