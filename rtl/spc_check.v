@@ -377,10 +377,11 @@ module spc_check (
     wire [32:0] rows3 [0:5];
     wire [32:0] rows4 [0:3];
     wire [32:0] rows5 [0:2];
+    wire [32:0] rows6 [0:1];
     wire        dv_positive;
     wire [24:0] dv_term;
-    reg  [32:0] e6_sum_row;
-    reg  [32:0] e6_carry_row;
+    reg  [32:2] e6_sum_row;
+    reg  [32:2] e6_carry_row;
 
     // -|dv| is dv when negative, else ~dv with a carry-in of one.
     assign dv_positive = ~e5_dv[24];
@@ -420,10 +421,14 @@ module spc_check (
     assign rows5[0] = csa_sum(rows4[0], rows4[1], rows4[2]);
     assign rows5[1] = csa_carry(rows4[0], rows4[1], rows4[2]);
     assign rows5[2] = rows4[3];
+    assign rows6[0] = csa_sum(rows5[0], rows5[1], rows5[2]);
+    assign rows6[1] = csa_carry(rows5[0], rows5[1], rows5[2]);
 
+    // Too few rows reach the low columns to carry into bits 1:0 of the last carry row, so bits 1:0 of the sum row
+    // never reach the sign and neither row stores them.
     always @(posedge clk) begin
-        e6_sum_row <= csa_sum(rows5[0], rows5[1], rows5[2]);
-        e6_carry_row <= csa_carry(rows5[0], rows5[1], rows5[2]);
+        e6_sum_row <= rows6[0][32:2];
+        e6_carry_row <= rows6[1][32:2];
     end
 
     // E6 FLAGS
@@ -444,7 +449,7 @@ module spc_check (
     wire [32:0] margin;
     wire        rate_fail;
 
-    assign margin = e6_sum_row + e6_carry_row;
+    assign margin = {e6_sum_row, 2'b00} + {e6_carry_row, 2'b00};
     assign rate_fail = e6_rate_check & margin[32];
 
     // E6 ALERT WORD

@@ -26,7 +26,7 @@ module spc_cross_lane #(
 
   localparam BANK = 20;                         // flops per clock gate
   localparam STAGE1_BITS = 192;
-  localparam STAGE2_BITS = 148;
+  localparam STAGE2_BITS = 143;
   localparam STAGE1_BANKS = (STAGE1_BITS + BANK - 1) / BANK;
   localparam STAGE2_BANKS = (STAGE2_BITS + BANK - 1) / BANK;
   localparam ROWS = 18;
@@ -235,12 +235,14 @@ module spc_cross_lane #(
 
   localparam FINAL_BASE = tree_base(ROWS, LEVELS);
 
+  // The tree's row layout fixes bits 41:40 of the sum row at 1 and bits 41, 1 and 0 of the carry row at 0 for
+  // any operands, so those five bits are not stored.
   wire [STAGE2_BITS-1:0] stage2_next = {
     stage1_select,
     stage1_ts,
     stage1_tol,
-    tree[(FINAL_BASE+1)*42 +: 42],
-    tree[FINAL_BASE*42 +: 42]
+    tree[(FINAL_BASE+1)*42+2 +: 39],
+    tree[FINAL_BASE*42 +: 40]
   };
   wire [STAGE2_BITS-1:0] stage2;
 
@@ -263,11 +265,11 @@ module spc_cross_lane #(
   endgenerate
 
   reg stage2_valid;
-  wire [41:0] stage2_sum_row = stage2[41:0];
-  wire [41:0] stage2_carry_row = stage2[83:42];
-  wire [31:0] stage2_tol = stage2[115:84];
-  wire [27:0] stage2_ts = stage2[143:116];
-  wire [3:0] stage2_select = stage2[147:144];
+  wire [41:0] stage2_sum_row = {2'b11, stage2[39:0]};
+  wire [41:0] stage2_carry_row = {1'b0, stage2[78:40], 2'b00};
+  wire [31:0] stage2_tol = stage2[110:79];
+  wire [27:0] stage2_ts = stage2[138:111];
+  wire [3:0] stage2_select = stage2[142:139];
 
   // VALID AND CANCEL
   always @(posedge clk or negedge rst_n)

@@ -97,22 +97,39 @@ module spc_regs #(
     reg  [1:0]  resp_q;
 
     // ADDRESS DECODE
-    wire [5:0] word = req_addr[7:2];
-    wire in_local = (req_addr[15:8] == 8'h00);
-    wire in_rules = (req_addr[15:8] == 8'h01);
-    wire in_ft = (req_addr[15:10] == 6'b000100);
-    wire in_desc = (req_addr[15:12] == 4'h4);
-    wire in_lim = (req_addr[15:12] == 4'h5);
-    wire in_state = (req_addr[15:12] == 4'h6);
-    wire high_word = req_addr[2];
+    // The request's address decides the kind of access at the take. Every later use reads
+    // access_addr, taken with the request, so that the read multiplexers start from a register
+    // of this clock and not from the AXI4-Lite slave across the die.
+    function [2:0] region;  // {mapped, in_ft, in_entry}
+        input [15:2] addr;
+        reg [5:0] offset;
+        reg local_space;
+        begin
+            offset = addr[7:2];
+            local_space = (addr[15:8] == 8'h00);
+            region[1] = (addr[15:10] == 6'b000100);
+            region[0] = (addr[15:12] == 4'h4) | (addr[15:12] == 4'h5) | (addr[15:12] == 4'h6);
+            region[2] = (local_space & (offset <= 6'd6)) | (local_space & (offset >= 6'd16) & (offset <= 6'd25)) |
+                        (addr[15:8] == 8'h01) | region[1] | region[0];
+        end
+    endfunction
 
-    wire local_register = in_local & (word <= 6'd6);
+    wire [2:0] req_region = region(req_addr);
+    wire request_error = ~req_region[2] | (req_write & (req_wstrb != 4'b1111));
+    wire unit_access = ~request_error & (req_region[1] | (req_region[0] & (req_addr[2] | ~req_write)));
+
+    reg  [15:2] access_addr;
+    wire [5:0] word = access_addr[7:2];
+    wire in_local = (access_addr[15:8] == 8'h00);
+    wire in_rules = (access_addr[15:8] == 8'h01);
+    wire in_desc = (access_addr[15:12] == 4'h4);
+    wire in_lim = (access_addr[15:12] == 4'h5);
+    wire in_state = (access_addr[15:12] == 4'h6);
+    wire high_word = access_addr[2];
+
     wire local_counter = in_local & (word >= 6'd16) & (word <= 6'd25);
     wire is_ctrl = in_local & (word == 6'd2);
     wire in_entry = in_desc | in_lim | in_state;
-    wire mapped = local_register | local_counter | in_rules | in_ft | in_entry;
-    wire request_error = ~mapped | (req_write & (req_wstrb != 4'b1111));
-    wire unit_access = ~request_error & (in_ft | (in_entry & (high_word | ~req_write)));
 
     // TRANSFER CONDITIONS
     // The core takes a request unless the transfer reset is seen. It performs an access, and
@@ -152,10 +169,10 @@ module spc_regs #(
                     if (take) begin
                         we_q <= req_write;
                         error_q <= request_error;
-                        sel_ft <= unit_access & in_ft;
-                        sel_desc <= unit_access & in_desc;
-                        sel_lim <= unit_access & in_lim;
-                        sel_state <= unit_access & in_state;
+                        sel_ft <= unit_access & req_region[1];
+                        sel_desc <= unit_access & (req_addr[15:12] == 4'h4);
+                        sel_lim <= unit_access & (req_addr[15:12] == 4'h5);
+                        sel_state <= unit_access & (req_addr[15:12] == 4'h6);
                         state <= unit_access ? ISSUE : LOCAL;
                     end
                 end
@@ -199,6 +216,10 @@ module spc_regs #(
             endcase
         end
     end
+
+    always @(posedge clk)
+        if (take)
+            access_addr <= req_addr;
 
     // COUNTERS
     reg  [32*COUNTERS-1:0] counters;
@@ -311,27 +332,27 @@ module spc_regs #(
 
     assign ft_req = unit_request & sel_ft;
     assign ft_we = we_q;
-    assign ft_addr = req_addr[9:2];
+    assign ft_addr = access_addr[9:2];
     assign ft_wdata = req_wdata;
 
     assign desc_req = unit_request & sel_desc;
     assign desc_we = we_q;
-    assign desc_addr = req_addr[11:3];
+    assign desc_addr = access_addr[11:3];
     assign desc_wdata = {req_wdata, staging};
     assign desc_rd_hi = high_word;
 
     assign lim_req = unit_request & sel_lim;
     assign lim_we = we_q;
-    assign lim_addr = req_addr[11:3];
+    assign lim_addr = access_addr[11:3];
     assign lim_wdata = {req_wdata, staging};
 
     assign st_req = unit_request & sel_state;
     assign st_we = we_q;
-    assign st_index = req_addr[11:3];
+    assign st_index = access_addr[11:3];
     assign st_wdata = {staging[31], req_wdata, staging[23:0]};
 
     assign rule_we = write_local & in_rules;
-    assign rule_addr = req_addr[7:2];
+    assign rule_addr = access_addr[7:2];
     assign rule_wdata = req_wdata;
 
 endmodule

@@ -59,16 +59,14 @@ module spc_scale (
         end
     endgenerate
 
-    wire [15:0] negative_ones = {1'b0, digit_negative[7], 1'b0, digit_negative[6], 1'b0, digit_negative[5], 1'b0, digit_negative[4],
-                                 1'b0, digit_negative[3], 1'b0, digit_negative[2], 1'b0, digit_negative[1], 1'b0, digit_negative[0]};
-    wire [16:0] offset_high = {e1_offset[15], e1_offset} + {9'd0, negative_ones[15:8]};
+    wire [7:0]  negative_high = {1'b0, digit_negative[7], 1'b0, digit_negative[6], 1'b0, digit_negative[5], 1'b0, digit_negative[4]};
+    wire [16:0] offset_high = {e1_offset[15], e1_offset} + {9'd0, negative_high};
 
     // E2 REGISTERS
     reg [7:0]  e2_one;
     reg [7:0]  e2_two;
     reg [7:0]  e2_negative;
     reg [16:0] e2_offset_high;
-    reg [7:0]  e2_offset_low;
 
     always @(posedge clk) begin
         if (e1_valid) begin
@@ -76,7 +74,6 @@ module spc_scale (
             e2_two <= digit_two;
             e2_negative <= digit_negative;
             e2_offset_high <= offset_high;
-            e2_offset_low <= negative_ones[7:0];
         end
     end
 
@@ -93,7 +90,8 @@ module spc_scale (
         end
     endgenerate
 
-    assign rows[WIDTH*8 +: WIDTH] = {{(WIDTH-25){e2_offset_high[16]}}, e2_offset_high, e2_offset_low};
+    wire [7:0] negative_low = {1'b0, e2_negative[3], 1'b0, e2_negative[2], 1'b0, e2_negative[1], 1'b0, e2_negative[0]};
+    assign rows[WIDTH*8 +: WIDTH] = {{(WIDTH-25){e2_offset_high[16]}}, e2_offset_high, negative_low};
 
     wire [WIDTH-1:0] row0 = rows[WIDTH*0 +: WIDTH];
     wire [WIDTH-1:0] row1 = rows[WIDTH*1 +: WIDTH];
@@ -140,19 +138,22 @@ module spc_scale (
     assign carry_g = (sum_f & carry_f | sum_f & carry_e | carry_f & carry_e) << 1;
 
     // E3 REGISTERS
-    reg [WIDTH-1:0] e3_sum;
-    reg [WIDTH-1:0] e3_carry;
+    // Too few rows reach the low columns to carry into bits 0, 1, 3 and 5 of the carry row, so those bits are not
+    // stored, and bits 1:0 of the sum row, which then never reach the result, are dropped as well.
+    reg [WIDTH-1:2] e3_sum;
+    reg [44:0]      e3_carry;                   // carry row bits 48:6, 4 and 2
 
     always @(posedge clk) begin
         if (e2_valid) begin
-            e3_sum <= sum_g;
-            e3_carry <= carry_g;
+            e3_sum <= sum_g[WIDTH-1:2];
+            e3_carry <= {carry_g[WIDTH-1:6], carry_g[4], carry_g[2]};
         end
     end
 
     // E3 FINAL ADD AND SATURATION
     // total[48:8] fits 24 bits when total[48:31] are all equal.
-    wire [WIDTH-1:0] total = e3_sum + e3_carry;
+    wire [WIDTH-1:0] carry_row = {e3_carry[44:2], 1'b0, e3_carry[1], 1'b0, e3_carry[0], 2'b00};
+    wire [WIDTH-1:0] total = {e3_sum, 2'b00} + carry_row;
     wire             fits = (total[48:31] == 18'h00000) | (total[48:31] == 18'h3FFFF);
     wire [23:0]      limit = total[48] ? 24'h800000 : 24'h7FFFFF;
     wire [23:0]      value = fits ? total[31:8] : limit;
