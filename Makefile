@@ -59,8 +59,7 @@ $(eval $(call content_hash,place_detail,$(FLOW)/place_detail.tcl $(FLOW_LIBRARY)
 $(eval $(call content_hash,cts,$(FLOW)/cts.tcl $(FLOW_LIBRARY) constraints/func.sdc,$(HASH_DIR)/place_detail.hash))
 $(eval $(call content_hash,route_global,$(FLOW)/route_global.tcl $(FLOW_LIBRARY) constraints/func.sdc,$(HASH_DIR)/cts.hash))
 $(eval $(call content_hash,route_detail,$(FLOW)/route_detail.tcl $(FLOW_LIBRARY),$(HASH_DIR)/route_global.hash))
-$(eval $(call content_hash,eco,$(FLOW)/eco.tcl $(FLOW)/extract.tcl $(FLOW_LIBRARY) constraints/func.sdc,$(HASH_DIR)/route_detail.hash))
-$(eval $(call content_hash,finish,$(FLOW)/finish.tcl $(FLOW)/liberty.tcl $(FLOW_LIBRARY) constraints/func.sdc,$(HASH_DIR)/eco.hash))
+$(eval $(call content_hash,finish,$(FLOW)/finish.tcl $(FLOW)/liberty.tcl $(FLOW_LIBRARY) constraints/func.sdc,$(HASH_DIR)/route_detail.hash))
 $(eval $(call content_hash,gds,scripts/stream_gds.py,$(HASH_DIR)/finish.hash))
 
 $(AGED_LIBS) $(SRAM_VIEWS) &: $(HASH_DIR)/views.hash
@@ -99,12 +98,9 @@ $(BUILD)/9_groute.odb: $(HASH_DIR)/route_global.hash | $(BUILD)/8_cts.odb
 $(BUILD)/10_droute.odb: $(HASH_DIR)/route_detail.hash | $(BUILD)/9_groute.odb
 	$(call run_stage,10_droute,$(OPENROAD) $(FLOW)/route_detail.tcl)
 
-$(BUILD)/11_eco.odb: $(HASH_DIR)/eco.hash | $(BUILD)/10_droute.odb
-	$(call run_stage,11_eco,$(OPENROAD) $(FLOW)/eco.tcl)
-
 # The final database and the hand-off views: netlist, SPEF, SDC, LEF
 # abstract, and the Liberty model at the aged slow corner.
-$(BUILD)/final.odb: $(HASH_DIR)/finish.hash | $(BUILD)/11_eco.odb
+$(BUILD)/final.odb: $(HASH_DIR)/finish.hash | $(BUILD)/10_droute.odb
 	$(call run_stage,12_final,$(OPENROAD) $(FLOW)/finish.tcl)
 	$(call run_stage,12_liberty,$(OPENROAD) $(FLOW)/liberty.tcl)
 
@@ -116,7 +112,7 @@ $(BUILD)/final.gds: $(HASH_DIR)/gds.hash | $(BUILD)/final.odb
 	$(call run_stage,13_gds,klayout -zz -r scripts/stream_gds.py -rd def_file=$(BUILD)/final.def -rd out_file=$@ \
 		-rd lyt=$(PLATFORM_DIR)/sky130hd.lyt -rd lef_files="$(GDS_LEFS)" -rd gds_files="$(GDS_CELLS)")
 
-.PHONY: views synth floorplan pdn global-place place cts global-route detail-route eco final gds clock-picture layout-picture floorplan-rules early FORCE
+.PHONY: views synth floorplan pdn global-place place cts global-route detail-route final gds clock-picture layout-picture floorplan-rules early FORCE
 views: $(AGED_LIBS) $(SRAM_VIEWS)
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -126,7 +122,6 @@ place: $(BUILD)/7_placed.odb
 cts: $(BUILD)/8_cts.odb
 global-route: $(BUILD)/9_groute.odb
 detail-route: $(BUILD)/10_droute.odb
-eco: $(BUILD)/11_eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 

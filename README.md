@@ -71,7 +71,7 @@ signed off.
 | `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement, `signoff run --early` on the placed database, and the floorplan and scan rules |
 | `make signoff` | the flow to GDS, the whole sign-off command (both modes, four corners) and every own check; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make place` | synthesis to detailed placement in `build/lionrock_spc/` |
-| `make cts`, `make detail-route`, `make eco`, `make final`, `make gds` | clock tree, routing, repair after routing, hand-off views and GDS |
+| `make cts`, `make detail-route`, `make final`, `make gds` | clock tree, routing, hand-off views and GDS |
 | `make check-scan`, `check-xprop`, `check-clocks`, `check-trunks`, `check-cross-pass`, `floorplan-rules` | the project's own checks |
 | `make layout-picture` | a picture of the routed layout for the run records (needs ImageMagick) |
 | `make model` | the Murphi models (outside CI) |
