@@ -241,7 +241,8 @@ Floorplan
 
 The outline is sized from the first synthesis as ``(cell area + macro area) / 0.45``, 1.5 times as wide as tall.
 The macros take 2.09 mm2: five 256x32 macros of 479.78 x 397.50 um (0.191 mm2) and four 512x32 macros of
-683.10 x 416.54 um (0.285 mm2). The figures of the frozen outline are in the README.
+683.10 x 416.54 um (0.285 mm2). The outline is frozen with the RTL: the die is 2945.38 x 1980.16 um, and the core
+2904.90 x 1936.64 um from (20.24, 21.76) um, with 49% of the core in cells, taps and macros after placement.
 
 * North row, mirrored so port 1 faces south, west to east: FT, DESC0, LIM0, LIM1 (2529 um of macros).
 * South row, unmirrored so port 1 faces north: DESC1, STV0, STT0, STV1, STT1 (2602 um).
@@ -306,6 +307,13 @@ activity for power. A run of our own at ``EVALUATORS`` 1 and 4 shows the cross p
 
 Two Murphi models under ``model/``, run by ``make model`` outside CI, check the state pipeline cycle by cycle and
 the lite-to-core transfer with either reset at any step.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 5c96f41, after the first full sign-off run and the runs that followed it. From then
+on an RTL change needs a reason from a report, a review or a failing test, and its commit names that reason.
+Coverage runs in CI from the freeze on.
 
 Models
 ------

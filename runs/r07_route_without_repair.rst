@@ -42,3 +42,8 @@ What the route leaves:
 * Data transition up to 0.95 ns on 56 pins (``place21088/A``), and 30 fF on two SRAM output pins against their
   27.6 fF limit.
 * The clock transition at the register pins at the typical corner, as in r05 and r06.
+
+Own checks on this database, with the sign-off command's parasitics: ``check-clocks`` fails with 1.24 ns of skew
+at ss (0.68 ns at tt, 0.46 and 0.49 ns at the fast corners), insertion up to 3.78 ns and 208 tree pins over
+0.5 ns of transition (0.69 ns at ``clk_core_tap_5_18/A``). ``check-trunks`` fails with 512 wire faults on 99
+trunk nets: the router leaves trunk wire on met1 and met2 away from the pins even without a second route.

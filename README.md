@@ -9,36 +9,47 @@ SRAM macros, built for 78.125 MHz at the aged slow corner.
 
 ![routed layout, run r05](runs/r05_layout.png)
 
-**Status: not signed off.** The whole flow runs from RTL to GDS, and `make signoff` has run end to end once (run
-r06): the sign-off command in both modes at all four corners, then the project's own checks. 18 of its checks
-pass, among them bench, gate simulation, equivalence, crossings, power, IR drop and antenna. Routing, DRC, LVS and
-parasitics fail on 95 clock trunk nets that a second routing pass damaged, and hold, clock skew, clock transition
-and one net's data transition miss. The `rtl` check fails because synthesis drops registers whose next state is
-constant; the RTL change for it is described under RTL freeze. The figures below come from commit 5ee47fa (layout
-and sign-off) and the runs named in each row.
+**Status: not signed off.** The flow runs from RTL to GDS, and `make signoff` has run end to end once (run r06):
+the sign-off command in both modes at all four corners, then the project's own checks. That layout's repair
+after routing broke 95 clock trunk nets. Judged without that stage (run r07), the route passes routing, DRC, LVS,
+hold and port skew, and the flow now stops at detailed routing. Setup, antennas, the clock transition at the
+register pins, data transition, clock skew and the trunks' layers miss. The layout is being rebuilt from the
+frozen RTL, which answers the setup miss and the `rtl` check; no layout of it has been judged yet. The figures
+below come from commit 5ee47fa (runs r05 to r07, RTL of commit af8dbcc) and the runs named in each row.
+
+## RTL freeze
+
+The RTL is frozen at commit 5c96f41, with the outline: die 2945.38 x 1980.16 um, core 2904.90 x 1936.64 um from
+(20.24, 21.76) um. Its last changes came from two reports. The `rtl` check of r06 found registers that synthesis
+removes because they store constant or unread bits, so no register stores such bits now (the `rtl` check passes
+on the new synthesized netlist). The setup check of r07 found the register read multiplexers decoding the
+AXI4-Lite slave's address across the die, so the access address is now taken into a core register with the
+request. After the freeze an RTL change needs a reason from a report, a review or a failing test. Coverage runs
+in CI.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 12.8 ns at ss, 1.60 V, 100 C, +6% aging | setup slack +0.04 ns | r06 |
-| Hold | every corner | -0.30 ns (ss), -0.23 ns (tt), -0.18 ns (ff): open | r06 |
-| Throughput | 17 cycles per 16-signal frame | 17 | r06, bench `test=workload` |
-| Verdict latency | at most 32 cycles | 27 | r06, bench `test=workload` |
+| Clock | 12.8 ns at ss, 1.60 V, 100 C, +6% aging | setup -0.86 ns on the register read path: open, RTL changed | r07 |
+| Hold | every corner | +0.035 ns (ff), +0.33 ns (ss) | r07 |
+| Throughput | 17 cycles per 16-signal frame | 17 | bench `test=workload`, RTL 5c96f41 |
+| Verdict latency | at most 32 cycles | 27 | bench `test=workload`, RTL 5c96f41 |
 | Cross pass | at most 16 cycles | 15 at one lane, 3 at four | r06, `make check-cross-pass` |
-| Clock insertion | at most 3.5 ns | up to 3.73 ns: open | r06, `make check-clocks` |
-| Clock skew | at most 0.6 ns | 1.80 ns at ss: open | r06, `make check-clocks` |
-| Clock transition | at most 0.5 ns, and 150 ps at register pins at tt | 0.88 ns on a trunk pin, 324 ps at tt: open | r06 |
-| Port skew | at most 0.5 ns | 0.76 ns: open | r06 |
-| Clock trunks | met3 and met4, double width and spacing | 2,807 wire faults off met3 and met4: open | r06, `make check-trunks` |
-| Data transition | at most 0.75 ns | 6.0 ns on one net: open | r06 |
-| Static IR drop | at most 3% per rail | 0.30% (5.3 mV) | r06 |
-| Power | about 40 mW planned | 103.6 mW, 68.4 mW of it in the SRAMs (Liberty and 4 mW each) | r06 |
-| DRC, LVS | clean | 268 markers, 95 opens: open | r06 |
-| Size | about 36,000 cells | 50,788 synthesized (48,026 logic cells), 66,685 placed | r06 |
-| Utilization | 45% at the start | 48.8% placed, 49.9% routed | r06 |
-| Coverage | 90% lines and branches | 99.7% lines, 99.4% branches | r06 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | r06 |
+| Clock insertion | at most 3.5 ns | up to 3.78 ns at ss: open | r07, `make check-clocks` |
+| Clock skew | at most 0.6 ns | 1.24 ns at ss, 0.68 ns at tt, 0.49 ns at ff: open | r07, `make check-clocks` |
+| Clock transition | at most 0.5 ns, and 150 ps at register pins at tt | 0.69 ns on a trunk pin at ss, 329 ps at register pins at tt: open | r07 |
+| Port skew | at most 0.5 ns | 0.46 ns | r07 |
+| Clock trunks | met3 and met4, double width and spacing | 512 wire faults off met3 and met4 on 99 trunk nets: open | r07, `make check-trunks` |
+| Data transition | at most 0.75 ns | 0.95 ns on 56 pins: open | r07 |
+| Antenna | clean | 104 nets: open | r07 |
+| Static IR drop | at most 3% per rail | 0.30% (5.3 mV) | r07 |
+| Power | about 40 mW planned | 105.3 mW, 68.4 mW of it in the SRAMs (Liberty and 4 mW each) | r07 |
+| DRC, LVS | clean | clean | r07 |
+| Size | about 36,000 cells | 50,813 synthesized (48,046 without buffers) | synthesis of RTL 5c96f41 |
+| Utilization | 45% at the start | 48.8% placed, 49.9% routed | r07 |
+| Coverage | 90% lines and branches | 99.7% lines, 99.4% branches | RTL 5c96f41 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | RTL 5c96f41 |
 
 ## Layout of the repository
 
@@ -86,11 +97,14 @@ The pending list (`signoff/pending`) holds each known miss with its figure. In s
 
 - Repair after routing: routing a database read back from disk damaged 95 clock trunk nets (opens, minimum-area
   markers), and a plain second route of the routed database stops on a pin without an access point (r06). The
-  repairs must move before detailed routing, or the second route must keep the trunks.
+  flow now stops at detailed routing (r07), so antenna diodes, above all at the SRAM address pins, and the last
+  timing repairs must come before it.
 - Clock tree: skew, insertion, the trunks' layers and the transition at the register clock pins at the typical
   corner (150 ps) all miss. The leaf stage needs smaller groups or stronger cells, and balancing must not weaken
   leaf cells (r05, r06).
-- Hold at every corner and the port skew, judged on open clock nets; one net's data transition (6.0 ns).
+- Data transition up to 0.95 ns on 56 pins, and 30 fF on two SRAM output pins against 27.6 fF (r07).
+- The layout of the frozen RTL has not been judged yet; its rebuild had not finished when these figures were
+  taken.
 - Size: 50,788 cells against about 36,000. Area recovery gives 39,053 but leaves the dv subtract and the cross
   lane's sum as ripple chains that miss the period (r01).
 - Power: 103.6 mW against the plan's estimate of about 40 mW. The SRAMs' share rests on their typical-only view.
