@@ -37,8 +37,10 @@ What the route leaves:
   logic and buffers, with a high-fanout decode through four buf_12 stages of 21 to 32 loads. This calls for an RTL
   change, so that the multiplexer starts from a register of the core clock.
 * 104 nets break the antenna rule, many of them into SRAM address pins (``net17400`` on met4 into
-  ``u_sequencer.u_desc1.u_macro/addr1[3]``, ratio 24,009 against 13,233). The diodes from global routing do not
-  cover the detailed router's wiring; more diodes must be placed at the SRAM pins before detailed routing.
+  ``u_sequencer.u_desc1.u_macro/addr1[3]``, ratio 24,009 against 13,233). 18 of the 104 end on SRAM pins (11 on
+  ``din0``, 6 on address pins, 1 on ``csb1``); most of the rest are logic inputs just over the limit (404 against
+  400 on a clock gate's ``GATE``). The diodes from global routing do not cover the detailed router's wiring, so
+  more diodes, or a larger margin, are needed before detailed routing.
 * Data transition up to 0.95 ns on 56 pins (``place21088/A``), and 30 fF on two SRAM output pins against their
   27.6 fF limit.
 * The clock transition at the register pins at the typical corner, as in r05 and r06.

@@ -6,16 +6,16 @@ lionrock_spc,bench_frame_cycles_mean,17
 lionrock_spc,bench_verdict_latency_cycles,27
 lionrock_spc,bench_workload_end_ns,137882
 lionrock_spc,bench_workload_start_ns,85427.2
-lionrock_spc,cell_area_um2,659158
+lionrock_spc,cell_area_um2,663063
 lionrock_spc,core_area_um2,5.62575e+06
 lionrock_spc,die_area_um2,5.83232e+06
 lionrock_spc,excepted_endpoints,8
 lionrock_spc,exceptions,7
-lionrock_spc,hold_slack_ns,-0.301404
+lionrock_spc,hold_slack_ns,0.029872
 lionrock_spc,max_delays_ns,6.4
 lionrock_spc,period_ns,12.8
-lionrock_spc,power_mw,103.627
-lionrock_spc,setup_slack_ns,0.043733
-lionrock_spc,synth_cells,50788
-lionrock_spc,timed_endpoints,50277
-lionrock_spc,wire_length_um,4.06431e+06
+lionrock_spc,power_mw,108.517
+lionrock_spc,setup_slack_ns,0.221759
+lionrock_spc,synth_cells,50804
+lionrock_spc,timed_endpoints,50433
+lionrock_spc,wire_length_um,4.07824e+06

@@ -7,15 +7,14 @@ cross-signal rules, and returns a verdict per frame to the router and alerts to 
 and counters are reached over AXI4-Lite. It is one flat block, `lionrock_spc`, on sky130hd (sky130A) with nine
 SRAM macros, built for 78.125 MHz at the aged slow corner.
 
-![routed layout, run r05](runs/r05_layout.png)
+![routed layout, run r08](runs/r08_layout.png)
 
-**Status: not signed off.** The flow runs from RTL to GDS, and `make signoff` has run end to end once (run r06):
-the sign-off command in both modes at all four corners, then the project's own checks. That layout's repair
-after routing broke 95 clock trunk nets. Judged without that stage (run r07), the route passes routing, DRC, LVS,
-hold and port skew, and the flow now stops at detailed routing. Setup, antennas, the clock transition at the
-register pins, data transition, clock skew and the trunks' layers miss. The layout is being rebuilt from the
-frozen RTL, which answers the setup miss and the `rtl` check; no layout of it has been judged yet. The figures
-below come from commit 5ee47fa (runs r05 to r07, RTL of commit af8dbcc) and the runs named in each row.
+**Status: not signed off.** The flow runs from RTL to GDS, and `make signoff` has run end to end on the frozen
+RTL (run r08): the sign-off command in both modes at all four corners, then the project's own checks. 24 of its
+checks pass, among them bench, gate simulation, equivalence, `rtl`, setup and hold at every corner, routing, DRC,
+LVS, power and IR drop. Open are 94 antenna nets, the clock transition at the register clock pins at the typical
+corner, data transition on 112 pins, and, in the own checks, clock skew, insertion and the trunks' layers. The
+figures below come from commit 9cd5f61 (run r08, RTL of commit 5c96f41) and the runs named in each row.
 
 ## RTL freeze
 
@@ -31,25 +30,25 @@ in CI.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 12.8 ns at ss, 1.60 V, 100 C, +6% aging | setup -0.86 ns on the register read path: open, RTL changed | r07 |
-| Hold | every corner | +0.035 ns (ff), +0.33 ns (ss) | r07 |
-| Throughput | 17 cycles per 16-signal frame | 17 | bench `test=workload`, RTL 5c96f41 |
-| Verdict latency | at most 32 cycles | 27 | bench `test=workload`, RTL 5c96f41 |
-| Cross pass | at most 16 cycles | 15 at one lane, 3 at four | r06, `make check-cross-pass` |
+| Clock | 12.8 ns at ss, 1.60 V, 100 C, +6% aging | setup slack +0.22 ns | r08 |
+| Hold | every corner | +0.030 ns (ff), +0.088 ns (tt), +0.34 ns (ss) | r08 |
+| Throughput | 17 cycles per 16-signal frame | 17 | r08, bench `test=workload` |
+| Verdict latency | at most 32 cycles | 27 | r08, bench `test=workload` |
+| Cross pass | at most 16 cycles | 15 at one lane, 3 at four | r08, `make check-cross-pass` |
 | Clock insertion | at most 3.5 ns | up to 3.78 ns at ss: open | r07, `make check-clocks` |
 | Clock skew | at most 0.6 ns | 1.24 ns at ss, 0.68 ns at tt, 0.49 ns at ff: open | r07, `make check-clocks` |
-| Clock transition | at most 0.5 ns, and 150 ps at register pins at tt | 0.69 ns on a trunk pin at ss, 329 ps at register pins at tt: open | r07 |
-| Port skew | at most 0.5 ns | 0.46 ns | r07 |
+| Clock transition | at most 0.5 ns, and 150 ps at register pins at tt | 0.69 ns on a trunk pin at ss (r07), 337 ps at register pins at tt (r08): open | r07, r08 |
+| Port skew | at most 0.5 ns | 0.25 ns | r08 |
 | Clock trunks | met3 and met4, double width and spacing | 512 wire faults off met3 and met4 on 99 trunk nets: open | r07, `make check-trunks` |
-| Data transition | at most 0.75 ns | 0.95 ns on 56 pins: open | r07 |
-| Antenna | clean | 104 nets: open | r07 |
-| Static IR drop | at most 3% per rail | 0.30% (5.3 mV) | r07 |
-| Power | about 40 mW planned | 105.3 mW, 68.4 mW of it in the SRAMs (Liberty and 4 mW each) | r07 |
-| DRC, LVS | clean | clean | r07 |
-| Size | about 36,000 cells | 50,813 synthesized (48,046 without buffers) | synthesis of RTL 5c96f41 |
-| Utilization | 45% at the start | 48.8% placed, 49.9% routed | r07 |
-| Coverage | 90% lines and branches | 99.7% lines, 99.4% branches | RTL 5c96f41 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | RTL 5c96f41 |
+| Data transition | at most 0.75 ns | 1.01 ns on 112 pins, worst on antenna diodes: open | r08 |
+| Antenna | clean | 94 nets: open | r08 |
+| Static IR drop | at most 3% per rail | 0.30% (5.4 mV) | r08 |
+| Power | about 40 mW planned | 108.5 mW, 68.4 mW of it in the SRAMs (Liberty and 4 mW each) | r08 |
+| DRC, LVS | clean | clean | r08 |
+| Size | about 36,000 cells | 50,804 synthesized (48,037 logic cells), 66,769 placed | r08 |
+| Utilization | 45% at the start | 50.0% routed | r08 |
+| Coverage | 90% lines and branches | 99.7% lines, 99.4% branches | r08 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | r08 |
 
 ## Layout of the repository
 
@@ -102,12 +101,13 @@ The pending list (`signoff/pending`) holds each known miss with its figure. In s
 - Clock tree: skew, insertion, the trunks' layers and the transition at the register clock pins at the typical
   corner (150 ps) all miss. The leaf stage needs smaller groups or stronger cells, and balancing must not weaken
   leaf cells (r05, r06).
-- Data transition up to 0.95 ns on 56 pins, and 30 fF on two SRAM output pins against 27.6 fF (r07).
-- The layout of the frozen RTL has not been judged yet; its rebuild had not finished when these figures were
-  taken.
-- Size: 50,788 cells against about 36,000. Area recovery gives 39,053 but leaves the dv subtract and the cross
+- Data transition up to 1.01 ns on 112 pins, worst on antenna diodes, and 32 fF on two SRAM output pins against
+  27.6 fF (r08).
+- The own clock and trunk checks have figures from r07, the RTL before the freeze; r08's are in its record.
+- Size: 50,804 cells against about 36,000 (r08). Area recovery gives 39,053 but leaves the dv subtract and the cross
   lane's sum as ripple chains that miss the period (r01).
-- Power: 103.6 mW against the plan's estimate of about 40 mW. The SRAMs' share rests on their typical-only view.
+- Power: 108.5 mW against the plan's estimate of about 40 mW (r08). The SRAMs' share rests on their
+  typical-only view.
 - Mutants that survive: `u_state.e2_write` never reset, and `u_sequencer.transfer` stuck at 1. Neither can change
   an output that the interface defines: the reset lasts at least three clock edges, which reload `e2_write` from a
   register held in reset, and a last beat is taken at the earliest one cycle before the end slot, where the frame
