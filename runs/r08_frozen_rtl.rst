@@ -37,3 +37,9 @@ What stays open is the same as in r07: antenna nets after detailed routing (an S
 19,340 against 3,669, logic inputs up to 925 against 400), the clock transition at the register clock pins at the
 typical corner, and data transition up to 1.01 ns, now worst on antenna diodes, with 32 fF on two SRAM output
 pins against 27.6 fF.
+
+Own checks: ``check-scan`` passes (8 chains, 11,051 flops shifted intact on the final netlist) and
+``check-xprop`` passes. ``check-clocks`` fails at ss_100C_1v60_aged only: 0.79 ns of skew against 0.6 ns, and 55
+tree pins over 0.5 ns of transition, up to 0.75 ns at ``clk_core_tap_5_18/A``; insertion is 3.34 ns at most, and
+skew is 0.40 ns at tt and 0.26 ns at the fast corners. ``check-trunks`` fails with 639 wire faults on 140 trunk
+nets, trunk wire on met1 and met2 away from the pins.

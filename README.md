@@ -13,7 +13,7 @@ SRAM macros, built for 78.125 MHz at the aged slow corner.
 RTL (run r08): the sign-off command in both modes at all four corners, then the project's own checks. 24 of its
 checks pass, among them bench, gate simulation, equivalence, `rtl`, setup and hold at every corner, routing, DRC,
 LVS, power and IR drop. Open are 94 antenna nets, the clock transition at the register clock pins at the typical
-corner, data transition on 112 pins, and, in the own checks, clock skew, insertion and the trunks' layers. The
+corner, data transition on 112 pins, and, in the own checks, clock skew at the slow corner and the trunks' layers. The
 figures below come from commit 9cd5f61 (run r08, RTL of commit 5c96f41) and the runs named in each row.
 
 ## RTL freeze
@@ -35,11 +35,11 @@ in CI.
 | Throughput | 17 cycles per 16-signal frame | 17 | r08, bench `test=workload` |
 | Verdict latency | at most 32 cycles | 27 | r08, bench `test=workload` |
 | Cross pass | at most 16 cycles | 15 at one lane, 3 at four | r08, `make check-cross-pass` |
-| Clock insertion | at most 3.5 ns | up to 3.78 ns at ss: open | r07, `make check-clocks` |
-| Clock skew | at most 0.6 ns | 1.24 ns at ss, 0.68 ns at tt, 0.49 ns at ff: open | r07, `make check-clocks` |
-| Clock transition | at most 0.5 ns, and 150 ps at register pins at tt | 0.69 ns on a trunk pin at ss (r07), 337 ps at register pins at tt (r08): open | r07, r08 |
+| Clock insertion | at most 3.5 ns | up to 3.34 ns at ss | r08, `make check-clocks` |
+| Clock skew | at most 0.6 ns | 0.79 ns at ss: open; 0.40 ns at tt, 0.26 ns at ff | r08, `make check-clocks` |
+| Clock transition | at most 0.5 ns, and 150 ps at register pins at tt | 0.75 ns on a tap input at ss, 337 ps at register pins at tt: open | r08 |
 | Port skew | at most 0.5 ns | 0.25 ns | r08 |
-| Clock trunks | met3 and met4, double width and spacing | 512 wire faults off met3 and met4 on 99 trunk nets: open | r07, `make check-trunks` |
+| Clock trunks | met3 and met4, double width and spacing | 639 wire faults off met3 and met4 on 140 trunk nets: open | r08, `make check-trunks` |
 | Data transition | at most 0.75 ns | 1.01 ns on 112 pins, worst on antenna diodes: open | r08 |
 | Antenna | clean | 94 nets: open | r08 |
 | Static IR drop | at most 3% per rail | 0.30% (5.4 mV) | r08 |
@@ -98,12 +98,11 @@ The pending list (`signoff/pending`) holds each known miss with its figure. In s
   markers), and a plain second route of the routed database stops on a pin without an access point (r06). The
   flow now stops at detailed routing (r07), so antenna diodes, above all at the SRAM address pins, and the last
   timing repairs must come before it.
-- Clock tree: skew, insertion, the trunks' layers and the transition at the register clock pins at the typical
-  corner (150 ps) all miss. The leaf stage needs smaller groups or stronger cells, and balancing must not weaken
+- Clock tree: skew at the slow corner (0.79 ns), the trunks' layers and the transition at the register clock pins
+  at the typical corner (150 ps) miss. The leaf stage needs smaller groups or stronger cells, and balancing must not weaken
   leaf cells (r05, r06).
 - Data transition up to 1.01 ns on 112 pins, worst on antenna diodes, and 32 fF on two SRAM output pins against
   27.6 fF (r08).
-- The own clock and trunk checks have figures from r07, the RTL before the freeze; r08's are in its record.
 - Size: 50,804 cells against about 36,000 (r08). Area recovery gives 39,053 but leaves the dv subtract and the cross
   lane's sum as ripple chains that miss the period (r01).
 - Power: 108.5 mW against the plan's estimate of about 40 mW (r08). The SRAMs' share rests on their
