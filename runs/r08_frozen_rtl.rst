@@ -43,3 +43,6 @@ Own checks: ``check-scan`` passes (8 chains, 11,051 flops shifted intact on the 
 tree pins over 0.5 ns of transition, up to 0.75 ns at ``clk_core_tap_5_18/A``; insertion is 3.34 ns at most, and
 skew is 0.40 ns at tt and 0.26 ns at the fast corners. ``check-trunks`` fails with 639 wire faults on 140 trunk
 nets, trunk wire on met1 and met2 away from the pins.
+``check-cross-pass`` passes (15 cycles at one lane, 3 at four), and the floorplan rules pass on the placed
+database (7 of 7). ``make signoff`` took 48 minutes after the flow and ended with
+``signoff: failed: signoff check-clocks check-trunks``, the first only for the two pending rows above.
