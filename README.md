@@ -13,15 +13,16 @@ SRAM macros, built for 78.125 MHz at the aged slow corner.
 RTL (run r08): the sign-off command in both modes at all four corners, then the project's own checks. 24 of its
 checks pass, among them bench, gate simulation, equivalence, `rtl`, setup and hold at every corner, routing, DRC,
 LVS, power and IR drop. Open are 94 antenna nets, the clock transition at the register clock pins at the typical
-corner, data transition on 112 pins, and, in the own checks, clock skew at the slow corner and the trunks' layers. The
-figures below come from commit 9cd5f61 (run r08, RTL of commit 5c96f41) and the runs named in each row.
+corner, data transition on 112 pins, and, in the own checks, clock skew and tree transition at the slow corner and
+the trunks' layers. The figures below come from commit 9cd5f61 (run r08, RTL of commit 5c96f41) and the runs
+named in each row.
 
 ## RTL freeze
 
 The RTL is frozen at commit 5c96f41, with the outline: die 2945.38 x 1980.16 um, core 2904.90 x 1936.64 um from
 (20.24, 21.76) um. Its last changes came from two reports. The `rtl` check of r06 found registers that synthesis
 removes because they store constant or unread bits, so no register stores such bits now (the `rtl` check passes
-on the new synthesized netlist). The setup check of r07 found the register read multiplexers decoding the
+on the r08 layout). The setup check of r07 found the register read multiplexers decoding the
 AXI4-Lite slave's address across the die, so the access address is now taken into a core register with the
 request. After the freeze an RTL change needs a reason from a report, a review or a failing test. Coverage runs
 in CI.
