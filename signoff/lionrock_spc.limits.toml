@@ -93,3 +93,10 @@ max = 32
 [[goal]]
 figure = "bench_cross_pass_cycles"
 max = 16
+
+# Outline fixed at RTL freeze: die 2945.38 x 1980.16 um (45% starting
+# utilization at 1.49:1).
+[[goal]]
+figure = "die_area_um2"
+min = 5830000
+max = 5835000
