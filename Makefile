@@ -59,7 +59,7 @@ $(eval $(call content_hash,place_detail,$(FLOW)/place_detail.tcl $(FLOW_LIBRARY)
 $(eval $(call content_hash,cts,$(FLOW)/cts.tcl $(FLOW_LIBRARY) constraints/func.sdc,$(HASH_DIR)/place_detail.hash))
 $(eval $(call content_hash,route_global,$(FLOW)/route_global.tcl $(FLOW_LIBRARY) constraints/func.sdc,$(HASH_DIR)/cts.hash))
 $(eval $(call content_hash,route_detail,$(FLOW)/route_detail.tcl $(FLOW_LIBRARY),$(HASH_DIR)/route_global.hash))
-$(eval $(call content_hash,finish,$(FLOW)/finish.tcl $(FLOW)/liberty.tcl $(FLOW_LIBRARY) constraints/func.sdc,$(HASH_DIR)/route_detail.hash))
+$(eval $(call content_hash,finish,$(FLOW)/finish.tcl $(FLOW_LIBRARY) constraints/func.sdc,$(HASH_DIR)/route_detail.hash))
 $(eval $(call content_hash,gds,scripts/stream_gds.py,$(HASH_DIR)/finish.hash))
 
 $(AGED_LIBS) $(SRAM_VIEWS) &: $(HASH_DIR)/views.hash
@@ -98,11 +98,10 @@ $(BUILD)/9_groute.odb: $(HASH_DIR)/route_global.hash | $(BUILD)/8_cts.odb
 $(BUILD)/10_droute.odb: $(HASH_DIR)/route_detail.hash | $(BUILD)/9_groute.odb
 	$(call run_stage,10_droute,$(OPENROAD) $(FLOW)/route_detail.tcl)
 
-# The final database and the hand-off views: netlist, SPEF, SDC, LEF
-# abstract, and the Liberty model at the aged slow corner.
+# The final database, with fill. The hand-off views are written from it by
+# flow/handoff.mk.
 $(BUILD)/final.odb: $(HASH_DIR)/finish.hash | $(BUILD)/10_droute.odb
 	$(call run_stage,12_final,$(OPENROAD) $(FLOW)/finish.tcl)
-	$(call run_stage,12_liberty,$(OPENROAD) $(FLOW)/liberty.tcl)
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 GDS_LEFS := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(foreach sram,$(SRAMS),$(abspath $(BUILD)/sram/$(sram).lef))
@@ -160,7 +159,7 @@ FINAL_CHECKS := build/checks-final
 
 .PHONY: signoff
 signoff:
-	$(MAKE) gds
+	$(MAKE) gds handoff
 	@failed=""; \
 	signoff run -j 8 signoff/$(BLOCK).toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	$(MAKE) check-scan SCAN_DB=$(BUILD)/final.odb CHECKS_BUILD=$(FINAL_CHECKS) || failed="$$failed check-scan"; \
@@ -189,6 +188,7 @@ ci:
 # ---------------------------------------------------------------------------
 include model/model.mk
 -include checks/checks.mk
+include flow/handoff.mk
 
 .PHONY: model-test
 model-test:
