@@ -56,8 +56,8 @@ $(eval $(call content_hash,scan_replace,$(FLOW)/scan_replace.tcl $(FLOW_LIBRARY)
 $(eval $(call content_hash,place_global,$(FLOW)/place_global.tcl $(FLOW_LIBRARY) constraints/func.sdc,$(HASH_DIR)/scan_replace.hash))
 $(eval $(call content_hash,scan_stitch,$(FLOW)/scan_stitch.tcl $(FLOW_LIBRARY) constraints/func.sdc,$(HASH_DIR)/place_global.hash))
 $(eval $(call content_hash,place_detail,$(FLOW)/place_detail.tcl $(FLOW_LIBRARY) constraints/func.sdc,$(HASH_DIR)/scan_stitch.hash))
-$(eval $(call content_hash,cts,$(FLOW)/cts.tcl $(FLOW_LIBRARY) constraints/func.sdc,$(HASH_DIR)/place_detail.hash))
-$(eval $(call content_hash,route_global,$(FLOW)/route_global.tcl $(FLOW_LIBRARY) constraints/func.sdc,$(HASH_DIR)/cts.hash))
+$(eval $(call content_hash,cts,$(FLOW)/cts.tcl $(FLOW)/balance.tcl $(FLOW_LIBRARY) constraints/func.sdc,$(HASH_DIR)/place_detail.hash))
+$(eval $(call content_hash,route_global,$(FLOW)/route_global.tcl $(FLOW)/balance.tcl $(FLOW_LIBRARY) constraints/func.sdc,$(HASH_DIR)/cts.hash))
 $(eval $(call content_hash,route_detail,$(FLOW)/route_detail.tcl $(FLOW_LIBRARY),$(HASH_DIR)/route_global.hash))
 $(eval $(call content_hash,finish,$(FLOW)/finish.tcl $(FLOW_LIBRARY) constraints/func.sdc,$(HASH_DIR)/route_detail.hash))
 $(eval $(call content_hash,gds,scripts/stream_gds.py,$(HASH_DIR)/finish.hash))
@@ -175,13 +175,23 @@ signoff:
 # CONTINUOUS INTEGRATION
 # ---------------------------------------------------------------------------
 
+# The sign-off groups and the flow to placement share no files, so they run
+# side by side; the sign-off output is printed once both have ended.
+CI_SIGNOFF_LOG := build/signoff-ci.log
+
 .PHONY: ci
 ci:
 	$(MAKE) views
-	signoff run -j 8 signoff/$(BLOCK).toml --only lock,design,bench,mutants,coverage --out build/signoff-ci
-	$(MAKE) place
-	$(MAKE) early
-	$(MAKE) floorplan-rules
+	@mkdir -p build; failed=""; \
+	signoff run -j 6 signoff/$(BLOCK).toml --only lock,design,bench,mutants,coverage --out build/signoff-ci \
+		> $(CI_SIGNOFF_LOG) 2>&1 & checks=$$!; \
+	$(MAKE) place || failed="$$failed place"; \
+	$(MAKE) early || failed="$$failed early"; \
+	$(MAKE) floorplan-rules || failed="$$failed floorplan-rules"; \
+	wait $$checks || failed="$$failed signoff"; \
+	cat $(CI_SIGNOFF_LOG); \
+	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi; \
+	echo "ci: every step passed"
 
 # ---------------------------------------------------------------------------
 # MODELS AND OWN CHECKS

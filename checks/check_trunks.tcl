@@ -59,7 +59,8 @@ foreach port $clock_ports {
 
 # A trunk net feeds only clock buffers: the port net into the clock input
 # buffer, and every net from a buffer to the next buffer level. A net that
-# reaches a flop, a clock gate or an SRAM clock pin is a leaf.
+# reaches a flop, a clock gate or an SRAM clock pin is a leaf. Antenna diodes
+# do not count as loads, so a trunk net keeps its rule with one.
 set trunks {}
 set leaves 0
 dict for {net port} $clock_nets {
@@ -67,6 +68,7 @@ dict for {net port} $clock_nets {
     set trunk 1
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
+        if {[regexp {^sky130_fd_sc_hd__diode_} [[[$iterm getInst] getMaster] getName]]} continue
         incr loads
         if {![is_clock_buffer [[$iterm getInst] getMaster]]} {
             set trunk 0

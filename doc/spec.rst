@@ -27,7 +27,7 @@ Static IR drop                         3% per rail, 4 mW per SRAM macro
 Throughput                             one signal per cycle, 17 cycles per 16-signal frame
 Verdict latency                        at most 32 cycles from the last beat, 16-signal frames
 Cross pass                             every pending rule within 16 cycles of its frame's verdict
-Size                                   about 36,000 cells and nine SRAM macros
+Size                                   about 51,000 cells and nine SRAM macros (first estimate 36,000)
 =====================================  ==============================================================
 
 The aged corners are the kit's ss_100C_1v60 and ff_n40C_1v95 Liberty with every cell_rise and cell_fall value
@@ -179,7 +179,15 @@ Evaluator count
 
 The number of lanes is the block's size lever. The first synthesis of the full design counted 50,614 cells at one
 lane and 58,895 at two with the flow's delay-driven mapping, and 39,053 and 43,131 with area recovery. One lane
-is nearest the planned 36,000 either way, so ``EVALUATORS`` is 1. One lane still meets the cross pass.
+is nearest the first estimate of 36,000 either way, so ``EVALUATORS`` is 1. One lane still meets the cross pass.
+
+The planned size is therefore about 51,000 cells (50,804 at the frozen RTL, run r08), against the first estimate
+of 36,000. Two things account for the difference. The arithmetic of the scaler, the checks and the cross lane is
+mapped for delay, since at the aged slow corner a full adder takes about 1.2 ns, and that mapping gives about 30%
+more cells than area recovery, which misses timing in the dv subtract and the lane sum (run r01). And the design
+holds 11,052 flops against about 8,500 in the estimate, most of the difference in the rule registers (3,168
+flops against 1,840). The
+design is neither padded nor cut to reach a count, and it stays under the ceiling of 72,000 cells.
 
 Cross pass
 ~~~~~~~~~~
@@ -232,9 +240,9 @@ spc_axil          AXI4-Lite slave on ``clk_lite``, request and acknowledge toggl
 ================  ==============================================================================================
 
 Clock gates (``spc_clock_gate``, on ``sky130_fd_sc_hd__sdlclkp`` with ``scan_en`` as test enable) cover the payload
-buffers, rule registers, operand staging and slots, alert FIFO entries and idle cross lanes. No gate drives more
-than about 20 flops, so wide registers get several gates with the same enable and the gate is the last stage of
-the clock tree.
+buffers, rule registers, operand staging and slots, alert FIFO entries and idle cross lanes. The gate is the last
+stage of the clock tree, and the layout splits it into copies with the same enable, each next to at most five of
+its flops (see the clock tree section).
 
 Floorplan
 ---------
@@ -264,9 +272,37 @@ Clock tree, power and scan
 
 The clock trunks, from the root to the last buffer level, run on met3 and met4 with a double-width,
 double-spacing rule. Leaf nets use the default rule. Every sink, flop or SRAM clock pin, gets at most 3.5 ns of
-insertion delay and at most 0.6 ns of skew, in both clocks at every corner. The ``clk_lite`` tree is delayed to
-match ``clk_core``. The budget is five buffer stages after the port, each at most 0.66 ns at the aged corner with
-its slew under 0.5 ns, which gives 3.3 ns. Gates drive at most about 20 flops, so no buffer follows a gate.
+insertion delay and at most 0.6 ns of skew, in both clocks at every corner, and every register clock pin sees at
+most 150 ps of transition at tt_025C_1v80. The ``clk_lite`` tree is built the same way and delayed at its pin to
+match ``clk_core``.
+
+The leaf stage is sized for the transition limit first. The limit holds at the driver's pin with room for the
+routed wire's resistance, which added up to 40 ps at the far flops of run r08. From the kit's tt_025C_1v80 tables
+(rise transition, which is the slower edge):
+
+================================  ==================  ==================  =============================================
+Leaf cell                         Transition          Load for 150 ps     Leaf group
+================================  ==================  ==================  =============================================
+``clkbuf_16``                     50 ps at 28 fF,     about 135 fF        at most 10 flops or SRAM clock pins within
+                                  123 ps at 105 fF                        100 um (half perimeter), about 60 fF
+``sdlclkp_4`` (clock gate)        69 ps at 16 fF,     about 47 fF         at most 5 flops within 60 um, about 30 fF
+                                  164 ps at 52 fF
+================================  ==================  ==================  =============================================
+
+A flop clock pin is 1.8 to 2.4 fF and a leaf net's wire about 0.17 fF per um. The routed leaves of run r08 bear
+the sizing out: a ``clkbuf_16`` with 8 to 11 flops reached at most 124 ps, a gate with four or five flops at most
+138 ps, and a gate with eight flops 200 ps. At ss_100C_1v60_aged the same loads give about 0.15 ns and 0.2 ns,
+well inside the 0.5 ns clock transition limit. Leaf cells are never weakened to balance the tree.
+
+Above the leaves, six stages reach every region of the logic band through wires of equal length: an input
+buffer beside the clock pin, buffers at the band's centre, one for each column of regions (a region is a quarter
+of the band's width and half its height), buffers at each column's centre, one for each region, roots at each
+region's centre, taps at the centre of at most five branches within 350 um, and branches over at most eight leaf
+cells within 150 um. No cell drives more than about 0.3 pF, which keeps each stage at about 0.4 to 0.7 ns and
+its transition under 0.45 ns at the aged corner. The tree is balanced by delay in these stages only: a branch,
+tap, root or spine buffer whose sinks all arrive more than 0.25 ns ahead of the latest takes a weaker drive, down
+to a delay cell, as long as no sink becomes the latest. Seven stages at the aged corner give about 3.3 to 3.45 ns
+at the latest sink, inside the 3.5 ns limit.
 
 The SRAM address and mask pins carry a 0.04 ns transition limit in their Liberty that no cell meets. The flow uses
 a run-time copy of the SRAM view without it, the constraints apply 0.75 ns, and the sign-off configuration lists

@@ -40,6 +40,42 @@ set_global_routing_layer_adjustment met4 0.1
 global_route -congestion_iterations 50 -verbose \
     -congestion_report_file $report_dir/9_groute_congestion.rpt
 
+# BALANCE
+# The tree is balanced again on the global route's parasitics, which come
+# closer to the routed ones than the placement estimate: in run r09 the skew
+# was 0.57 ns after the tree stage and 0.69 ns on the global route. Clock
+# buffers only step down to narrower buffers here, so the placement stays
+# legal.
+set balance_window 0.25
+set balance_slew_limit 0.45
+set balance_estimate {estimate_parasitics -global_routing}
+set weaker {
+    sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__buf_12
+    sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_8
+    sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8
+    sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
+    sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2
+    sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1
+}
+source $flow_dir/lionrock_spc/balance.tcl
+estimate_parasitics -global_routing
+flow::report_clock_insertion $report_dir/9_groute_routed_insertion.txt
+balance_clock_tree {branch tap root column centre}
+flow::report_clock_insertion $report_dir/9_groute_balanced_insertion.txt
+puts [exec cat $report_dir/9_groute_routed_insertion.txt $report_dir/9_groute_balanced_insertion.txt]
+
+# TREE CELLS
+# The clock cells stay where the tree put them, so that the incremental
+# routes below do not take trunk nets again into a full met3 and met4, where
+# the global router drops them to met1 and met2 (run r08).
+set tree_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^clk_(core|lite)_[a-z]+_} [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+        lappend tree_cells $inst
+    }
+}
+
 # TIMING REPAIR
 # On the global route's parasitics, with the routes updated incrementally.
 estimate_parasitics -global_routing
@@ -56,10 +92,21 @@ global_route -end_incremental -congestion_report_file $report_dir/9_groute_conge
 
 # ANTENNAS
 # The SRAM pins carry a gate area in the run-time copy of their LEF, so the
-# nets into them are repaired too.
+# nets into them are repaired too. The diodes load their nets, so the design
+# is repaired again after them: in run r08 the worst transitions were on
+# diode pins (1.01 ns).
 set diode_cell sky130_fd_sc_hd__diode_2
 repair_antennas $diode_cell -iterations 5 -ratio_margin 30
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin 30 -cap_margin 20
+set_placement_padding -masters $tie_cell -left 1 -right 1
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/9_groute_congestion_diodes.rpt
 check_antennas -report_file $report_dir/9_groute_antennas.txt
+foreach inst $tree_cells {
+    $inst setPlacementStatus PLACED
+}
 
 check_placement -verbose
 global_connect
