@@ -40,30 +40,6 @@ set_global_routing_layer_adjustment met4 0.1
 global_route -congestion_iterations 50 -verbose \
     -congestion_report_file $report_dir/9_groute_congestion.rpt
 
-# BALANCE
-# The tree is balanced again on the global route's parasitics, which come
-# closer to the routed ones than the placement estimate: in run r09 the skew
-# was 0.57 ns after the tree stage and 0.69 ns on the global route. Clock
-# buffers only step down to narrower buffers here, so the placement stays
-# legal.
-set balance_window 0.25
-set balance_slew_limit 0.45
-set balance_estimate {estimate_parasitics -global_routing}
-set weaker {
-    sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__buf_12
-    sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_8
-    sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8
-    sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
-    sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2
-    sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1
-}
-source $flow_dir/lionrock_spc/balance.tcl
-estimate_parasitics -global_routing
-flow::report_clock_insertion $report_dir/9_groute_routed_insertion.txt
-balance_clock_tree {branch tap root column centre}
-flow::report_clock_insertion $report_dir/9_groute_balanced_insertion.txt
-puts [exec cat $report_dir/9_groute_routed_insertion.txt $report_dir/9_groute_balanced_insertion.txt]
-
 # TREE CELLS
 # The clock cells stay where the tree put them, so that the incremental
 # routes below do not take trunk nets again into a full met3 and met4, where
