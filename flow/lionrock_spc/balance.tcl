@@ -1,4 +1,5 @@
-# Clock tree balancing by delay above the leaf cells. The caller sets weaker (each master and its next
+# Clock tree balancing by delay above the leaf cells, shared by the tree and
+# the global route stages. The caller sets weaker (each master and its next
 # weaker drive), balance_window, balance_slew_limit and balance_estimate
 # (the command that estimates parasitics).
 
