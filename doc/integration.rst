@@ -3,8 +3,8 @@ Lionrock-SPC integration notes
 
 Lionrock-SPC is delivered as one hardened block, ``lionrock_spc``, on sky130hd. The die is 2945.38 x 1980.16 um.
 Signals route on met1 to met4 inside it, and met5 carries only its power straps, so the top can route met5 over
-the block between the straps. The figures in this note come from run r08 (RTL of commit 5c96f41), which is not
-signed off. The release run will replace them.
+the block between the straps. Release 1.0 is the layout of run r08 (RTL of commit 5c96f41), which is not signed
+off, and the figures in this note come from that run.
 
 Views
 -----

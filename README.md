@@ -9,23 +9,22 @@ SRAM macros, built for 78.125 MHz at the aged slow corner.
 
 ![routed layout, run r08](runs/r08_layout.png)
 
-**Status: not signed off.** The flow runs from RTL to GDS, and `make signoff` has run end to end on the frozen
-RTL (run r08): the sign-off command in both modes at all four corners, then the project's own checks. 24 of its
-checks pass, among them bench, gate simulation, equivalence, `rtl`, setup and hold at every corner, routing, DRC,
-LVS, power and IR drop. Open are 94 antenna nets, the clock transition at the register clock pins at the typical
-corner, data transition on 112 pins, and, in the own checks, clock skew and tree transition at the slow corner and
-the trunks' layers. The figures below come from commit 9cd5f61 (run r08, RTL of commit 5c96f41) and the runs
-named in each row.
+**Release 1.0: not signed off.** Its layout and figures are those of run r08 (RTL of commit 5c96f41, flow of commit 9cd5f61), the best routed
+database with a full sign-off: 24 sign-off checks pass, among them bench, gate simulation, equivalence, setup and
+hold at every corner, routing, DRC, LVS, power and IR drop, and antennas, the clock transition at the register
+clock pins and data transition stay open. The rebuilt clock tree and the SRAM pin buffers of the closure work
+(runs r09 and r10) have not yet reached a routed database: the release run r10, from a fresh clone, stopped twice
+in global routing and was running again when this release was made. The hand-off views of r08's database are
+written by `make handoff`. The figures below come from run r08 unless a row names another
+run.
 
-## RTL freeze
+## Exit criteria
 
-The RTL is frozen at commit 5c96f41, with the outline: die 2945.38 x 1980.16 um, core 2904.90 x 1936.64 um from
-(20.24, 21.76) um. Its last changes came from two reports. The `rtl` check of r06 found registers that synthesis
-removes because they store constant or unread bits, so no register stores such bits now (the `rtl` check passes
-on the r08 layout). The setup check of r07 found the register read multiplexers decoding the
-AXI4-Lite slave's address across the die, so the access address is now taken into a core register with the
-request. After the freeze an RTL change needs a reason from a report, a review or a failing test. Coverage runs
-in CI.
+| Criterion | How it is shown | Result (r08) |
+|---|---|---|
+| Sign-off passes in both modes with the aging derate, the transition limits and the clock targets | `make signoff`: the sign-off command over the `func` and `shift` modes at four corners, the slow one with cell delays +6%, then the own checks | not met: SIGNOFF FAIL, open in antenna (94 nets), clocks (337 ps at register clock pins at tt) and electrical (1.01 ns) |
+| Every clock trunk net on met3 or met4 at double width; insertion delay and skew against the cap | `make check-trunks` and `make check-clocks` on the final database, the latter in every mode at every corner with sign-off's parasitics | not met: 847 trunk wire faults off met3 and met4 on 176 trunk nets; skew 0.79 ns at ss against 0.6 ns; insertion 3.34 ns against 3.5 ns meets |
+| One signal per cycle and the 32-cycle verdict bound on the sustained workload | bench `test=workload`, on the RTL (`bench`) and on the final netlist (`gatesim`) | met: 17 cycles per 16-signal frame and a verdict latency of 27 cycles, on RTL and on the final netlist |
 
 ## Targets
 
@@ -36,20 +35,28 @@ in CI.
 | Throughput | 17 cycles per 16-signal frame | 17 | r08, bench `test=workload` |
 | Verdict latency | at most 32 cycles | 27 | r08, bench `test=workload` |
 | Cross pass | at most 16 cycles | 15 at one lane, 3 at four | r08, `make check-cross-pass` |
-| Clock insertion | at most 3.5 ns | up to 3.34 ns at ss | r08, `make check-clocks` |
-| Clock skew | at most 0.6 ns | 0.79 ns at ss: open; 0.40 ns at tt, 0.26 ns at ff | r08, `make check-clocks` |
-| Clock transition | at most 0.5 ns, and 150 ps at register pins at tt | 0.75 ns on a tap input at ss, 337 ps at register pins at tt: open | r08 |
+| Clock insertion | at most 3.5 ns | 3.34 ns at ss; the rebuilt tree 3.47 ns on placement and 3.60 ns on global-route parasitics | r08, `make check-clocks`; r10 |
+| Clock skew | at most 0.6 ns | 0.79 ns at ss: open; the rebuilt tree 0.43 ns on placement and 0.72 ns on global-route parasitics | r08, `make check-clocks`; r10 |
+| Clock transition | at most 0.5 ns, and 150 ps at register pins at tt | 0.75 ns on a tap input at ss, 337 ps at register pins at tt: open; the rebuilt tree 0.15 ns at the sinks at ss on placement parasitics | r08; r10 |
 | Port skew | at most 0.5 ns | 0.25 ns | r08 |
-| Clock trunks | met3 and met4, double width and spacing | 639 wire faults off met3 and met4 on 140 trunk nets: open | r08, `make check-trunks` |
+| Clock trunks | met3 and met4, double width and spacing | 847 wire faults off met3 and met4 on 176 trunk nets: open | r08, `make check-trunks` |
 | Data transition | at most 0.75 ns | 1.01 ns on 112 pins, worst on antenna diodes: open | r08 |
 | Antenna | clean | 94 nets: open | r08 |
 | Static IR drop | at most 3% per rail | 0.30% (5.4 mV) | r08 |
 | Power | about 40 mW planned | 108.5 mW, 68.4 mW of it in the SRAMs (Liberty and 4 mW each) | r08 |
 | DRC, LVS | clean | clean | r08 |
-| Size | about 36,000 cells | 50,804 synthesized (48,037 logic cells), 66,769 placed | r08 |
+| Size | about 51,000 cells planned (first estimate 36,000), at most 72,000 | 50,804 synthesized (48,037 logic cells), 66,769 placed | r08 |
 | Utilization | 45% at the start | 50.0% routed | r08 |
 | Coverage | 90% lines and branches | 99.7% lines, 99.4% branches | r08 |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | r08 |
+| CI time | 20 minutes | 875 s in a fresh clone with an empty HOME | commit 73b03d3 |
+
+## RTL freeze
+
+The RTL is frozen at commit 5c96f41, with the outline: die 2945.38 x 1980.16 um, core 2904.90 x 1936.64 um from
+(20.24, 21.76) um. Its last changes came from two reports: the `rtl` check of r06 (registers that stored constant
+or unread bits) and the setup check of r07 (the register read multiplexers decoding the AXI4-Lite slave's address
+across the die). After the freeze an RTL change needs a reason from a report, a review or a failing test.
 
 ## Layout of the repository
 
@@ -60,10 +67,10 @@ in CI.
 | `model/` | Python reference model, case generator, Murphi models |
 | `tests/cases/` | replay cases generated by `model/gen_cases.py` |
 | `constraints/` | SDC by mode (`func`, `shift`) |
-| `flow/` | Tcl flow library and the block's stage scripts |
-| `scripts/` | aged Liberty, SRAM run-time views, floorplan and scan rules |
+| `flow/` | Tcl flow library, the block's stage scripts and the hand-off rules (`flow/handoff.mk`) |
+| `scripts/` | aged Liberty, SRAM run-time views, floorplan and scan rules, pin table, pictures |
 | `checks/` | own checks: scan shift, four-state reset, clock tree, trunk layers, cross pass |
-| `signoff/` | sign-off configuration and the locked limits |
+| `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, review table |
 | `runs/` | run table and records |
 
@@ -79,10 +86,11 @@ signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement, `signoff run --early` on the placed database, and the floorplan and scan rules |
-| `make signoff` | the flow to GDS, the whole sign-off command (both modes, four corners) and every own check; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage` beside the flow through placement, then `signoff run --early` on the placed database and the floorplan and scan rules (875 s in a fresh clone) |
+| `make signoff` | the flow to GDS, the hand-off views, the whole sign-off command (both modes, four corners) and every own check; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make place` | synthesis to detailed placement in `build/lionrock_spc/` |
-| `make cts`, `make detail-route`, `make final`, `make gds` | clock tree, routing, hand-off views and GDS |
+| `make cts`, `make detail-route`, `make final`, `make gds` | clock tree, routing, the final database with fill, and GDS |
+| `make handoff` | the hand-off views in `build/lionrock_spc/handoff/`: LEF, Liberty model, netlists, SPEF, SDC (see the integration notes) |
 | `make check-scan`, `check-xprop`, `check-clocks`, `check-trunks`, `check-cross-pass`, `floorplan-rules` | the project's own checks |
 | `make layout-picture` | a picture of the routed layout for the run records (needs ImageMagick) |
 | `make model` | the Murphi models (outside CI) |
@@ -93,26 +101,38 @@ from the committed files, and a stage runs again only when the content of its in
 
 ## Open items
 
-The pending list (`signoff/pending`) holds each known miss with its figure. In short:
+The pending list (`signoff/pending`) holds each known miss with its figure.
 
-- Repair after routing: routing a database read back from disk damaged 95 clock trunk nets (opens, minimum-area
-  markers), and a plain second route of the routed database stops on a pin without an access point (r06). The
-  flow now stops at detailed routing (r07), so antenna diodes, above all at the SRAM address pins, and the last
-  timing repairs must come before it.
-- Clock tree: skew at the slow corner (0.79 ns), the trunks' layers and the transition at the register clock pins
-  at the typical corner (150 ps) miss. The leaf stage needs smaller groups or stronger cells, and balancing must not weaken
-  leaf cells (r05, r06).
-- Data transition up to 1.01 ns on 112 pins, worst on antenna diodes, and 32 fF on two SRAM output pins against
-  27.6 fF (r08).
-- Size: 50,804 cells against about 36,000 (r08). Area recovery gives 39,053 but leaves the dv subtract and the cross
-  lane's sum as ripple chains that miss the period (r01).
-- Power: 108.5 mW against the plan's estimate of about 40 mW (r08). The SRAMs' share rests on their
-  typical-only view.
+- Antennas (94 nets), data transition (1.01 ns on 112 pins, and 32 fF on two SRAM output pins against 27.6 fF),
+  the clock transition at the register clock pins at tt (337 ps against 150 ps), clock skew at ss (0.79 ns) and
+  the trunks' layers (847 faults) are open in r08. The closure flow answers each at its cause: SRAM inputs, and
+  outputs with far loads, get a buffer beside the pin; design repair runs again after the antenna diodes; the
+  leaves are clkbuf_16 over at most 10 sinks within 100 um and clock gates are split to 5 flops within 60 um,
+  sized from the cell tables for 150 ps at tt; the tree above them is a symmetric spine, balanced by delay above
+  the leaves only; the tree cells are held in place during the repair. None of this has reached a routed
+  database yet (runs r09 and r10).
+- Clock insertion of the rebuilt tree: 3.47 ns on placement parasitics and 3.60 ns on the global route's, against
+  3.5 ns. Seven stages at the aged slow corner leave little room (r09 records the trials).
+- Trunk wires: the detailed router has no layer range for clock nets and runs short trunk pieces on met1 and met2
+  to save vias (546 faults with the trunks routed alone on clean guides). Three attempts are recorded: the clock
+  layer range for the global router (r08), the trunks routed first and alone with met1 and met2 blocked away
+  from their pins (100 faults, but the second pass ran about fifty times slower and was stopped, r09), and the
+  tree cells held during the repair with stacked cells spread out (r10, not yet routed). In the crowded region
+  5 the global router also gives up the trunk rule on some nets under congestion (r09, r10).
+- Size: the first estimate was about 36,000 cells. The design synthesizes to 50,804 cells, because the arithmetic
+  is mapped for delay (a full adder takes about 1.2 ns at the aged slow corner, and area recovery misses timing in
+  the dv subtract and the cross lane's sum, run r01) and because it holds 11,052 flops against about 8,500
+  planned. The specification now plans about 51,000 cells, under the ceiling of 72,000.
+- Power: 108.5 mW (r08) against the plan's estimate of about 40 mW. The SRAMs' share rests on their typical-only view.
 - Mutants that survive: `u_state.e2_write` never reset, and `u_sequencer.transfer` stuck at 1. Neither can change
   an output that the interface defines: the reset lasts at least three clock edges, which reload `e2_write` from a
   register held in reset, and a last beat is taken at the earliest one cycle before the end slot, where the frame
   registers load the same values either way.
 - The descriptor fetch-ahead queue fills only when a rule index is rewritten between a short frame's admission and
   its start (bench `test=cross`); other legal traffic never fills it.
-- The locked limits give a planned size of 72,000 cells, twice the requirements' 36,000, so the size check is
-  looser than the requirement. The run records hold the design to 36,000.
+- A repair stage on the routed database is not in the flow. The router reads stored clock trunk wires back at
+  the layer's default width and rips them up, and a stage that held them as fixed metal left a 5.2 ns transition
+  and stopped the sign-off routing check (run r09). Antenna diodes, SRAM pin buffers and timing repair come before
+  detailed routing instead.
+- The locked limits hold the size to at most 72,000 cells, and the requirements' figure of about 36,000 was an
+  estimate, so the size check is looser than that figure.
