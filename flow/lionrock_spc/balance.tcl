@@ -1,7 +1,6 @@
-# Clock tree balancing by delay above the leaf cells, shared by the tree and
-# the global route stages. The caller sets weaker (each master and its next
-# weaker drive), balance_window, balance_slew_limit and balance_estimate
-# (the command that estimates parasitics).
+# Clock tree balancing by delay above the leaf cells. The caller sets weaker
+# (each master and its next weaker drive), balance_window, balance_slew_limit
+# and balance_estimate (the command that estimates parasitics).
 
 proc clock_output {inst} {
     foreach pin {X GCLK} {
