@@ -301,8 +301,9 @@ region's centre, taps at the centre of at most five branches within 350 um, and 
 cells within 150 um. No cell drives more than about 0.3 pF, which keeps each stage at about 0.4 to 0.7 ns and
 its transition under 0.45 ns at the aged corner. The tree is balanced by delay in these stages only: a branch,
 tap, root or spine buffer whose sinks all arrive more than 0.25 ns ahead of the latest takes a weaker drive, down
-to a delay cell, as long as no sink becomes the latest. Seven stages at the aged corner give about 3.3 to 3.45 ns
-at the latest sink, inside the 3.5 ns limit.
+to a delay cell, as long as no sink becomes the latest. Seven stages at the aged corner give 3.47 ns at the latest
+sink on placement parasitics, and 3.60 ns on the global route's (run r10), so the 3.5 ns limit is not yet met by
+this tree.
 
 The SRAM address and mask pins carry a 0.04 ns transition limit in their Liberty that no cell meets. The flow uses
 a run-time copy of the SRAM view without it, the constraints apply 0.75 ns, and the sign-off configuration lists

@@ -14,8 +14,8 @@ HANDOFF_COMPARE := $(BUILD)/reports/handoff_model_compare.txt
 $(eval $(call content_hash,handoff_spef,$(FLOW)/handoff_spef.tcl $(FLOW)/setup.tcl,$(HASH_DIR)/finish.hash))
 $(eval $(call content_hash,handoff_layout,$(FLOW)/handoff_layout.tcl $(FLOW)/setup.tcl,$(HASH_DIR)/finish.hash))
 $(eval $(call content_hash,handoff_sdc,$(FLOW)/handoff_sdc.tcl $(FLOW_LIBRARY) constraints/func.sdc constraints/shift.sdc,$(HASH_DIR)/handoff_spef.hash))
-$(eval $(call content_hash,handoff_model,$(FLOW)/handoff_model.tcl $(FLOW)/setup.tcl constraints/func.sdc,$(HASH_DIR)/handoff_spef.hash))
-$(eval $(call content_hash,handoff_compare,$(FLOW)/handoff_compare.tcl,$(HASH_DIR)/handoff_model.hash))
+$(eval $(call content_hash,handoff_model,$(FLOW)/handoff_model.tcl $(FLOW_LIBRARY) constraints/func.sdc,$(HASH_DIR)/handoff_spef.hash))
+$(eval $(call content_hash,handoff_compare,$(FLOW)/handoff_compare.tcl $(FLOW_LIBRARY) constraints/func.sdc,$(HASH_DIR)/handoff_model.hash))
 
 $(HANDOFF_DIR)/$(BLOCK)_rc_%.spef: $(HASH_DIR)/handoff_spef.hash | $(BUILD)/final.odb
 	$(call run_stage,14_spef_$*,HANDOFF_RC=$* $(OPENROAD) $(FLOW)/handoff_spef.tcl)

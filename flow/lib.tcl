@@ -267,3 +267,35 @@ proc flow::report_clock_insertion {path} {
     puts $channel [format "%-10s %7s %9.3f %9s %9.3f %9.3f" all "" $all_min "" $all_max [expr {$all_max - $all_min}]]
     close $channel
 }
+
+# HAND-OFF
+# A session with the aged slow corner alone and the final database: with
+# several corners loaded, a timing model mixes their clock-to-output delays.
+proc flow::read_slow_session {spef} {
+    global thread_count tech_lef cell_lef sram_lefs slow_lib sram_libs build_dir
+    set_thread_count $thread_count
+    read_lef $tech_lef
+    read_lef $cell_lef
+    foreach lef $sram_lefs {
+        read_lef $lef
+    }
+    read_liberty $slow_lib
+    foreach lib $sram_libs {
+        read_liberty $lib
+    }
+    read_db $build_dir/final.odb
+    read_spef $spef
+}
+
+# Moves a view written to PATH.tmp to PATH with a first line naming its
+# generator.
+proc flow::write_with_header {path header} {
+    set channel [open $path.tmp r]
+    set text [read $channel]
+    close $channel
+    set channel [open $path w]
+    puts $channel $header
+    puts -nonewline $channel $text
+    close $channel
+    file delete $path.tmp
+}

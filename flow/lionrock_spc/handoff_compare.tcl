@@ -1,4 +1,5 @@
 source [file dirname [info script]]/setup.tcl
+source $flow_dir/lib.tcl
 
 set handoff_dir $build_dir/handoff
 set model $handoff_dir/${block}_ss_100C_1v60_aged.lib
@@ -89,18 +90,7 @@ foreach prefix $interfaces {
 # SESSION
 # The aged slow corner alone with the rc max parasitics and the functional
 # SDC as signed off, driver included.
-set_thread_count $thread_count
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $sram_lefs {
-    read_lef $lef
-}
-read_liberty $slow_lib
-foreach lib $sram_libs {
-    read_liberty $lib
-}
-read_db $build_dir/final.odb
-read_spef $handoff_dir/${block}_rc_max.spef
+flow::read_slow_session $handoff_dir/${block}_rc_max.spef
 set ::clock_tree_built 1
 source $func_sdc
 set_propagated_clock [all_clocks]

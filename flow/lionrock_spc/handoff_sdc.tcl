@@ -20,12 +20,5 @@ set_propagated_clock [all_clocks]
 
 set view $handoff_dir/${block}_$mode.sdc
 write_sdc -no_timestamp $view.tmp
-set channel [open $view.tmp r]
-set text [read $channel]
-close $channel
-set channel [open $view w]
-puts $channel "# Written by flow/lionrock_spc/handoff_sdc.tcl from constraints/$mode.sdc"
-puts -nonewline $channel $text
-close $channel
-file delete $view.tmp
+flow::write_with_header $view "# Written by flow/lionrock_spc/handoff_sdc.tcl from constraints/$mode.sdc"
 puts "handoff: wrote ${block}_$mode.sdc"
