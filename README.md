@@ -9,14 +9,14 @@ SRAM macros, built for 78.125 MHz at the aged slow corner.
 
 ![routed layout, run r08](runs/r08_layout.png)
 
-**Release 1.0: not signed off.** Its layout and figures are those of run r08 (RTL of commit 5c96f41, flow of commit 9cd5f61), the best routed
-database with a full sign-off: 24 sign-off checks pass, among them bench, gate simulation, equivalence, setup and
+**Release 1.0: not signed off.** Its layout and figures are those of run r08 (RTL of commit 5c96f41, flow of
+commit 9cd5f61), the best routed database with a full sign-off: 24 sign-off checks pass, among them bench, gate simulation, equivalence, setup and
 hold at every corner, routing, DRC, LVS, power and IR drop, and antennas, the clock transition at the register
 clock pins and data transition stay open. The rebuilt clock tree and the SRAM pin buffers of the closure work
 (runs r09 and r10) have not yet reached a routed database: the release run r10, from a fresh clone, stopped twice
 in global routing and was running again when this release was made. The hand-off views of r08's database are
-written by `make handoff`. The figures below come from run r08 unless a row names another
-run.
+written by `make handoff` (`runs/release_1_0.rst`). The figures below come from run r08 unless a row names
+another run.
 
 ## Exit criteria
 
@@ -24,7 +24,7 @@ run.
 |---|---|---|
 | Sign-off passes in both modes with the aging derate, the transition limits and the clock targets | `make signoff`: the sign-off command over the `func` and `shift` modes at four corners, the slow one with cell delays +6%, then the own checks | not met: SIGNOFF FAIL, open in antenna (94 nets), clocks (337 ps at register clock pins at tt) and electrical (1.01 ns) |
 | Every clock trunk net on met3 or met4 at double width; insertion delay and skew against the cap | `make check-trunks` and `make check-clocks` on the final database, the latter in every mode at every corner with sign-off's parasitics | not met: 847 trunk wire faults off met3 and met4 on 176 trunk nets; skew 0.79 ns at ss against 0.6 ns; insertion 3.34 ns against 3.5 ns meets |
-| One signal per cycle and the 32-cycle verdict bound on the sustained workload | bench `test=workload`, on the RTL (`bench`) and on the final netlist (`gatesim`) | met: 17 cycles per 16-signal frame and a verdict latency of 27 cycles, on RTL and on the final netlist |
+| One signal per cycle and the 32-cycle verdict bound on the sustained workload | bench `test=workload`, on the RTL (`bench`) and on the final netlist (`gatesim`) | met: 17 cycles per 16-signal frame and a verdict latency of 27 cycles on the RTL; the bench also passes on the final netlist (`gatesim`) |
 
 ## Targets
 
