@@ -77,11 +77,11 @@ global_route -congestion_iterations 50 -verbose \
 set diode_cell sky130_fd_sc_hd__diode_2
 repair_antennas $diode_cell -iterations 5 -ratio_margin 30
 estimate_parasitics -global_routing
+global_route -start_incremental
 repair_design -slew_margin 30 -cap_margin 20
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
-global_route -congestion_iterations 50 -verbose \
-    -congestion_report_file $report_dir/9_groute_congestion_diodes.rpt
+global_route -end_incremental -congestion_report_file $report_dir/9_groute_congestion_diodes.rpt
 check_antennas -report_file $report_dir/9_groute_antennas.txt
 foreach inst $tree_cells {
     $inst setPlacementStatus PLACED
