@@ -73,7 +73,9 @@ global_route -congestion_iterations 50 -verbose \
 # The SRAM pins carry a gate area in the run-time copy of their LEF, so the
 # nets into them are repaired too. The diodes load their nets, so the design
 # is repaired again after them: in run r08 the worst transitions were on
-# diode pins (1.01 ns).
+# diode pins (1.01 ns). This repair keeps the incremental route, since
+# after the antenna repair's own routes repair_design refused the estimate
+# of a full route (EST-0104, run r10).
 set diode_cell sky130_fd_sc_hd__diode_2
 repair_antennas $diode_cell -iterations 5 -ratio_margin 30
 estimate_parasitics -global_routing
