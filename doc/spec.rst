@@ -241,8 +241,8 @@ spc_axil          AXI4-Lite slave on ``clk_lite``, request and acknowledge toggl
 
 Clock gates (``spc_clock_gate``, on ``sky130_fd_sc_hd__sdlclkp`` with ``scan_en`` as test enable) cover the payload
 buffers, rule registers, operand staging and slots, alert FIFO entries and idle cross lanes. The gate is the last
-stage of the clock tree, and the layout splits it into copies with the same enable, each next to at most five of
-its flops (see the clock tree section).
+stage of the clock tree, and the layout splits it into copies with the same enable, each next to its flops (see
+the clock tree section).
 
 Floorplan
 ---------
@@ -276,9 +276,14 @@ insertion delay and at most 0.6 ns of skew, in both clocks at every corner, and 
 most 150 ps of transition at tt_025C_1v80. The ``clk_lite`` tree is built the same way and delayed at its pin to
 match ``clk_core``.
 
-The leaf stage is sized for the transition limit first. The limit holds at the driver's pin with room for the
-routed wire's resistance, which added up to 40 ps at the far flops of run r08. From the kit's tt_025C_1v80 tables
-(rise transition, which is the slower edge):
+The release's tree (run r08) has five stages after the port: input buffers beside the clock pin, roots at the
+band's centre, taps, branches, and a last stage of clock gates and clkbuf_4 cells over up to 16 flops within 150
+um. Gates are split to at most 12 flops within 150 um. It is balanced by weakening cells down to delay cells, the
+leaves too, and it misses the transition at the register clock pins (337 ps at tt) and the skew (0.79 ns at ss).
+
+The next tree sizes the leaf stage for the transition limit first. The limit holds at the driver's pin with room
+for the routed wire's resistance, which added up to 40 ps at the far flops of run r08. From the kit's
+tt_025C_1v80 tables (rise transition, which is the slower edge):
 
 ================================  ==================  ==================  =============================================
 Leaf cell                         Transition          Load for 150 ps     Leaf group
@@ -292,18 +297,14 @@ Leaf cell                         Transition          Load for 150 ps     Leaf g
 A flop clock pin is 1.8 to 2.4 fF and a leaf net's wire about 0.17 fF per um. The routed leaves of run r08 bear
 the sizing out: a ``clkbuf_16`` with 8 to 11 flops reached at most 124 ps, a gate with four or five flops at most
 138 ps, and a gate with eight flops 200 ps. At ss_100C_1v60_aged the same loads give about 0.15 ns and 0.2 ns,
-well inside the 0.5 ns clock transition limit. Leaf cells are never weakened to balance the tree.
+well inside the 0.5 ns clock transition limit. Leaf cells are not weakened to balance the tree.
 
-Above the leaves, six stages reach every region of the logic band through wires of equal length: an input
-buffer beside the clock pin, buffers at the band's centre, one for each column of regions (a region is a quarter
-of the band's width and half its height), buffers at each column's centre, one for each region, roots at each
-region's centre, taps at the centre of at most five branches within 350 um, and branches over at most eight leaf
-cells within 150 um. No cell drives more than about 0.3 pF, which keeps each stage at about 0.4 to 0.7 ns and
-its transition under 0.45 ns at the aged corner. The tree is balanced by delay in these stages only: a branch,
-tap, root or spine buffer whose sinks all arrive more than 0.25 ns ahead of the latest takes a weaker drive, down
-to a delay cell, as long as no sink becomes the latest. Seven stages at the aged corner give 3.47 ns at the latest
-sink on placement parasitics, and 3.60 ns on the global route's (run r10), so the 3.5 ns limit is not yet met by
-this tree.
+Above the leaves, that tree reaches every region of the logic band through a symmetric spine of input, centre and
+column buffers, with roots near each region's centre, taps and branches, and it is balanced by delay above the
+leaves only. On placement parasitics it gave 0.15 ns at the sinks, 0.43 ns of skew and 3.47 ns at the latest
+sink, and on the global route's 0.72 ns and 3.60 ns (run r10), so its upper stages still need work before it can
+replace the release's tree. Runs r09 and r10 record it; its flow is kept apart from the release's until it has
+been routed and signed off.
 
 The SRAM address and mask pins carry a 0.04 ns transition limit in their Liberty that no cell meets. The flow uses
 a run-time copy of the SRAM view without it, the constraints apply 0.75 ns, and the sign-off configuration lists

@@ -3,8 +3,8 @@ r10: release run of the rebuilt tree, stopped in global routing
 
 ``make signoff SIGNOFF_ARGS=--record`` ran in a fresh clone of commit 73b03d3 with an empty build folder. It is
 the flow of the closure work: SRAM pin buffers at placement, the rebuilt clock tree, design repair after the
-antenna diodes and the tree cells held during the repair after the tree. It stopped twice in the global route
-stage and was started a third time in the same clone after each fix. No sign-off figure of this layout exists
+antenna diodes and the tree cells held during the repair after the tree. It stopped in the global route stage,
+was started again in the same clone after each fix, and stopped there three times. No sign-off figure of this layout exists
 at the time of this record.
 
 Stages that ran
@@ -63,8 +63,23 @@ route that followed gave up the trunk rule on 12 nets in region 5, where the log
 Commit 0b2657d routes the block again in full after each repair, as the first global route did, which reached 0
 overflow with every trunk rule kept. The third start ran from the global route.
 
+Third stop: the repair after the antenna diodes
+-----------------------------------------------
+
+The full route after the timing repair ended, with the trunk rule given up on 17 nets in region 5. The antenna
+repair then inserted 3,640, 967 and 307 diodes in its first rounds, with routes of its own, and the repair after
+the diodes stopped on the estimate of the full route::
+
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clk_core_root_5_7_out
+   [ERROR EST-0104] inconsistent parasitics state
+   Error: route_global.tcl, 80 EST-0104
+
+By then 32 trunk nets had lost their rule. Commit c7dab78, on the branch ``closure``, keeps the incremental route
+for that repair, as in the global route of run r09, which passed it; it has not run. The third start ended at
+11:37 after 61 minutes in the global route stage, and the session's time did not allow another.
+
 Not run
 -------
 
-At the time of this record the third start had not reached detailed routing. Sign-off, the hand-off views and the
-own checks of this layout have not run, so the release figures in the README stay those of run r08.
+Detailed routing, sign-off, the hand-off views and the own checks of this layout. The release figures stay
+those of run r08, and the flow of the release commit is r08's.

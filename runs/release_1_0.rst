@@ -3,9 +3,9 @@ Release 1.0
 
 Release 1.0 of ``lionrock_spc`` is the layout of run r08: RTL of commit 5c96f41, laid out by the flow of commit
 9cd5f61 and judged by ``make signoff SIGNOFF_ARGS=--record`` (``runs/r08_frozen_rtl.rst``). It is not signed off.
-The release run of the closure flow, r10, started from a fresh clone with an empty build folder but stopped twice
-in global routing (``runs/r10_release_attempt.rst``), so the release goes ahead from r08's database, the best
-routed one with a full sign-off. ``runs/signoff.csv`` holds r08's figures.
+The release run of the closure flow, r10, started from a fresh clone with an empty build folder but stopped three
+times in global routing (``runs/r10_release_attempt.rst``), so the release goes ahead from r08's database, the
+best routed one with a full sign-off, and the release commit carries r08's flow. ``runs/signoff.csv`` holds r08's figures.
 
 Verdict
 -------
@@ -68,6 +68,7 @@ the full table.
 Not done
 --------
 
-* A release run from a fresh clone that reaches sign-off: r10 stopped in global routing.
+* A release run from a fresh clone that reaches sign-off: r10 stopped in global routing, and r08's flow was not
+  run again from a fresh clone in this release.
 * ``signoff run --release``: not run, since items are open.
 * The hand-off views were written outside ``make signoff``, from a copy of r08's database.

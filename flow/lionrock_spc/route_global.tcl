@@ -40,24 +40,10 @@ set_global_routing_layer_adjustment met4 0.1
 global_route -congestion_iterations 50 -verbose \
     -congestion_report_file $report_dir/9_groute_congestion.rpt
 
-# TREE CELLS
-# The clock cells stay where the tree put them, so that the incremental
-# routes below do not take trunk nets again into a full met3 and met4, where
-# the global router drops them to met1 and met2 (run r08).
-set tree_cells {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {^clk_(core|lite)_[a-z]+_} [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus FIRM
-        lappend tree_cells $inst
-    }
-}
-
 # TIMING REPAIR
-# On the global route's parasitics. The block is routed again in full after
-# each repair: in incremental mode the router gave up the trunk rule on 12
-# nets in the crowded region 5 and then stopped with GRT-0183 (heap underflow)
-# on clk_core_tap_5_49_out (run r10).
+# On the global route's parasitics, with the routes updated incrementally.
 estimate_parasitics -global_routing
+global_route -start_incremental
 # The slew margin leaves room for the longer routed wires and the antenna
 # diodes that come after; the hold margin for the routed parasitics, which
 # took 0.05 ns more at the fast corners than the global route's (run r04).
@@ -66,28 +52,14 @@ repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.1
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
-global_route -congestion_iterations 50 -verbose \
-    -congestion_report_file $report_dir/9_groute_congestion_repaired.rpt
+global_route -end_incremental -congestion_report_file $report_dir/9_groute_congestion_incremental.rpt
 
 # ANTENNAS
 # The SRAM pins carry a gate area in the run-time copy of their LEF, so the
-# nets into them are repaired too. The diodes load their nets, so the design
-# is repaired again after them: in run r08 the worst transitions were on
-# diode pins (1.01 ns). This repair keeps the incremental route, since
-# after the antenna repair's own routes repair_design refused the estimate
-# of a full route (EST-0104, run r10).
+# nets into them are repaired too.
 set diode_cell sky130_fd_sc_hd__diode_2
 repair_antennas $diode_cell -iterations 5 -ratio_margin 30
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design -slew_margin 30 -cap_margin 20
-set_placement_padding -masters $tie_cell -left 1 -right 1
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/9_groute_congestion_diodes.rpt
 check_antennas -report_file $report_dir/9_groute_antennas.txt
-foreach inst $tree_cells {
-    $inst setPlacementStatus PLACED
-}
 
 check_placement -verbose
 global_connect

@@ -12,9 +12,10 @@ SRAM macros, built for 78.125 MHz at the aged slow corner.
 **Release 1.0: not signed off.** Its layout and figures are those of run r08 (RTL of commit 5c96f41, flow of
 commit 9cd5f61), the best routed database with a full sign-off: 24 sign-off checks pass, among them bench, gate simulation, equivalence, setup and
 hold at every corner, routing, DRC, LVS, power and IR drop, and antennas, the clock transition at the register
-clock pins and data transition stay open. The rebuilt clock tree and the SRAM pin buffers of the closure work
-(runs r09 and r10) have not yet reached a routed database: the release run r10, from a fresh clone, stopped twice
-in global routing and was running again when this release was made. The hand-off views of r08's database are
+clock pins and data transition stay open. The stage scripts in this commit are the ones that built r08; a rebuild from this commit has not been run. The
+closure flow (rebuilt clock tree, SRAM pin buffers, repair after the antenna diodes) has not reached a routed
+database: its release run r10, from a fresh clone, stopped three times in global routing. It is kept on the
+branch `closure` until it routes and signs off. The hand-off views of r08's database are
 written by `make handoff` (`runs/release_1_0.rst`). The figures below come from run r08 unless a row names
 another run.
 
@@ -86,7 +87,7 @@ signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage` beside the flow through placement, then `signoff run --early` on the placed database and the floorplan and scan rules (875 s in a fresh clone) |
+| `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage` beside the flow through placement, then `signoff run --early` on the placed database and the floorplan and scan rules (875 s in a fresh clone of commit 73b03d3) |
 | `make signoff` | the flow to GDS, the hand-off views, the whole sign-off command (both modes, four corners) and every own check; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make place` | synthesis to detailed placement in `build/lionrock_spc/` |
 | `make cts`, `make detail-route`, `make final`, `make gds` | clock tree, routing, the final database with fill, and GDS |
@@ -109,15 +110,17 @@ The pending list (`signoff/pending`) holds each known miss with its figure.
   outputs with far loads, get a buffer beside the pin; design repair runs again after the antenna diodes; the
   leaves are clkbuf_16 over at most 10 sinks within 100 um and clock gates are split to 5 flops within 60 um,
   sized from the cell tables for 150 ps at tt; the tree above them is a symmetric spine, balanced by delay above
-  the leaves only; the tree cells are held in place during the repair. None of this has reached a routed
-  database yet (runs r09 and r10).
+  the leaves only; the tree cells are held in place during the repair. That flow, on the branch `closure`, has
+  not reached a routed database (runs r09 and r10): its global route stage stopped on the estimator's
+  EST-0104 after cell swaps and after the antenna repair, and on GRT-0183 in the incremental route, where region
+  5 is crowded enough that the router gives up the trunk rule on up to 32 nets.
 - Clock insertion of the rebuilt tree: 3.47 ns on placement parasitics and 3.60 ns on the global route's, against
   3.5 ns. Seven stages at the aged slow corner leave little room (r09 records the trials).
 - Trunk wires: the detailed router has no layer range for clock nets and runs short trunk pieces on met1 and met2
   to save vias (546 faults with the trunks routed alone on clean guides). Three attempts are recorded: the clock
   layer range for the global router (r08), the trunks routed first and alone with met1 and met2 blocked away
   from their pins (100 faults, but the second pass ran about fifty times slower and was stopped, r09), and the
-  tree cells held during the repair with stacked cells spread out (r10, not yet routed). In the crowded region
+  tree cells held during the repair with stacked cells spread out (r10, stopped before detailed routing). In the crowded region
   5 the global router also gives up the trunk rule on some nets under congestion (r09, r10).
 - Size: the first estimate was about 36,000 cells. The design synthesizes to 50,804 cells, because the arithmetic
   is mapped for delay (a full adder takes about 1.2 ns at the aged slow corner, and area recovery misses timing in
