@@ -120,13 +120,14 @@ The pending list (`signoff/pending`) holds each known miss with its figure.
   to save vias (546 faults with the trunks routed alone on clean guides). Three attempts are recorded: the clock
   layer range for the global router (r08), the trunks routed first and alone with met1 and met2 blocked away
   from their pins (100 faults, but the second pass ran about fifty times slower and was stopped, r09), and the
-  tree cells held during the repair with stacked cells spread out (r10, stopped before detailed routing). In the crowded region
-  5 the global router also gives up the trunk rule on some nets under congestion (r09, r10).
+  tree cells held during the repair with stacked cells spread out (r10, stopped before detailed routing). In the
+  crowded region 5 the global router also gives up the trunk rule on some nets under congestion (r09, r10).
 - Size: the first estimate was about 36,000 cells. The design synthesizes to 50,804 cells, because the arithmetic
   is mapped for delay (a full adder takes about 1.2 ns at the aged slow corner, and area recovery misses timing in
   the dv subtract and the cross lane's sum, run r01) and because it holds 11,052 flops against about 8,500
   planned. The specification now plans about 51,000 cells, under the ceiling of 72,000.
-- Power: 108.5 mW (r08) against the plan's estimate of about 40 mW. The SRAMs' share rests on their typical-only view.
+- Power: 108.5 mW (r08) against the plan's estimate of about 40 mW. The SRAMs' share rests on their typical-only
+  view.
 - Mutants that survive: `u_state.e2_write` never reset, and `u_sequencer.transfer` stuck at 1. Neither can change
   an output that the interface defines: the reset lasts at least three clock edges, which reload `e2_write` from a
   register held in reset, and a last beat is taken at the earliest one cycle before the end slot, where the frame
@@ -135,7 +136,8 @@ The pending list (`signoff/pending`) holds each known miss with its figure.
   its start (bench `test=cross`); other legal traffic never fills it.
 - A repair stage on the routed database is not in the flow. The router reads stored clock trunk wires back at
   the layer's default width and rips them up, and a stage that held them as fixed metal left a 5.2 ns transition
-  and stopped the sign-off routing check (run r09). Antenna diodes, SRAM pin buffers and timing repair come before
-  detailed routing instead.
+  and stopped the sign-off routing check (run r09). Antenna diodes and timing repair come before detailed
+  routing instead, and on the branch `closure` the SRAM pin buffers and a second design repair after the diodes
+  too.
 - The locked limits hold the size to at most 72,000 cells, and the requirements' figure of about 36,000 was an
   estimate, so the size check is looser than that figure.
