@@ -60,7 +60,7 @@ $(eval $(call content_hash,place_detail,$(FLOW)/place_detail.tcl $(FLOW_LIBRARY)
 $(eval $(call content_hash,cts,$(FLOW)/cts.tcl $(FLOW)/balance.tcl $(FLOW_LIBRARY) constraints/func.sdc,$(HASH_DIR)/place_detail.hash))
 $(eval $(call content_hash,route_global,$(FLOW)/route_global.tcl $(FLOW)/balance.tcl $(FLOW_LIBRARY) constraints/func.sdc,$(HASH_DIR)/cts.hash))
 $(eval $(call content_hash,route_detail,$(FLOW)/route_detail.tcl $(FLOW_LIBRARY),$(HASH_DIR)/route_global.hash))
-$(eval $(call content_hash,eco,$(FLOW)/eco.tcl $(FLOW)/eco_route.tcl $(FLOW)/extract.tcl $(FLOW)/cuts.tcl $(FLOW_LIBRARY) constraints/func.sdc,$(HASH_DIR)/route_detail.hash))
+$(eval $(call content_hash,eco,$(FLOW)/eco.tcl $(FLOW)/eco_lib.tcl $(FLOW)/eco_repair.tcl $(FLOW)/eco_route.tcl $(FLOW)/extract.tcl $(FLOW)/cuts.tcl $(FLOW_LIBRARY) constraints/func.sdc,$(HASH_DIR)/route_detail.hash))
 $(eval $(call content_hash,finish,$(FLOW)/finish.tcl $(FLOW_LIBRARY) constraints/func.sdc,$(HASH_DIR)/eco.hash))
 $(eval $(call content_hash,gds,scripts/stream_gds.py,$(HASH_DIR)/finish.hash))
 

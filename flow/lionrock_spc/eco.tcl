@@ -7,250 +7,71 @@ source $flow_dir/lib.tcl
 # at 0.774 ns (0.58 ns at worst on the global route). This stage repairs them
 # on the routed database and routes again only what changed.
 #
-# The route of what changed runs in eco_route.tcl, in a session of its own
-# that holds the unchanged trunks.
-
-flow::open_stage 10_droute
-set ::clock_tree_built 1
-flow::read_constraints $func_sdc
-set_propagated_clock [all_clocks]
-flow::set_wire_estimates
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set block [ord::get_db_block]
-set dbu [$block getDefUnits]
-
-# PARASITICS
-# rc max, as the slow corner is judged.
-set ::env(EXTRACT_STAGE) 10_droute
-exec openroad -no_init -exit $flow_dir/lionrock_spc/extract.tcl >@ stdout 2>@ stderr
-read_spef -corner slow $build_dir/10_droute.spef
+# The stage runs in rounds. Each round extracts the routed database, reads
+# its antenna and transition misses on the detailed wires and repairs them
+# (eco_repair.tcl), and then routes what changed (eco_route.tcl). The next
+# round reads the result again, so that a net that the route changed is
+# judged on its new wires: one round in run r18 left 5 signal nets over the
+# antenna rule, 3 of them made by the route itself, and in run r17 a buf_2
+# net that took a diode read 0.98 ns after the route. The round that finds
+# nothing to repair, or the last one, saves 11_eco with its reports.
+#
+# This script only drives the sessions. Each runs in an openroad of its own
+# and exits before the next one starts, so that no two databases are held
+# at once.
+set eco_rounds 3
 
 namespace eval eco {}
 
-# The nets named in an antenna report, checked against the count that
-# check_antennas returned.
-proc eco::antenna_nets {report count} {
-    set channel [open $report r]
-    set names [regexp -all -inline -line {^Net: (\S+)$} [read $channel]]
+# Runs one session and returns the status that it wrote.
+proc eco::session {script} {
+    global build_dir flow_dir
+    set status_file $build_dir/11_eco.status
+    file delete $status_file
+    exec openroad -no_init -exit $flow_dir/lionrock_spc/$script >@ stdout 2>@ stderr
+    if {![file exists $status_file]} {
+        error "eco: $script wrote no status"
+    }
+    set channel [open $status_file r]
+    set status [string trim [read $channel]]
     close $channel
-    set nets {}
-    foreach {match name} $names {
-        lappend nets $name
-    }
-    if {[llength $nets] != $count} {
-        error "eco: $report names [llength $nets] nets, check_antennas counted $count"
-    }
-    return $nets
+    return $status
 }
 
-# The pins over the transition limit at the slow corner, as pin and slew.
-# Every line of the report is read; one that is not understood stops the
-# stage.
-proc eco::slew_violators {report} {
-    tee -quiet -file $report {report_check_types -max_slew -violators -corner slow}
-    set channel [open $report r]
-    set lines [split [read $channel] "\n"]
-    close $channel
-    set pins {}
-    foreach line $lines {
-        set line [string trim $line]
-        if {$line eq "" || $line eq "max slew" || [regexp {^Pin\s+Limit\s+Slew\s+Slack$} $line]
-            || [regexp {^-+$} $line]} {
-            continue
-        }
-        if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \(VIOLATED\)$} $line match pin limit slew slack]} {
-            lappend pins $pin $slew
-            continue
-        }
-        error "eco: $report: line not understood: $line"
-    }
-    return $pins
+# The intermediate databases of an earlier run are removed, so that a
+# stale one is never read.
+foreach path [glob -nocomplain $build_dir/11_eco*.odb $build_dir/11_eco*.spef $build_dir/11_eco.status] {
+    file delete $path
 }
 
-# A pin named as the timer names it; the database escapes the brackets of
-# flattened names.
-proc eco::find_iterm {pin} {
-    set block [ord::get_db_block]
-    set term [file tail $pin]
-    foreach name [list [file dirname $pin] [string map {[ \\[ ] \\]} [file dirname $pin]]] {
-        set inst [$block findInst $name]
-        if {$inst ne "NULL"} {
-            set iterm [$inst findITerm $term]
-            if {$iterm ne "NULL"} {
-                return $iterm
-            }
-        }
+set input 10_droute
+for {set round 0} {$round <= $eco_rounds} {incr round} {
+    set ::env(ECO_INPUT) $input
+    set ::env(ECO_PASS) $round
+    set ::env(ECO_LAST) [expr {$round == $eco_rounds}]
+    set ::env(EXTRACT_STAGE) $input
+    exec openroad -no_init -exit $flow_dir/lionrock_spc/extract.tcl >@ stdout 2>@ stderr
+    set status [eco::session eco_repair.tcl]
+    puts "eco: round $round: $status"
+    if {$status eq "done"} {
+        break
     }
-    error "eco: no pin $pin in the database"
-}
-
-proc eco::iterm_xy {iterm} {
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} {
-        set box [[$iterm getInst] getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$status ne "repaired"} {
+        error "eco: eco_repair.tcl wrote the status '$status'"
     }
-    return [list $x $y]
-}
-
-# The pins of a net with their places, to find the nets that a repair
-# changed.
-proc eco::net_signature {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[[$inst getMaster] getName]"
+    set ::env(ECO_STAGE) 11_eco_repaired_$round
+    set ::env(ECO_MARKER_ROUND) 0
+    set status [eco::session eco_route.tcl]
+    if {$status eq "marker"} {
+        set ::env(ECO_STAGE) 11_eco_marker_$round
+        set ::env(ECO_MARKER_ROUND) 1
+        set status [eco::session eco_route.tcl]
     }
-    foreach bterm [$net getBTerms] {
-        lappend pins [$bterm getName]
+    if {$status ne "routed"} {
+        error "eco: eco_route.tcl wrote the status '$status'"
     }
-    return [lsort $pins]
+    set input 11_eco_routed_$round
 }
-
-# ANTENNAS ON THE DETAILED WIRES
-set antenna_count [check_antennas -report_file $report_dir/11_eco_antennas_before.txt]
-set antenna_nets [eco::antenna_nets $report_dir/11_eco_antennas_before.txt $antenna_count]
-puts "eco: $antenna_count nets break the antenna rule on the detailed route"
-
-# ANTENNA DIODES
-# On the detailed wires, beside the gates; the router joins them.
-set signatures [dict create]
-foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-        dict set signatures [$net getName] [eco::net_signature $net]
-    }
+if {![file exists $build_dir/11_eco.odb]} {
+    error "eco: no round saved 11_eco.odb"
 }
-set diode_cell sky130_fd_sc_hd__diode_2
-set cells_before [llength [$block getInsts]]
-set old_cells [dict create]
-foreach inst [$block getInsts] {
-    dict set old_cells [$inst getName] 1
-}
-set rules [dict create]
-foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-        dict set rules [$net getName] [$net getNonDefaultRule]
-    }
-}
-# The antenna repair's own global route gave up the trunk rule on two nets
-# under congestion and then stopped on one of them (GRT-0183, heap underflow
-# during 3D maze routing, run r18's first start). No trunk is routed again
-# here, so the trunk nets leave their rule for the repair and take it back.
-dict for {name rule} $rules {
-    [$block findNet $name] setNonDefaultRule NULL
-}
-repair_antennas $diode_cell -iterations 1 -ratio_margin 10 -diode_only
-dict for {name rule} $rules {
-    [$block findNet $name] setNonDefaultRule $rule
-}
-
-# A diode on a trunk net would send the trunk back to the router on every
-# layer and undo the trunk pass, so trunk nets keep their antenna misses to
-# the report.
-set trunk_diodes 0
-foreach inst [$block getInsts] {
-    if {[dict exists $old_cells [$inst getName]] || [[$inst getMaster] getName] ne $diode_cell} continue
-    set net [[$inst findITerm DIODE] getNet]
-    if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL"} {
-        odb::dbInst_destroy $inst
-        incr trunk_diodes
-    }
-}
-set diodes [expr {[llength [$block getInsts]] - $cells_before}]
-puts "eco: $diodes antenna diodes, $trunk_diodes more on trunk nets taken out"
-
-# TRANSITION
-# A pin within 2% of the limit at the slow corner takes a buffer halfway
-# between its driver and its load pins, on the routed parasitics with the
-# new diodes' pins. Run r13's pin sat at the end of a 2,157 ohm route from a
-# buf_12, so a stronger driver would not help. A margin of 10% took in 36
-# pins, 26 of them diodes on nets with several, which must stay on the net
-# of the gate that they guard.
-set slew_margin 0.98
-set_max_transition [expr {0.75 * $slew_margin}] [current_design]
-set violators [eco::slew_violators $report_dir/11_eco_slew_before.txt]
-set_max_transition 0.75 [current_design]
-set by_net [dict create]
-foreach {pin slew} $violators {
-    set iterm [eco::find_iterm $pin]
-    set net [$iterm getNet]
-    if {[$iterm isOutputSignal] || [$net getSigType] eq "CLOCK" || [$net isSpecial]} {
-        puts "eco: $pin at $slew ns is a driver or clock pin and is left to the report"
-        continue
-    }
-    if {[[[$iterm getInst] getMaster] getName] eq $diode_cell} {
-        puts "eco: $pin at $slew ns is a diode, which stays with its gate, and is left to the report"
-        continue
-    }
-    dict lappend by_net [$net getName] $iterm
-}
-
-global_route -start_incremental
-set buffer_cell sky130_fd_sc_hd__buf_8
-set step 0
-dict for {name iterms} $by_net {
-    set net [$block findNet $name]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-        error "eco: net $name has no driver"
-    }
-    lassign [eco::iterm_xy $driver] x0 y0
-    set xs 0
-    set ys 0
-    set pins {}
-    foreach iterm $iterms {
-        lassign [eco::iterm_xy $iterm] x y
-        set xs [expr {$xs + $x}]
-        set ys [expr {$ys + $y}]
-        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    set x [expr {($x0 + $xs / [llength $iterms]) / 2.0 / $dbu}]
-    set y [expr {($y0 + $ys / [llength $iterms]) / 2.0 / $dbu}]
-    insert_buffer -buffer_cell $buffer_cell -net $name -load_pins $pins -location [list $x $y] \
-        -buffer_name eco_slew_$step -net_name eco_slew_${step}_out
-    puts [format "eco: buffer eco_slew_%d at (%.1f, %.1f) um before %s on %s" $step $x $y $pins $name]
-    incr step
-}
-
-# LEGALIZATION
-# Only the new buffers move; every other cell, the new diodes too, is
-# locked in place.
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_slew_* [$inst getName]]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-if {$step > 0} {
-    detailed_placement
-}
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# The wires of each net that a diode or a buffer changed are removed, so
-# that the global and detailed routers take it again.
-set rerouted {}
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$net isSpecial]} continue
-    if {[dict exists $signatures $name] && [dict get $signatures $name] eq [eco::net_signature $net]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-    lappend rerouted $name
-}
-puts "eco: $step buffers, [llength $rerouted] nets to route again"
-global_route -end_incremental -congestion_report_file $report_dir/11_eco_congestion.rpt
-
-# The route runs in a session of its own: in this one, with the constraints
-# and the extracted parasitics loaded, the router stopped at its end with
-# "out of memory" in three trials.
-global_connect
-flow::save_stage 11_eco_repaired
-set ::env(ECO_STAGE) 11_eco_repaired
-exec openroad -no_init -exit $flow_dir/lionrock_spc/eco_route.tcl >@ stdout 2>@ stderr

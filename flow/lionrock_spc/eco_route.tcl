@@ -1,5 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 source $flow_dir/lib.tcl
+source $flow_dir/lionrock_spc/eco_lib.tcl
 
 # ROUTE AFTER THE REPAIR
 # The router reads a stored trunk wire back at the layer's default width,
@@ -156,11 +157,12 @@ proc eco::marker_nets {report} {
     return [list $count $nets]
 }
 
-set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 0}]
-set report $report_dir/11_eco_drc_$round.rpt
+set pass $::env(ECO_PASS)
+set round $::env(ECO_MARKER_ROUND)
+set report $report_dir/11_eco_${pass}_drc_$round.rpt
 detailed_route -output_drc $report -verbose 1 -droute_end_iter 10
 lassign [eco::marker_nets $report] markers nets
-puts "eco: route $round left $markers markers"
+puts "eco: route $pass.$round left $markers markers"
 
 set rerouted 0
 set restored 0
@@ -174,18 +176,15 @@ foreach {net held_wire} $held {
 }
 puts "eco: [expr {[llength $held] / 2}] trunk nets given back, $restored of them rewritten by the router and restored"
 
-if {$rerouted} {
-    global_connect
-    flow::save_stage 11_eco_round
-    set ::env(ECO_STAGE) 11_eco_round
-    set ::env(ECO_ROUND) 1
-    exec openroad -no_init -exit [info script] >@ stdout 2>@ stderr
-    exit
-}
-
-set antenna_after [check_antennas -report_file $report_dir/11_eco_antennas.txt]
-puts "eco: $antenna_after nets break the antenna rule after the repair"
-
+# The driver (eco.tcl) runs the route once more in a new session when a
+# held net was given back without its wire. The antenna rule and the
+# transitions are read again by the driver's next round.
 global_connect
-flow::check_supplies_connected
-flow::save_stage 11_eco
+if {$rerouted} {
+    flow::save_stage 11_eco_marker_$pass
+    eco::status marker
+} else {
+    flow::check_supplies_connected
+    flow::save_stage 11_eco_routed_$pass
+    eco::status routed
+}
