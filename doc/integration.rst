@@ -3,24 +3,18 @@ Lionrock-SPC integration notes
 
 Lionrock-SPC is delivered as one hardened block, ``lionrock_spc``, on sky130hd. The die is 2945.38 x 1980.16 um.
 Signals route on met1 to met4 inside it, and met5 carries only its power straps, so the top can route met5 over
-the block between the straps. Release 1.2 is the layout of run r18 (commit 30ef542, with the RTL of commit
-5c96f41), which is not signed off, and the figures in this note come from that run.
+the block between the straps. Release 1.3 is the layout of run r19, with the RTL of commit 5c96f41. Run r19 was
+built to detailed routing at commit 70363b6 and from the repair stage on at commit f663c2b, which changes only
+the repair stage after routing and the pending list. The figures in this note come from that run.
 
-Sign-off of run r18 ends in SIGNOFF FAIL with 27 groups passed. Electrical fails and antenna is open, and
-``make check-trunks`` is the one check of the project's own that fails. Routing, DRC and LVS pass. These items
-are open:
+Sign-off of run r19 ends in SIGNOFF PASS with 29 groups passed, antenna and electrical included. No net breaks
+the antenna rule, and every pin meets the 0.75 ns transition limit at ss_100C_1v60_aged in both modes, the worst
+``ANTENNA_1780/DIODE`` at 0.715 ns. The block is signed off by the sign-off command. ``make check-trunks`` is
+the one check of the project's own that fails, so the trunk target of the requirements is not met:
 
-* 7 nets break the antenna rule after the repair stage, against 98 in run r13. Each is over the plain limit of
-  400.00, and the highest ratio is on ``u_frame_in.table_port0_rdata[8]``, 1983.99 on met1. Two of the seven are
-  the trunk nets ``clk_lite_root_5_0_out`` and ``clk_core_root_1_19_out``, which the repair stage leaves without
-  diodes so that their routes are kept. None of the seven ends on an SRAM pin.
-* Every pin meets the 0.75 ns transition limit at ss_100C_1v60_aged in both modes, the worst
-  ``ANTENNA_1780/DIODE`` at 0.715 ns. ``sram_input_24227625/A``, which was over the limit in run r13, now meets it
-  behind the repair stage's buffer. The electrical group fails only on the pending entry for that pin, carried
-  from run r13, for which sign-off prints "nothing fails under the pending row lionrock_spc:electrical: remove
-  the row". The release commit removes that entry.
-* ``make check-trunks`` finds 2,727 wire faults on 469 of the 616 trunk nets, where met1 and met2 segments and
-  vias lie away from the pins. Run r18 routes every net in one pass, with no separate pass for the trunks.
+* ``make check-trunks`` finds 2,709 wire faults on 469 of the 616 trunk nets, where met1 and met2 segments and
+  vias lie away from the pins. Run r19 routes every net in one detailed pass, with no separate pass for the
+  trunks.
 
 Views
 -----
@@ -45,7 +39,7 @@ Model against the block's own timing    ``reports/handoff_model_compare.txt``   
 
 The netlists leave out the fill cells, and the one without supply pins also leaves out the tap cells. The SPEF
 files are extracted with the kit's max and min OpenRCX rules and the kit's cut resistances. They match the
-parasitics that sign-off extracts at ss_100C_1v60_aged and at both fast corners (run r18). The SDC files are the
+parasitics that sign-off extracts at ss_100C_1v60_aged and at both fast corners (run r19). The SDC files are the
 constraints of each mode as read after clock tree synthesis, with propagated clocks and every port budget given
 against a register clock pin near the mean arrival at both extraction corners. The run records are in ``runs/``
 of the repository.
@@ -59,7 +53,7 @@ y = 18.71 um, where the block's shapes begin. No obstruction covers met5.
 
 Positions below are pin centres along the edge, in um: y from the south edge for the west and east edges, and
 x from the west edge for the north edge. The table is written by ``scripts/pin_table.tcl`` from the LEF abstract
-of run r18. It is the same as run r13's, and so is the rest of the abstract.
+of run r19. It is the same as run r18's, and so is the rest of the abstract.
 
 ====================  =====================  =========  =====  =====  ====  ==================
 Interface             Port                   Direction  Side   Layer  Pins  Position (um)
@@ -113,7 +107,7 @@ Clocks
 ------
 
 ==============  ===========  ==========================================  ===================================
-Port            Period       Source                                      Pin capacitance, ss (run r18)
+Port            Period       Source                                      Pin capacitance, ss (run r19)
 ==============  ===========  ==========================================  ===================================
 ``clk_core``    12.8 ns      the gateway's core clock                    34.2 fF
 ``clk_lite``    25.6 ns      ``clk_core`` divided by two outside         7.6 fF
@@ -135,22 +129,22 @@ latch and SRAM clock pin, with 5% of late OCV. Clock gates are not counted as si
 ===================  =============  =============  =============  =============
 Corner               clk_core min   clk_core max   clk_lite min   clk_lite max
 ===================  =============  =============  =============  =============
-ss_100C_1v60_aged    2.900 ns       3.441 ns       3.082 ns       3.244 ns
+ss_100C_1v60_aged    2.899 ns       3.441 ns       3.082 ns       3.244 ns
 tt_025C_1v80         1.536 ns       1.808 ns       1.610 ns       1.729 ns
 ff_n40C_1v95         1.019 ns       1.206 ns       1.070 ns       1.152 ns
 ff_n40C_1v95_aged    1.078 ns       1.276 ns       1.133 ns       1.218 ns
 ===================  =============  =============  =============  =============
 
-All figures are from run r18, and both modes give the same. The skew over both clocks is 0.541 ns at
+All figures are from run r19, and both modes give the same. The skew over both clocks is 0.542 ns at
 ss_100C_1v60_aged, within 0.6 ns, and the latest sink is at 3.441 ns, within 3.5 ns by 59 ps. The skew is 0.272 ns
 at tt_025C_1v80 and 0.187 ns and 0.198 ns at the fast corners. The slowest clock edge at a pin of the tree is
 0.496 ns at ss_100C_1v60_aged, within the 0.5 ns clock slew limit.
 
 At ss_100C_1v60_aged, about 0.22 ns of the ``clk_core`` figures and 0.07 ns of the ``clk_lite`` figures is the
 buf_4 driver, its own delay and the slower edge it gives the first buffers. This is the change in the mean
-insertion when the SDC's driver is left out (run r18). The top's own tree takes its place. The Liberty model
+insertion when the SDC's driver is left out (run r19). The top's own tree takes its place. The Liberty model
 carries the insertion without that driver and without OCV, as its clock tree path arcs: ``clk_core`` 2.55 to
-3.07 ns and ``clk_lite`` 2.87 to 3.02 ns for a rising edge (run r18).
+3.07 ns and ``clk_lite`` 2.87 to 3.02 ns for a rising edge (run r19).
 
 Resets
 ------
@@ -190,7 +184,7 @@ Shift mode and scan
 
 Eight scan chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``. Seven hold 1,382 flops on ``clk_core``. Chain 7
 holds 1,276 ``clk_core`` flops, a lockup latch and 101 ``clk_lite`` flops, so ``scan_out[7]`` changes on
-``clk_lite`` (run r18, ``make check-scan``).
+``clk_lite`` (run r19, ``make check-scan``).
 
 * The tester shifts both clocks at 25 MHz (40 ns) from one time zero.
 * ``test_mode`` is high throughout scan test. It hands the reset ports straight to the flops, past the
@@ -212,7 +206,7 @@ the top's grid must join the straps there. The LEF abstract gives each strap as 
 it anywhere along its length.
 
 =============================  ==========================================================
-Item                           Figure (run r18)
+Item                           Figure (run r19)
 =============================  ==========================================================
 Static drop, VDD               5.77 mV, 0.32% of 1.8 V
 Static drop, VSS               5.64 mV, 0.31% of 1.8 V
@@ -258,20 +252,20 @@ It leaves out:
 direction of each interface with the largest figures. Setup is the data delay from the port to the register,
 less the capture clock latency, plus the library setup time. The output figure is the arrival after the
 launching clock edge, at the SDC's 10 fF load. "STA" is the functional SDC as signed off, and "STA, no OCV" is the
-same without derates (run r18).
+same without derates (run r19).
 
 ===================  =======  ==========  ===========  ========  =================
 Port                 Figure   Clock       Model (ns)   STA (ns)  STA, no OCV (ns)
 ===================  =======  ==========  ===========  ========  =================
-``fin_tlast``        setup    clk_core    1.592        1.781     1.448
-``fin_tvalid``       setup    clk_core    1.367        1.858     1.521
-``fin_tready``       output   clk_core    4.715        5.138     4.893
+``fin_tlast``        setup    clk_core    1.589        1.777     1.444
+``fin_tvalid``       setup    clk_core    1.363        1.855     1.518
+``fin_tready``       output   clk_core    4.715        5.137     4.893
 ``vrd_ready``        setup    clk_core    2.615        2.894     2.500
 ``vrd_valid``        output   clk_core    5.612        6.090     5.800
 ``vrd_data[0]``      output   clk_core    5.115        5.557     5.292
 ``alt_tready``       setup    clk_core    1.400        1.579     1.250
-``alt_tdata[0]``     output   clk_core    4.740        5.165     4.919
-``alt_tlast``        output   clk_core    4.735        5.169     4.923
+``alt_tdata[0]``     output   clk_core    4.740        5.164     4.919
+``alt_tlast``        output   clk_core    4.737        5.171     4.925
 ``axil_wvalid``      setup    clk_lite    2.976        3.383     2.956
 ``axil_awvalid``     setup    clk_lite    2.174        2.550     2.169
 ``axil_bresp[1]``    output   clk_lite    4.893        5.183     4.936
