@@ -124,8 +124,12 @@ The pending list (`signoff/pending`) holds each known miss with its figure.
   router's layers set to met3 and met4 (r16, r17). The last one passed `check-trunks` on its detailed route (616
   trunk nets), but left two met3 shorts and six spacing faults between trunk nets at the via stacks of one
   buffer's input and output, which sign-off's routing and LVS checks found, so the release keeps the single
-  route. Giving the nets of those markers back to the second pass is the next step. The repair stage holds the
-  trunks at the default spacing to new wires, not at the rule's double spacing.
+  route. A fifth attempt, on r17's trunk route (r20, a trial outside the flow), gave the 22 nets of those markers
+  back to the second pass without their wires: no router marker, 36 trunk faults on 9 of 616 nets, and one met3
+  spacing fault against a held trunk's via stack, where the hold does not grow the via boxes. That is the best
+  trunk figure so far, on a detailed route before the repair stage; the clock check and the rest of sign-off were
+  not run on it. The repair stage holds the trunks at the default spacing to new wires, not at the rule's double
+  spacing.
 - A single `make signoff` from one commit in a fresh clone with an empty build folder was not run for release
   1.3. r19 built every stage once from an empty folder, in two `make` steps at two commits whose inputs to the
   stages up to detailed routing are equal (see above). It takes about 3 h 20 min at eight threads.
