@@ -1,11 +1,11 @@
-r20: trunk pass with its marker nets given back, two trials on r17's trunk route
-================================================================================
+r20: trunk pass with its marker nets given back, three trials on r17's trunk route
+==================================================================================
 
-r20 holds two trials on run r17's database ``10_droute_trunks.odb``, the trunk pass of commit a044dd1 (every
+r20 holds three trials on run r17's database ``10_droute_trunks.odb``, the trunk pass of commit a044dd1 (every
 trunk net routed alone on met3 and met4), which left 20 router markers on 22 trunk nets. In r17 the second pass
 held every trunk as fixed metal, so those markers were never routed again, and sign-off found two met3 shorts
-and six spacing faults between trunk nets. Both trials ran at four threads, outside ``make``, from scripts under
-the build folder. Neither is part of the flow.
+and six spacing faults between trunk nets. Trials A and B ran at four threads and trial C at eight, outside
+``make``, from scripts under the build folder. None is part of the flow.
 
 Trial A: the marker nets alone again
 ------------------------------------
@@ -51,25 +51,36 @@ left::
    FAIL  routing      5 of 6 items passed, 334 s
    fail rules/Metal_Spacing/met3: 3 in violations.txt: clk_core_branch_2_3_out and u_state.stv0_capture[24] at 1281.993 506.847 um
 
-``clk_core_branch_2_3_out`` is a held trunk, and the signal net was routed against the via boxes of its stack,
-which the hold does not grow, so the router did not see the rule's spacing there.
+``clk_core_branch_2_3_out`` is a held trunk. The hold grows its wires by 0.15 um a side but not the metal of its
+vias, so the via boxes were the first suspect.
 
-=====================================  ============  ============  ============
-Figure                                 r19           r17           r20 B
-=====================================  ============  ============  ============
-Trunk route                            single        trunk pass    trunk pass, markers back
-Router markers, second pass            0             0             0
-Trunk wire faults                      2,709         0             36
-Trunk nets with faults                 469 of 616    0 of 616      9 of 616
-Sign-off routing faults                0             8             3
-=====================================  ============  ============  ============
+Trial C: trial B with the held via boxes grown
+----------------------------------------------
+
+The same route, at eight threads, with each held via's met3 and met4 boxes grown like the wires. It ended with no
+marker in 1,568 s, and ``check-trunks`` found 39 faults, again on 9 nets. Sign-off's routing group found the same
+fault at the same place::
+
+   fail rules/Metal_Spacing/met3: 3 in violations.txt: clk_core_branch_2_3_out and u_state.stv0_capture[24] at 1281.993 506.847 um
+
+So the via boxes are not the cause. It was not traced further in this run.
+
+=====================================  ============  ============  ============  ============
+Figure                                 r19           r17           r20 B         r20 C
+=====================================  ============  ============  ============  ============
+Trunk route                            single        trunk pass    markers back  B, vias grown
+Router markers, second pass            0             0             0             0
+Trunk wire faults                      2,709         0             36            39
+Trunk nets with faults                 469 of 616    0 of 616      9 of 616      9 of 616
+Sign-off routing faults                0             8             3             3
+=====================================  ============  ============  ============  ============
 
 r19's figures are on its final database, after the repair stage. r17's and r20's are on the detailed route
 before it. r17's trunk figure is the one before its repair stage, whose final database had 169 faults.
 
 Not run on r20: the repair stage, the final database, GDS, the other sign-off groups and ``check-clocks``. The
 trunk pass changes the trunk routes, so the insertion at ss must be read again (r17 read 3.539 ns against the
-3.5 ns limit after its repair stage). The next step is trial B in the flow, with the held vias grown like the
-wires, and the repair stage after it.
+3.5 ns limit after its repair stage). The next step is trial B in the flow, the cause of the one spacing fault,
+and the repair stage after it, which routes the signal net again if the router sees the fault.
 
 .. image:: r20_layout.png

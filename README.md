@@ -126,7 +126,8 @@ The pending list (`signoff/pending`) holds each known miss with its figure.
   buffer's input and output, which sign-off's routing and LVS checks found, so the release keeps the single
   route. A fifth attempt, on r17's trunk route (r20, a trial outside the flow), gave the 22 nets of those markers
   back to the second pass without their wires: no router marker, 36 trunk faults on 9 of 616 nets, and one met3
-  spacing fault against a held trunk's via stack, where the hold does not grow the via boxes. That is the best
+  spacing fault against a held trunk's via stack, whose cause is not known (growing the held via boxes did not
+  remove it). That is the best
   trunk figure so far, on a detailed route before the repair stage; the clock check and the rest of sign-off were
   not run on it. The repair stage holds the trunks at the default spacing to new wires, not at the rule's double
   spacing.
