@@ -11,6 +11,10 @@ proc fail {message} {
     exit 1
 }
 
+# The router's patches are RECT entries of a wire, which the decoder names
+# but cannot hand to Tcl; the flow's reader takes them from the opcodes.
+source [file dirname [info script]]/../flow/lionrock_spc/wire_shapes.tcl
+
 if {![file exists $database]} {
     fail "no routed database: $database"
 }
@@ -121,10 +125,12 @@ proc inside_any {boxes x1 y1 x2 y2} {
 
 # WIRES
 # The wire of each net is decoded into segments, each on one layer with the
-# width of its rule, the non-default rule where the path names one.
+# width of its rule, the non-default rule where the path names one, vias and
+# patches. An entry of any other kind stops the check.
 proc decode_wire {net} {
     set segments {}
     set vias {}
+    set rect_count 0
     set decoder [odb::dbWireDecoder]
     $decoder begin [$net getWire]
     set layer ""
@@ -163,9 +169,24 @@ proc decode_wire {net} {
                 if {$rule ne "NULL" && [$rule getLayerRule $layer] ne "NULL"} {
                     set width [[$rule getLayerRule $layer] getWidth]
                 }
+            } \
+            $odb::dbWireDecoder_RECT {
+                incr rect_count
+            } \
+            $odb::dbWireDecoder_ITERM - \
+            $odb::dbWireDecoder_BTERM {
+            } \
+            default {
+                fail "net [$net getName] has a wire entry of unknown kind $opcode"
             }
     }
-    return [list $segments $vias]
+    if {[catch {wire::patch_rects [$net getWire]} patches]} {
+        fail $patches
+    }
+    if {[llength $patches] != $rect_count} {
+        fail "net [$net getName]: [llength $patches] patches read for $rect_count RECT entries"
+    }
+    return [list $segments $vias $patches]
 }
 
 # CHECK
@@ -199,8 +220,9 @@ foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getNa
         lappend problems "not routed"
         set segments {}
         set vias {}
+        set patches {}
     } else {
-        lassign [decode_wire $net] segments vias
+        lassign [decode_wire $net] segments vias patches
     }
     set boxes [pin_boxes $net [expr {round($pin_access_um * $dbu)}]]
     set lengths {}
@@ -224,6 +246,41 @@ foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getNa
             dict set access $layer_name $longest
         } else {
             lappend problems [format "%.2f um of %s away from a pin, at (%.2f %.2f)" $length $layer_name \
+                [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}]]
+        }
+    }
+    # A patch is metal that the router adds at a via or a wire end (for the
+    # minimum area or the via's enclosure). It is accepted at a pin, as part
+    # of the via stack there; on a trunk layer at a via of that layer; and
+    # anywhere inside the net's own wire on its layer, where it adds no
+    # metal. Any other patch is a fault.
+    foreach patch $patches {
+        lassign $patch layer x1 y1 x2 y2
+        set accepted [inside_any $boxes $x1 $y1 $x2 $y2]
+        if {!$accepted && [$layer getName] in $trunk_layers} {
+            foreach via $vias {
+                lassign $via via_master x y
+                if {$x eq "" || ([$via_master getTopLayer] ne $layer && [$via_master getBottomLayer] ne $layer)} continue
+                if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+                    set accepted 1
+                    break
+                }
+            }
+        }
+        if {!$accepted} {
+            foreach segment $segments {
+                lassign $segment segment_layer width sx1 sy1 sx2 sy2
+                if {$segment_layer ne $layer} continue
+                set half [expr {$width / 2}]
+                if {$x1 >= min($sx1, $sx2) - $half && $x2 <= max($sx1, $sx2) + $half
+                    && $y1 >= min($sy1, $sy2) - $half && $y2 <= max($sy1, $sy2) + $half} {
+                    set accepted 1
+                    break
+                }
+            }
+        }
+        if {!$accepted} {
+            lappend problems [format "patch on %s away from a pin, a via and the wire, at (%.2f %.2f)" [$layer getName] \
                 [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}]]
         }
     }

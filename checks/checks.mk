@@ -35,3 +35,19 @@ check-trunks:
 
 check-cross-pass:
 	@tclsh checks/check_cross_pass.tcl $(CHECKS_BUILD)/cross_pass
+
+# check-trunks seen to fail on a bad input: a copy of the routed database
+# with one stray patch on a trunk net (checks/probe_trunk_patch.tcl).
+.PHONY: probe-trunk-patch
+probe-trunk-patch:
+	@mkdir -p $(CHECKS_BUILD)/probe_trunk_patch
+	@TRUNK_DB=$(TRUNK_DB) PROBE_DB=$(CHECKS_BUILD)/probe_trunk_patch/probe.odb \
+		openroad -no_splash -no_init -exit checks/probe_trunk_patch.tcl 2>&1 | tee $(CHECKS_BUILD)/probe_trunk_patch/probe.log; \
+	grep -q '^probe: stray' $(CHECKS_BUILD)/probe_trunk_patch/probe.log || { echo "probe-trunk-patch: FAIL the probe database was not written"; exit 1; }
+	@if $(MAKE) --no-print-directory check-trunks TRUNK_DB=$(CHECKS_BUILD)/probe_trunk_patch/probe.odb \
+		CHECKS_BUILD=$(CHECKS_BUILD)/probe_trunk_patch > $(CHECKS_BUILD)/probe_trunk_patch/check.out 2>&1; then \
+		echo "probe-trunk-patch: FAIL check-trunks passed a stray patch"; exit 1; fi
+	@net=$$(sed -n 's/^probe: stray met3 patch on \([^ ]*\) .*/\1/p' $(CHECKS_BUILD)/probe_trunk_patch/probe.log); \
+	if grep -q "^trunks: $$net: patch on met3 away from a pin, a via and the wire" $(CHECKS_BUILD)/probe_trunk_patch/trunks/check.log; then \
+		echo "probe-trunk-patch: PASS check-trunks names the stray patch on $$net"; \
+	else echo "probe-trunk-patch: FAIL check-trunks did not name the stray patch on $$net"; exit 1; fi
