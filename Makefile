@@ -59,8 +59,8 @@ $(eval $(call content_hash,scan_stitch,$(FLOW)/scan_stitch.tcl $(FLOW_LIBRARY) c
 $(eval $(call content_hash,place_detail,$(FLOW)/place_detail.tcl $(FLOW_LIBRARY) constraints/func.sdc,$(HASH_DIR)/scan_stitch.hash))
 $(eval $(call content_hash,cts,$(FLOW)/cts.tcl $(FLOW)/balance.tcl $(FLOW_LIBRARY) constraints/func.sdc,$(HASH_DIR)/place_detail.hash))
 $(eval $(call content_hash,route_global,$(FLOW)/route_global.tcl $(FLOW)/balance.tcl $(FLOW_LIBRARY) constraints/func.sdc,$(HASH_DIR)/cts.hash))
-$(eval $(call content_hash,route_detail,$(FLOW)/route_trunks.tcl $(FLOW)/route_detail.tcl $(FLOW)/wire_shapes.tcl $(FLOW_LIBRARY),$(HASH_DIR)/route_global.hash))
-$(eval $(call content_hash,eco,$(FLOW)/eco.tcl $(FLOW)/eco_lib.tcl $(FLOW)/eco_repair.tcl $(FLOW)/eco_route.tcl $(FLOW)/wire_shapes.tcl $(FLOW)/extract.tcl $(FLOW)/cuts.tcl $(FLOW_LIBRARY) constraints/func.sdc,$(HASH_DIR)/route_detail.hash))
+$(eval $(call content_hash,route_detail,$(FLOW)/route_detail.tcl $(FLOW_LIBRARY),$(HASH_DIR)/route_global.hash))
+$(eval $(call content_hash,eco,$(FLOW)/eco.tcl $(FLOW)/eco_lib.tcl $(FLOW)/eco_repair.tcl $(FLOW)/eco_route.tcl $(FLOW)/extract.tcl $(FLOW)/cuts.tcl $(FLOW_LIBRARY) constraints/func.sdc,$(HASH_DIR)/route_detail.hash))
 $(eval $(call content_hash,finish,$(FLOW)/finish.tcl $(FLOW_LIBRARY) constraints/func.sdc,$(HASH_DIR)/eco.hash))
 $(eval $(call content_hash,gds,scripts/stream_gds.py,$(HASH_DIR)/finish.hash))
 
@@ -97,9 +97,7 @@ $(BUILD)/8_cts.odb: $(HASH_DIR)/cts.hash | $(BUILD)/7_placed.odb
 $(BUILD)/9_groute.odb: $(HASH_DIR)/route_global.hash | $(BUILD)/8_cts.odb
 	$(call run_stage,9_groute,$(OPENROAD) $(FLOW)/route_global.tcl)
 
-# The clock trunks alone on met3 and met4, then every other net around them.
 $(BUILD)/10_droute.odb: $(HASH_DIR)/route_detail.hash | $(BUILD)/9_groute.odb
-	$(call run_stage,10_droute_trunks,$(OPENROAD) $(FLOW)/route_trunks.tcl)
 	$(call run_stage,10_droute,$(OPENROAD) $(FLOW)/route_detail.tcl)
 
 # Repair after routing: antenna diodes and slow pins on the detailed wires,

@@ -12,8 +12,8 @@ proc fail {message} {
 }
 
 # The router's patches are RECT entries of a wire, which the decoder names
-# but cannot hand to Tcl; the flow's reader takes them from the opcodes.
-source [file dirname [info script]]/../flow/lionrock_spc/wire_shapes.tcl
+# but cannot hand to Tcl; wire_patches.tcl takes them from the opcodes.
+source [file dirname [info script]]/wire_patches.tcl
 
 if {![file exists $database]} {
     fail "no routed database: $database"

@@ -1,7 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 source $flow_dir/lib.tcl
 source $flow_dir/lionrock_spc/eco_lib.tcl
-source $flow_dir/lionrock_spc/wire_shapes.tcl
 
 # ROUTE AFTER THE REPAIR
 # The router reads a stored trunk wire back at the layer's default width,
@@ -27,17 +26,31 @@ namespace eval eco {}
 proc eco::hold_net {net} {
     set wire [$net getWire]
     set swire [odb::dbSWire_create $net FIXED]
+    set itr [odb::new_dbWirePathItr]
+    set path [odb::new_dbWirePath]
+    set path_shape [odb::new_dbWirePathShape]
+    odb::dbWirePathItr_begin $itr $wire
     set shapes 0
-    foreach shape [wire::shapes $wire] {
-        if {[lindex $shape 0] eq "via"} {
-            lassign $shape kind via x y
-            odb::dbSBox_create $swire $via $x $y NONE
-        } else {
-            lassign $shape kind layer x_min y_min x_max y_max
-            odb::dbSBox_create $swire $layer $x_min $y_min $x_max $y_max NONE
+    while {[odb::dbWirePathItr_getNextPath $itr $path]} {
+        while {[odb::dbWirePathItr_getNextShape $itr $path_shape]} {
+            set shape [odb::dbWirePathShape_shape_get $path_shape]
+            if {[$shape isVia]} {
+                lassign [$shape getViaXY] x y
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                odb::dbSBox_create $swire $via $x $y NONE
+            } else {
+                set layer [$shape getTechLayer]
+                odb::dbSBox_create $swire $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+            }
+            incr shapes
         }
-        incr shapes
     }
+    odb::delete_dbWirePathItr $itr
+    odb::delete_dbWirePath $path
+    odb::delete_dbWirePathShape $path_shape
     if {$shapes == 0} {
         error "eco: net [$net getName] has no routed shapes"
     }
