@@ -3,18 +3,22 @@ Lionrock-SPC integration notes
 
 Lionrock-SPC is delivered as one hardened block, ``lionrock_spc``, on sky130hd. The die is 2945.38 x 1980.16 um.
 Signals route on met1 to met4 inside it, and met5 carries only its power straps, so the top can route met5 over
-the block between the straps. Release 1.3 is the layout of run r19, with the RTL of commit 5c96f41. Run r19 was
-built to detailed routing at commit 70363b6 and from the repair stage on at commit f663c2b, which changes only
-the repair stage after routing and the pending list. The figures in this note come from that run.
+the block between the straps. Release 1.4 is the layout of run r21, with the RTL of commit 5c96f41. Run r21
+built it from a fresh clone of commit 271720c with an empty build folder, in one ``make signoff``. Its figures
+equal those of run r19 (release 1.3), which built the same layout in two steps, and the figures in this note
+come from r21. Of the hand-off views, the LEF abstract, the Liberty model and the SDC files are byte for byte
+r19's; the netlists and the SPEF differ only in the names of some nets, which Yosys forms from the RTL file's
+absolute path and so from the folder of the checkout.
 
-Sign-off of run r19 ends in SIGNOFF PASS with 29 groups passed, antenna and electrical included. No net breaks
+Sign-off of run r21 ends in SIGNOFF PASS with 29 groups passed, antenna and electrical included. No net breaks
 the antenna rule, and every pin meets the 0.75 ns transition limit at ss_100C_1v60_aged in both modes, the worst
 ``ANTENNA_1780/DIODE`` at 0.715 ns. The block is signed off by the sign-off command. ``make check-trunks`` is
 the one check of the project's own that fails, so the trunk target of the requirements is not met:
 
 * ``make check-trunks`` finds 2,709 wire faults on 469 of the 616 trunk nets, where met1 and met2 segments and
-  vias lie away from the pins. Run r19 routes every net in one detailed pass, with no separate pass for the
-  trunks.
+  vias lie away from the pins. Run r21 routes every net in one detailed pass, with no separate pass for the
+  trunks. A flow with a separate trunk pass (run r22) leaves 231 faults on 19 nets, but its clock insertion
+  reaches 3.542 ns at ss, over the 3.5 ns that the top is built to match, so release 1.4 keeps the single pass.
 
 Views
 -----
@@ -37,9 +41,10 @@ SDC after the tree, shift mode          ``handoff/lionrock_spc_shift.sdc``      
 Model against the block's own timing    ``reports/handoff_model_compare.txt``             ``handoff``
 ======================================  ================================================  ===========
 
-The netlists leave out the fill cells, and the one without supply pins also leaves out the tap cells. The SPEF
+The released copies are those that run r21's ``make signoff`` wrote (release 1.4). None is kept in the
+repository. The netlists leave out the fill cells, and the one without supply pins also leaves out the tap cells. The SPEF
 files are extracted with the kit's max and min OpenRCX rules and the kit's cut resistances. They match the
-parasitics that sign-off extracts at ss_100C_1v60_aged and at both fast corners (run r19). The SDC files are the
+parasitics that sign-off extracts at ss_100C_1v60_aged and at both fast corners (run r21). The SDC files are the
 constraints of each mode as read after clock tree synthesis, with propagated clocks and every port budget given
 against a register clock pin near the mean arrival at both extraction corners. The run records are in ``runs/``
 of the repository.
@@ -53,7 +58,7 @@ y = 18.71 um, where the block's shapes begin. No obstruction covers met5.
 
 Positions below are pin centres along the edge, in um: y from the south edge for the west and east edges, and
 x from the west edge for the north edge. The table is written by ``scripts/pin_table.tcl`` from the LEF abstract
-of run r19. It is the same as run r18's, and so is the rest of the abstract.
+of run r21. It is the same as runs r18's and r19's, and so is the rest of the abstract.
 
 ====================  =====================  =========  =====  =====  ====  ==================
 Interface             Port                   Direction  Side   Layer  Pins  Position (um)
@@ -107,7 +112,7 @@ Clocks
 ------
 
 ==============  ===========  ==========================================  ===================================
-Port            Period       Source                                      Pin capacitance, ss (run r19)
+Port            Period       Source                                      Pin capacitance, ss (run r21)
 ==============  ===========  ==========================================  ===================================
 ``clk_core``    12.8 ns      the gateway's core clock                    34.2 fF
 ``clk_lite``    25.6 ns      ``clk_core`` divided by two outside         7.6 fF
@@ -135,16 +140,16 @@ ff_n40C_1v95         1.019 ns       1.206 ns       1.070 ns       1.152 ns
 ff_n40C_1v95_aged    1.078 ns       1.276 ns       1.133 ns       1.218 ns
 ===================  =============  =============  =============  =============
 
-All figures are from run r19, and both modes give the same. The skew over both clocks is 0.542 ns at
+All figures are from run r21, and both modes give the same. The skew over both clocks is 0.542 ns at
 ss_100C_1v60_aged, within 0.6 ns, and the latest sink is at 3.441 ns, within 3.5 ns by 59 ps. The skew is 0.272 ns
 at tt_025C_1v80 and 0.187 ns and 0.198 ns at the fast corners. The slowest clock edge at a pin of the tree is
 0.496 ns at ss_100C_1v60_aged, within the 0.5 ns clock slew limit.
 
 At ss_100C_1v60_aged, about 0.22 ns of the ``clk_core`` figures and 0.07 ns of the ``clk_lite`` figures is the
 buf_4 driver, its own delay and the slower edge it gives the first buffers. This is the change in the mean
-insertion when the SDC's driver is left out (run r19). The top's own tree takes its place. The Liberty model
+insertion when the SDC's driver is left out (run r21). The top's own tree takes its place. The Liberty model
 carries the insertion without that driver and without OCV, as its clock tree path arcs: ``clk_core`` 2.55 to
-3.07 ns and ``clk_lite`` 2.87 to 3.02 ns for a rising edge (run r19).
+3.07 ns and ``clk_lite`` 2.87 to 3.02 ns for a rising edge (run r21).
 
 Resets
 ------
@@ -184,7 +189,7 @@ Shift mode and scan
 
 Eight scan chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``. Seven hold 1,382 flops on ``clk_core``. Chain 7
 holds 1,276 ``clk_core`` flops, a lockup latch and 101 ``clk_lite`` flops, so ``scan_out[7]`` changes on
-``clk_lite`` (run r19, ``make check-scan``).
+``clk_lite`` (run r21, ``make check-scan``).
 
 * The tester shifts both clocks at 25 MHz (40 ns) from one time zero.
 * ``test_mode`` is high throughout scan test. It hands the reset ports straight to the flops, past the
@@ -206,7 +211,7 @@ the top's grid must join the straps there. The LEF abstract gives each strap as 
 it anywhere along its length.
 
 =============================  ==========================================================
-Item                           Figure (run r19)
+Item                           Figure (run r21)
 =============================  ==========================================================
 Static drop, VDD               5.77 mV, 0.32% of 1.8 V
 Static drop, VSS               5.64 mV, 0.31% of 1.8 V
@@ -252,7 +257,7 @@ It leaves out:
 direction of each interface with the largest figures. Setup is the data delay from the port to the register,
 less the capture clock latency, plus the library setup time. The output figure is the arrival after the
 launching clock edge, at the SDC's 10 fF load. "STA" is the functional SDC as signed off, and "STA, no OCV" is the
-same without derates (run r19).
+same without derates (run r21).
 
 ===================  =======  ==========  ===========  ========  =================
 Port                 Figure   Clock       Model (ns)   STA (ns)  STA, no OCV (ns)
