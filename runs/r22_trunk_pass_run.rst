@@ -100,8 +100,8 @@ The trunk nets carry more capacitance for the same length. ``clk_core_input_0_ou
 1,048 um in r22, and sign-off's SPEF gives it 162 fF and 192 fF; ``clk_core_centre_3_out`` has 79 and 87 fF,
 ``clk_core_root_3_6_out`` 20.5 and 22.4 fF. The held trunks' obstructions are grown by 0.15 um a side, so the
 second pass keeps signals 0.45 um from trunk metal, where the trunk rule's double spacing asks 0.6 um, which the
-router applies itself in r21's single route. The signals packed closer to the trunks add to their capacitance. Growing the
-obstructions by 0.3 um a side, the rule's spacing, is the next change to try. It was not run.
+router applies itself in r21's single route. Trial r24 below grew them by 0.3 um a side: that removed only about
+a fifth of the rise, so the spacing is not the main cause. The rest is not traced.
 
 ================================  ============  ============
 Figure                            r21           r22
@@ -133,3 +133,25 @@ A trial outside the flow, on r22's trunk-pass database at four threads: the 22 g
 guides below met3 moved up to met3 before the second pass. The route ended with 0 markers after 9 iterations
 (the flow's second pass took 6), with 105 antenna nets, and check-trunks found 25 faults on 7 nets against 36 on
 9: the router still leaves the guides near some pins. Sign-off was not run on it.
+
+Trial r24
+---------
+
+A trial outside the flow, on r22's trunk-pass database at four threads: the held trunks' segments and patches
+grown by the rule's spacing over the layer's (0.3 um a side) in place of the width difference (0.15 um), so the
+second pass keeps signals 0.6 um from trunk metal. The route ended with 0 markers after 8 iterations and 103
+antenna nets; check-trunks found 49 faults on 9 nets. The flow's own extraction (rc max, the kit's rules) of the
+detailed routes, before any repair:
+
+==============================  ============  ============  ============
+Net                             r21 (fF)      r22 (fF)      r24 (fF)
+==============================  ============  ============  ============
+``clk_core_input_0_out``        167.3         196.0         188.8
+``clk_core_centre_3_out``       79.2          87.1          87.4
+``clk_core_centre_7_out``       258.3         279.6         266.9
+``clk_core_column_1_4_out``     81.3          86.0          84.5
+``clk_core_root_3_6_out``       20.5          22.5          22.2
+1,267 clock nets above leaves   30,931        32,764        32,421
+==============================  ============  ============  ============
+
+The wider spacing takes back 343 of r22's 1,833 fF. Neither the repair stage nor sign-off ran on r24.

@@ -37,6 +37,6 @@ r05's figures are the flow's extraction, and their DRC is the router's count, no
 sign-off command on the r05 layout, with its own extraction and the kit's deck, and r07 on that layout's detailed
 route before the repair stage. r08 is the sign-off command on the layout of the frozen RTL. r09's figures are
 the flow's own at global route, after repair, with the rebuilt clock tree. r10 stopped in its global route
-stage; its overflow is that of the first global route. r11 is the release commit rebuilt from a fresh clone, with figures equal to r08's. r12 is the closure flow (rebuilt tree, SRAM pin buffers, repair after the diodes) from a fresh clone. r13 adds balancing on the global route and is release 1.1 (``release_1_1.rst``). r14 is a trial of the detailed route on r12's global route, stopped with 15 router markers. r15 rebuilds the flow from an empty folder with the trunk rule on the nets into delay cells. r16 holds the trials of the repair stage and the trunk pass on r13's databases; its DRC figure is the repair route's last marker count. r17 is the first full run of the trunk pass and the repair stage; its DRC figure is the kit's deck. r18 is the repair stage on r15's detailed route and is release 1.2 (``release_1_2.rst``). r19 is built from an empty folder, with the repair stage in rounds, and is release 1.3 (``release_1_3.rst``), the first that the sign-off command signs off. r20 holds three trials of the trunk pass on r17's database, with the nets of its markers routed again; its DRC figure is the router's marker count. r21 is release 1.3's flow in one ``make signoff`` from an empty folder, and is release 1.4 (``release_1_4.rst``); its figures equal r19's. r22 runs the trunk pass with its marker nets given back and the held patches, from r21's global route; its record holds trial r23 (the given-back nets' guides moved up to met3). Release 1.0 is r08's layout (``release_1_0.rst``). The area of r01 to r04 is the
+stage; its overflow is that of the first global route. r11 is the release commit rebuilt from a fresh clone, with figures equal to r08's. r12 is the closure flow (rebuilt tree, SRAM pin buffers, repair after the diodes) from a fresh clone. r13 adds balancing on the global route and is release 1.1 (``release_1_1.rst``). r14 is a trial of the detailed route on r12's global route, stopped with 15 router markers. r15 rebuilds the flow from an empty folder with the trunk rule on the nets into delay cells. r16 holds the trials of the repair stage and the trunk pass on r13's databases; its DRC figure is the repair route's last marker count. r17 is the first full run of the trunk pass and the repair stage; its DRC figure is the kit's deck. r18 is the repair stage on r15's detailed route and is release 1.2 (``release_1_2.rst``). r19 is built from an empty folder, with the repair stage in rounds, and is release 1.3 (``release_1_3.rst``), the first that the sign-off command signs off. r20 holds three trials of the trunk pass on r17's database, with the nets of its markers routed again; its DRC figure is the router's marker count. r21 is release 1.3's flow in one ``make signoff`` from an empty folder, and is release 1.4 (``release_1_4.rst``); its figures equal r19's. r22 runs the trunk pass with its marker nets given back and the held patches, from r21's global route; its record holds trials r23 (the given-back nets' guides moved up to met3) and r24 (the held trunks grown by the rule's spacing). Release 1.0 is r08's layout (``release_1_0.rst``). The area of r01 to r04 is the
 synthesized cell area; from r05 it is the placed cell area with buffers, clock tree and repair cells, without fill
 and taps.

@@ -13,11 +13,11 @@ SRAM macros, built for 78.125 MHz at the aged slow corner.
 of run r21: RTL of commit 5c96f41, flow of commit 271720c, built from a fresh clone with an empty build folder by
 one `make signoff SIGNOFF_ARGS=--record` in 3 h 37 min at eight threads (`runs/r21_release_1_4.rst`,
 `runs/release_1_4.rst`). The sign-off command reads SIGNOFF PASS with 29 groups passed, in both modes at all four
-corners: setup, hold, every transition limit, the clock targets, antennas, routing, DRC and LVS. `signoff run --release` on the same build
-passes too (30 groups, the record among them).
-The project's own trunk check fails, so `make signoff` fails too: it finds 2,709 trunk wire pieces on met1 and
-met2 on 469 of 616 trunk nets. The hand-off views are written by `make handoff` (`doc/integration.rst`). The
-figures below come from run r21 unless a row names another run.
+corners: setup, hold, every transition limit, the clock targets, antennas, routing, DRC and LVS. `signoff run
+--release` on the same build passes too (30 groups, the record among them). The project's own trunk check fails,
+so `make signoff` fails too: it finds 2,709 trunk wire pieces on met1 and met2 on 469 of 616 trunk nets. The
+hand-off views are written by `make handoff` (`doc/integration.rst`). The figures below come from run r21 unless
+a row names another run.
 
 The stage scripts at the head of `main` equal those of commit 271720c, and every stage hash computed at the head
 equals r21's, so `make signoff` there rebuilds release 1.4. r21 made release 1.3's layout (run r19, built in two
@@ -29,7 +29,7 @@ New since release 1.3:
 - `check-trunks` reads the router's patches, the short pieces of metal that the router stores as RECT entries of
   a wire, and which it had let pass unread. A patch counts at a pin, at a via of its trunk layer or inside the
   net's own wire. `make probe-trunk-patch` adds a stray patch to a copy of a routed database and passes only if
-  the check names it. r21's count is unchanged.
+  the check names it. On r21's final database the check still finds 2,709 faults.
 - A full run of the trunk pass (r22, commit 1e55888) cut the trunk faults to 231 on 19 nets and passed sign-off,
   but raised the clock insertion to 3.542 ns and the tree transition to 0.520 ns, over their caps. The flow went
   back to the single route (commit 1302c6e). See Open items.
@@ -65,7 +65,7 @@ New since release 1.3:
 | Utilization | 45% at the start | 51.2% routed | r21 |
 | Coverage | 90% lines and branches | 99.7% lines, 99.4% branches | r21 |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | r21 |
-| CI time | 20 minutes | 1,109 s in a fresh clone with an empty HOME | commit f663c2b |
+| CI time | 20 minutes | 1,053 s in a fresh clone with an empty HOME | commit 92569f8 |
 
 ## RTL freeze
 
@@ -102,7 +102,7 @@ signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage` beside the flow through placement, then `signoff run --early` on the placed database and the floorplan and scan rules (1,109 s in a fresh clone of commit f663c2b) |
+| `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage` beside the flow through placement, then `signoff run --early` on the placed database and the floorplan and scan rules (1,053 s in a fresh clone of commit 92569f8) |
 | `make signoff` | the flow to GDS, the hand-off views, the whole sign-off command (both modes, four corners) and every own check; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make place` | synthesis to detailed placement in `build/lionrock_spc/` |
 | `make cts`, `make detail-route`, `make eco`, `make final`, `make gds` | clock tree, routing, the repair after routing, the final database with fill, and GDS |
@@ -133,14 +133,15 @@ The pending list (`signoff/pending`) holds each known miss with its figure.
   6. the same with the patches held, as a full run (r22, commit 1e55888): SIGNOFF PASS with setup +0.111 ns, 36
      faults on 9 nets after the route and 231 on 19 after the repair stage, which routes the trunk nets that it
      changes on every layer. check-clocks fails: insertion 3.542 ns and tree transition 0.520 ns at ss. The trunk
-     nets carry 9 to 18% more capacitance at the same length (162 against 192 fF on `clk_core_input_0_out`),
-     since the second pass keeps signals 0.45 um from a held trunk where the rule's spacing is 0.6 um;
+     nets carry 9 to 18% more capacitance at the same length (162 against 192 fF on `clk_core_input_0_out`).
+     Keeping signals 0.6 um from the held trunks in place of 0.45 um (trial r24) took back only 343 of the
+     1,833 fF that the tree's nets gained; the rest is not traced;
   7. the given-back nets' guides moved up to met3 (r23, a trial on r22's trunk pass): 25 faults on 7 nets on
      the route, without the repair stage or sign-off.
 
-  The release keeps the single route, which meets the clock targets. The next changes to try are the held
-  trunks' obstructions grown by the rule's spacing (0.3 um a side), r23's guides, and a repair route that keeps
-  a changed trunk net on met3 and met4.
+  The release keeps the single route, which meets the clock targets. Still to try: find where the trunk pass's
+  capacitance comes from, or balance the tree on the trunk pass's wires; r23's guides; and a repair route that
+  keeps a changed trunk net on met3 and met4.
 - The netlist's net names depend on the folder of the checkout: Yosys names some nets after the RTL file with its
   absolute path, so r21's final DEF differs from r19's in 236 lines of such names, and so do the hand-off
   netlists and SPEF. The cells, places and wires are the same.
