@@ -73,3 +73,14 @@ Release bars
 
 ``signoff run signoff/lionrock_spc.toml --release`` on r21's build, with its own output folder, reads
 ``SIGNOFF PASS lionrock_spc: 30 passed`` (``release_1_4.rst``).
+
+Trunk check
+-----------
+
+``check-trunks`` now reads the router's patches (commit 1e55888), which it had let pass unread. On r21's final
+database it finds the same 2,709 faults. ``make probe-trunk-patch`` on r21's final database adds one stray met3
+patch and runs the check on the copy, which fails on it::
+
+   probe: stray met3 patch on clk_core at (1345.485 1951.785) in probe.odb
+   trunks: clk_core: patch on met3 away from a pin, a via and the wire, at (1345.48 1951.63)
+   probe-trunk-patch: PASS check-trunks names the stray patch on clk_core
