@@ -1,0 +1,46 @@
+# CLOCK WIRE ESTIMATE
+# Trunk wire of the clock_trunk rule (met3 and met4 at 0.6 um, 0.6 um apart)
+# as sign-off's extraction gives it at ss in run r22, fitted per um over its
+# 136 trunk nets of 300 um and more, in the platform's units (kohm, pF). The
+# extraction gives the double width no lower resistance, so R stays near
+# 1.6 times the platform's single-width met3 value.
+set trunk_rc {met3 {2.537e-04 1.722e-04} met4 {2.348e-04 1.782e-04}}
+set trunk_resistance 2.45e-04
+set trunk_capacitance 1.75e-04
+
+# The global router's estimate takes each layer's default-width RC, whatever
+# the net's rule. While the tree is timed, met3 and met4 take the trunk
+# rule's own RC, since the trunks are the clock's wires there.
+proc trunk_estimate {} {
+    dict for {layer rc} $::trunk_rc {
+        set_layer_rc -layer $layer -resistance [lindex $rc 0] -capacitance [lindex $rc 1]
+    }
+}
+
+proc signal_estimate {} {
+    flow::set_wire_estimates
+    set_wire_rc -clock -resistance $::trunk_resistance -capacitance $::trunk_capacitance
+}
+
+# The worst transition at the slow corner on the tree's cell pins, clock
+# gates included.
+proc report_tree_slew {path} {
+    set worst 0.0
+    set worst_pin ""
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^clk_(core|lite)_} [$inst getName]] && ![string match *sdlclkp* $master]} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} continue
+            set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            set slew [get_property $pin slew_max]
+            if {$slew > $worst} {
+                set worst $slew
+                set worst_pin [get_full_name $pin]
+            }
+        }
+    }
+    set channel [open $path w]
+    puts $channel [format "tree_slew_ns %.3f %s" $worst $worst_pin]
+    close $channel
+}

@@ -1,0 +1,423 @@
+source [file dirname [info script]]/../setup.tcl
+source $flow_dir/lib.tcl
+
+# VIEWS
+# Hold is repaired at the fresh fast corner as well as the aged one, since
+# the fresh cells are the faster.
+set fresh_lib $kit_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set_thread_count $thread_count
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $sram_lefs {
+    read_lef $lef
+}
+define_corners slow fast fresh
+read_liberty -corner slow $slow_lib
+read_liberty -corner fast $fast_lib
+read_liberty -corner fresh $fresh_lib
+foreach lib $sram_libs {
+    foreach corner {slow fast fresh} {
+        read_liberty -corner $corner $lib
+    }
+}
+read_db $build_dir/7_placed.odb
+flow::apply_dont_use
+
+flow::read_constraints $func_sdc
+flow::set_wire_estimates
+source $flow_dir/lionrock_spc/trial/clock_estimate.tcl
+set_wire_rc -clock -resistance $trunk_resistance -capacitance $trunk_capacitance
+set_routing_layers -signal $signal_layers -clock $clock_layers
+estimate_parasitics -placement
+set db [ord::get_db]
+set db_block [ord::get_db_block]
+set dbu [$db_block getDbUnitsPerMicron]
+set core [$db_block getCoreArea]
+
+# LOGIC BAND
+set core_cy [expr {([$core yMin] + [$core yMax]) / 2}]
+set band_ly [$core yMin]
+set band_uy [$core yMax]
+foreach inst [flow::macros] {
+    set box [$inst getBBox]
+    if {[$box yMax] < $core_cy} {
+        set band_ly [expr {max($band_ly, [$box yMax])}]
+    } else {
+        set band_uy [expr {min($band_uy, [$box yMin])}]
+    }
+}
+set band_cx [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
+set band_cy [expr {($band_ly + $band_uy) / 2.0 / $dbu}]
+set band_width [expr {double([$core xMax] - [$core xMin]) / $dbu}]
+set band_height [expr {double($band_uy - $band_ly) / $dbu}]
+puts [format "cts: band centre (%.1f, %.1f), %.1f x %.1f um" $band_cx $band_cy $band_width $band_height]
+
+# GROUPING
+# Recursive bisection of {x y item} triples across the longer side of their
+# bounding box into ceil(n / size) groups of nearly equal count, each of at
+# most size items spanning at most span um (half perimeter). A cut at the
+# median left groups of about half the size: 2,207 of r21's 3,172 clock gates
+# drove one or two flops.
+proc span_of {items} {
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc bisect {items size {span 1e9}} {
+    set count [llength $items]
+    if {$count <= 1 || ($count <= $size && [span_of $items] <= $span)} {
+        return [list $items]
+    }
+    set groups [expr {max(2, ($count + $size - 1) / $size)}]
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -real -index $axis $items]
+    set cut [expr {max(1, int(round(double($count) * ($groups / 2) / $groups)))}]
+    return [concat [bisect [lrange $sorted 0 $cut-1] $size $span] [bisect [lrange $sorted $cut end] $size $span]]
+}
+
+proc centre {items} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach item $items {
+        set sum_x [expr {$sum_x + [lindex $item 0]}]
+        set sum_y [expr {$sum_y + [lindex $item 1]}]
+    }
+    return [list [expr {$sum_x / [llength $items]}] [expr {$sum_y / [llength $items]}]]
+}
+
+proc pin_location {iterm} {
+    global dbu
+    lassign [$iterm getAvgXY] found x y
+    return [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
+}
+
+# A clock cell at (x y) that drives the given input pins from a new net. The
+# net is named after the cell with _out added: Verilog allows no net and
+# instance of one name in a module.
+proc clock_cell {master_name name location input_net loads} {
+    global db db_block
+    set inst [odb::dbInst_create $db_block [$db findMaster $master_name] $name]
+    set net [odb::dbNet_create $db_block ${name}_out]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $input_net
+    [$inst findITerm X] connect $net
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    place_inst -name $name -location $location -status PLACED
+    return $inst
+}
+
+# GATE SPLIT
+# A clock gate drives its flops directly, so its load sets their clock pin
+# transition. An sdlclkp_4 with eight flops reached 0.20 ns at tt_025C_1v80
+# on routed wires, and one with five within 60 um stays near 0.13 ns (run
+# r08). Larger gates are split by location: each copy has the same clock,
+# enable and test enable, and moves to the centre of its flops.
+set gate_master [$db findMaster sky130_fd_sc_hd__sdlclkp_4]
+set gate_spread 60.0
+set gate_size 5
+set gates {}
+foreach inst [$db_block getInsts] {
+    if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
+        lappend gates $inst
+    }
+}
+set split_count 0
+foreach inst $gates {
+    $inst swapMaster $gate_master
+    set output [$inst findITerm GCLK]
+    set loads [lsearch -all -inline -not -exact [[$output getNet] getITerms] $output]
+    set groups [bisect [lmap iterm $loads {list {*}[pin_location $iterm] $iterm}] $gate_size $gate_spread]
+    place_inst -name [$inst getName] -location [centre [lindex $groups 0]] -status PLACED
+    set index 0
+    foreach group [lrange $groups 1 end] {
+        set copy [odb::dbInst_create $db_block $gate_master "[$inst getName]_split$index"]
+        foreach pin {CLK GATE SCE} {
+            [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $db_block "[$inst getName]_split${index}_out"]
+        $net setSigType CLOCK
+        [$copy findITerm GCLK] connect $net
+        foreach item $group {
+            [lindex $item 2] disconnect
+            [lindex $item 2] connect $net
+        }
+        place_inst -name [$copy getName] -location [centre $group] -status PLACED
+        lappend gates $copy
+        incr split_count
+        incr index
+    }
+}
+global_connect
+puts "cts: [llength $gates] clock gates at sdlclkp_4, $split_count of them copies"
+
+# TREE
+# Six stages from the port to the sinks:
+#   1. input buffers beside the clock pin, one for every five buffers of
+#      stage 2;
+#   2. at the band's centre, one buffer for every eight buffers of stage 3 in
+#      an inner column of regions, or three in an outer one (a region is a
+#      quarter of the band's width and half its height);
+#   3. column buffers, one for every two taps of a region, each a third of
+#      the way from its column's centre to its taps, so that the buffers and
+#      their double-width wires do not crowd one spot;
+#   4. taps, one for every five branches within 350 um, at their centre;
+#   5. branches, one for every eight leaf cells within 150 um;
+#   6. leaf cells: the clock gates, and a clkbuf_16 for every ten ungated
+#      flops or SRAM clock pins within 100 um.
+# Stages 1 and 2 form a symmetric spine, so every column is reached through
+# wires of equal length. Stages 1 and 2 drive wires of up to 1.3 mm: a buf_16
+# is faster than a clkbuf_16 at that load and gives a sharper edge, which
+# speeds up the stage after it. clk_lite is built the same way, so both trees
+# have equal depth.
+set trunk_cell sky130_fd_sc_hd__clkbuf_16
+set spine_cell sky130_fd_sc_hd__buf_16
+set leaf_cell sky130_fd_sc_hd__clkbuf_16
+set leaf_size 10
+set leaf_span 100.0
+set branch_size 8
+set branch_span 150.0
+set tap_size 5
+set tap_span 350.0
+set column_size 2
+set column_pull 0.3
+set inner_centre_size 8
+set outer_centre_size 3
+set input_size 5
+set gate_cells {sky130_fd_sc_hd__sdlclkp_4}
+
+set band_lx [expr {$band_cx - $band_width / 2.0}]
+proc column_centre {column} {
+    global band_lx band_width
+    return [expr {$band_lx + ($column + 0.5) * $band_width / 4.0}]
+}
+
+proc row_centre {row} {
+    global band_cy band_height
+    return [expr {$band_cy + ($row - 0.5) * $band_height / 2.0}]
+}
+
+proc region_of {location} {
+    global band_lx band_cy band_width
+    lassign $location x y
+    set column [expr {max(0, min(3, int(floor(($x - $band_lx) / ($band_width / 4.0)))))}]
+    return [expr {2 * $column + ($y >= $band_cy)}]
+}
+
+# One clock cell of the given master for each group of loads, at its centre
+# or around a fixed location; returns {x y input_pin} of each cell. Cells
+# at one location stand in a grid four wide, 15 um by 8 um apart, so each
+# trunk pin keeps room for its own via stack. With a pull, each cell stands
+# that fraction of the way from the location to its group's centre.
+proc fan_out {master prefix groups {location ""} {pull 0.0}} {
+    global placeholder_net
+    set cells {}
+    set index 0
+    foreach group $groups {
+        if {$location eq ""} {
+            set at [centre $group]
+        } elseif {$pull > 0.0} {
+            lassign [centre $group] group_x group_y
+            lassign $location x y
+            set at [list [expr {$x + $pull * ($group_x - $x)}] [expr {$y + $pull * ($group_y - $y)}]]
+        } else {
+            set at [list [expr {[lindex $location 0] + 15.0 * ($index % 4 - 1.5)}] \
+                [expr {[lindex $location 1] + 8.0 * ($index / 4)}]]
+        }
+        set inst [clock_cell $master ${prefix}_$index $at $placeholder_net [lmap item $group {lindex $item 2}]]
+        lappend cells [list {*}$at [$inst findITerm A]]
+        incr index
+    }
+    return $cells
+}
+
+set core_top [expr {double([$core yMax]) / $dbu}]
+foreach clock {clk_core clk_lite} offset {-40.0 40.0} input_depth {8.0 32.0} {
+    set bterm [$db_block findBTerm $clock]
+    set port_net [$bterm getNet]
+    $port_net setSigType CLOCK
+    set gated {}
+    set ungated {}
+    foreach iterm [$port_net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] in $gate_cells} {
+            lappend gated [list {*}[pin_location $iterm] $iterm]
+        } else {
+            lappend ungated [list {*}[pin_location $iterm] $iterm]
+        }
+    }
+    set placeholder_net [odb::dbNet_create $db_block ${clock}_unbuilt]
+
+    # Stages 6 to 3, within each region
+    set leaves [concat $gated [fan_out $leaf_cell ${clock}_leaf [bisect $ungated $leaf_size $leaf_span]]]
+    set by_region [dict create]
+    foreach item $leaves {
+        dict lappend by_region [region_of [lrange $item 0 1]] $item
+    }
+    set by_column [dict create]
+    foreach region [lsort -integer [dict keys $by_region]] {
+        set items [dict get $by_region $region]
+        set column [expr {$region / 2}]
+        set x [expr {[column_centre $column] + $offset}]
+        set branches [fan_out $trunk_cell ${clock}_branch_$region [bisect $items $branch_size $branch_span]]
+        set taps [fan_out $trunk_cell ${clock}_tap_$region [bisect $branches $tap_size $tap_span]]
+        set buffers [fan_out $trunk_cell ${clock}_column_$region [bisect $taps $column_size] \
+            [list $x [expr {$band_cy - 6.0}]] $column_pull]
+        dict lappend by_column $column {*}$buffers
+        puts [format "cts: %s region %d has %d leaf cells, %d branches, %d taps, %d column buffers" $clock $region \
+            [llength $items] [llength $branches] [llength $taps] [llength $buffers]]
+    }
+
+    # Stage 2, the spine
+    set centre_groups {}
+    dict for {column buffers} $by_column {
+        set size [expr {$column in {0 3} ? $outer_centre_size : $inner_centre_size}]
+        for {set first 0} {$first < [llength $buffers]} {incr first $size} {
+            lappend centre_groups [lrange $buffers $first [expr {$first + $size - 1}]]
+        }
+    }
+    set centres [fan_out $spine_cell ${clock}_centre $centre_groups [list [expr {$band_cx + $offset}] [expr {$band_cy - 6.0}]]]
+
+    # Stage 1, driven by the port
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+    set input_groups {}
+    for {set first 0} {$first < [llength $centres]} {incr first $input_size} {
+        lappend input_groups [lrange $centres $first [expr {$first + $input_size - 1}]]
+    }
+    set inputs [fan_out $spine_cell ${clock}_input $input_groups [list $pin_x [expr {$core_top - $input_depth}]]]
+    foreach item $inputs {
+        [lindex $item 2] disconnect
+        [lindex $item 2] connect $port_net
+    }
+    odb::dbNet_destroy $placeholder_net
+    puts "cts: $clock has [llength $gated] gates, [llength $ungated] other sinks, [llength $centres] centre buffers"
+}
+global_connect
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+flow::report_clock_insertion $report_dir/8_cts_built_insertion.txt
+puts [exec cat $report_dir/8_cts_built_insertion.txt]
+
+# CLOCK MATCH
+# clk_lite reaches far fewer sinks than clk_core, so its stages are lighter.
+# Buffers between its pin and its input buffer bring its mean insertion
+# delay up to that of clk_core.
+set match_tolerance 0.1
+set delay_cell sky130_fd_sc_hd__clkbuf_4
+for {set step 0} {$step < 8} {incr step} {
+    set core_mean [lindex [flow::clock_insertion clk_core] 0]
+    set lite_mean [lindex [flow::clock_insertion clk_lite] 0]
+    puts [format "cts: mean insertion clk_core %.3f ns, clk_lite %.3f ns" $core_mean $lite_mean]
+    if {$lite_mean > $core_mean - $match_tolerance} break
+    set bterm [$db_block findBTerm clk_lite]
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set location [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] [expr {$core_top - 20.0}]]
+    insert_buffer -buffer_cell $delay_cell -net [[$bterm getNet] getName] -location $location \
+        -buffer_name clk_lite_match_$step -net_name clk_lite_match_${step}_out
+    estimate_parasitics -placement
+}
+
+# BALANCE
+# Stage by stage between the branches and the spine, a buffer whose every
+# sink is clocked more than balance_window ahead of the latest sink takes the
+# next weaker drive, down to a delay cell, which delays its subtree, as long
+# as its output transition stays under 0.45 ns and no sink becomes the
+# latest. Leaf cells keep their drive, since they set the transition at the
+# register clock pins.
+set balance_window 0.25
+set balance_slew_limit 0.45
+set balance_estimate {estimate_parasitics -placement}
+source $flow_dir/lionrock_spc/balance.tcl
+balance_clock_tree {branch tap column centre}
+
+flow::report_clock_insertion $report_dir/8_cts_balanced_insertion.txt
+report_tree_slew $report_dir/8_cts_balanced_tree_slew.txt
+puts [exec cat $report_dir/8_cts_balanced_insertion.txt]
+
+set_placement_padding -masters $tie_cell -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
+
+# TRUNK RULE
+# Every clock net from the port to the last buffer level is routed on met3
+# and met4 at twice the width and twice the spacing. Leaf nets, which reach
+# flops, clock gates and SRAM clock pins, keep the default rule. The delay
+# cells that balancing leaves in the tree are buffers too (clkdlybuf4s25_1):
+# matched as clkdlybuf_ only, 38 nets into them kept the default rule in run
+# r13.
+set tech [ord::get_db_tech]
+set widths {}
+set spacings {}
+foreach layer_name {met3 met4} {
+    set layer [$tech findLayer $layer_name]
+    lappend widths $layer_name [expr {2.0 * [$layer getWidth] / [$tech getDbUnitsPerMicron]}]
+    lappend spacings $layer_name [expr {2.0 * [$layer getSpacing] / [$tech getDbUnitsPerMicron]}]
+}
+create_ndr -name clock_trunk -width $widths -spacing $spacings
+set trunks 0
+set leaves 0
+foreach net [$db_block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set trunk 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {![regexp {^sky130_fd_sc_hd__(clkbuf|clkdlybuf4s[0-9]+|buf)_} [[[$iterm getInst] getMaster] getName]]} {
+            set trunk 0
+        }
+    }
+    if {$trunk} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+        incr trunks
+    } else {
+        incr leaves
+    }
+}
+puts "cts: $trunks trunk nets on the double-width rule, $leaves leaf nets"
+
+# TIMING REPAIR
+# Port budgets count from the built tree, so the constraints are read again
+# with the tree marked as built. Setup is repaired at the aged slow corner,
+# hold at both fast corners.
+set ::clock_tree_built 1
+flow::read_constraints $func_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.05
+set_placement_padding -masters $tie_cell -left 1 -right 1
+detailed_placement
+check_placement -verbose
+global_connect
+flow::check_supplies_connected
+flow::save_stage 8_cts
+
+# REPORTS
+estimate_parasitics -placement
+flow::report_clock_insertion $report_dir/8_cts_insertion.txt
+set timing_report $report_dir/8_cts_timing.txt
+tee -quiet -file $timing_report {report_tns -max}
+tee -quiet -append -file $timing_report {report_wns -max}
+foreach corner {slow fast fresh} {
+    tee -quiet -append -file $timing_report "report_checks -path_delay max -corner $corner -format end"
+    tee -quiet -append -file $timing_report "report_checks -path_delay min -corner $corner -format end"
+}
+tee -quiet -append -file $timing_report {report_check_types -max_slew -max_capacitance -max_fanout}
+tee -quiet -file $report_dir/8_cts_paths.txt {report_checks -path_delay max -corner slow -group_path_count 3 \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 3}
+tee -quiet -append -file $report_dir/8_cts_paths.txt {report_checks -path_delay min -corner fresh -group_path_count 3 \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 3}
+puts [exec cat $report_dir/8_cts_insertion.txt $timing_report]
+
+# PICTURE
+save_image -resolution 6 \
+    -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {Nets/Signal false} -display_option {Misc/Instances/Names false} \
+    $report_dir/8_cts.png

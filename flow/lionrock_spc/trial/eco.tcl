@@ -1,0 +1,84 @@
+source [file dirname [info script]]/../setup.tcl
+source $flow_dir/lib.tcl
+
+# REPAIR AFTER ROUTING
+# The last antenna and transition misses show only on the detailed wires:
+# run r13 left 98 antenna nets (13 on the global route) and one SRAM input
+# at 0.774 ns (0.58 ns at worst on the global route). This stage repairs them
+# on the routed database and routes again only what changed.
+#
+# The stage runs in rounds. Each round extracts the routed database, reads
+# its antenna and transition misses on the detailed wires and repairs them
+# (eco_repair.tcl), and then routes what changed (eco_route.tcl). The next
+# round reads the result again, so that a net that the route changed is
+# judged on its new wires: one round in run r18 left 5 signal nets over the
+# antenna rule, 3 of them made by the route itself, and in run r17 a buf_2
+# net that took a diode read 0.98 ns after the route. The round that finds
+# nothing to repair, or the last one, saves 11_eco with its reports.
+#
+# This script only drives the sessions. Each runs in an openroad of its own
+# and exits before the next one starts, so that no two databases are held
+# at once.
+set eco_rounds 3
+
+namespace eval eco {}
+
+# A session's script from the trial flow where it has one
+proc eco::script {name} {
+    global flow_dir
+    set trial $flow_dir/lionrock_spc/trial/$name
+    return [expr {[file exists $trial] ? $trial : "$flow_dir/lionrock_spc/$name"}]
+}
+
+# Runs one session and returns the status that it wrote.
+proc eco::session {script} {
+    global build_dir flow_dir
+    set status_file $build_dir/11_eco.status
+    file delete $status_file
+    exec openroad -no_init -exit [eco::script $script] >@ stdout 2>@ stderr
+    if {![file exists $status_file]} {
+        error "eco: $script wrote no status"
+    }
+    set channel [open $status_file r]
+    set status [string trim [read $channel]]
+    close $channel
+    return $status
+}
+
+# The intermediate databases of an earlier run are removed, so that a
+# stale one is never read.
+foreach path [glob -nocomplain $build_dir/11_eco*.odb $build_dir/11_eco*.spef $build_dir/11_eco.status] {
+    file delete $path
+}
+
+set input 10_droute
+for {set round 0} {$round <= $eco_rounds} {incr round} {
+    set ::env(ECO_INPUT) $input
+    set ::env(ECO_PASS) $round
+    set ::env(ECO_LAST) [expr {$round == $eco_rounds}]
+    set ::env(EXTRACT_STAGE) $input
+    exec openroad -no_init -exit [eco::script extract.tcl] >@ stdout 2>@ stderr
+    set status [eco::session eco_repair.tcl]
+    puts "eco: round $round: $status"
+    if {$status eq "done"} {
+        break
+    }
+    if {$status ne "repaired"} {
+        error "eco: eco_repair.tcl wrote the status '$status'"
+    }
+    set ::env(ECO_STAGE) 11_eco_repaired_$round
+    set ::env(ECO_MARKER_ROUND) 0
+    set status [eco::session eco_route.tcl]
+    if {$status eq "marker"} {
+        set ::env(ECO_STAGE) 11_eco_marker_$round
+        set ::env(ECO_MARKER_ROUND) 1
+        set status [eco::session eco_route.tcl]
+    }
+    if {$status ne "routed"} {
+        error "eco: eco_route.tcl wrote the status '$status'"
+    }
+    set input 11_eco_routed_$round
+}
+if {![file exists $build_dir/11_eco.odb]} {
+    error "eco: no round saved 11_eco.odb"
+}

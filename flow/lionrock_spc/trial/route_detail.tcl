@@ -1,0 +1,157 @@
+source [file dirname [info script]]/../setup.tcl
+source $flow_dir/lib.tcl
+source [file dirname [info script]]/wire_shapes.tcl
+
+# DETAILED ROUTE
+# The trunks were routed alone on met3 and met4 (route_trunks.tcl). Here
+# they stand as fixed metal while every other net is routed from the global
+# route's guides, on met1 to met4; met5 carries only the power straps.
+flow::open_stage 10_droute_trunks
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+namespace eval route {}
+
+# Holds a routed net as fixed metal: its wire is set aside and its shapes
+# become routing obstructions. A trunk segment comes at the rule's width
+# (0.6 um), and its obstruction, like a patch's, is 0.15 um wider a side,
+# so new wires stay at least 0.45 um from trunk metal. Held as special
+# nets instead, the trunks made the router stop on a signal 11 in
+# updateDbAccessPoints after the route had finished.
+proc route::hold_net {net} {
+    set block [ord::get_db_block]
+    set wire [$net getWire]
+    set rule [$net getNonDefaultRule]
+    set obstructions {}
+    foreach shape [wire::shapes $wire] {
+        if {[lindex $shape 0] eq "via"} {
+            lassign $shape kind via x y
+            foreach box [$via getBoxes] {
+                lappend obstructions [odb::dbObstruction_create $block [$box getTechLayer] \
+                    [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+            }
+        } else {
+            lassign $shape kind layer x_min y_min x_max y_max
+            set grow 0
+            if {$rule ne "NULL"} {
+                set layer_rule [$rule getLayerRule $layer]
+                if {$layer_rule ne "NULL"} {
+                    set grow [expr {max(0, ([$layer_rule getWidth] - [$layer getWidth]) / 2)}]
+                }
+            }
+            lappend obstructions [odb::dbObstruction_create $block $layer \
+                [expr {$x_min - $grow}] [expr {$y_min - $grow}] [expr {$x_max + $grow}] [expr {$y_max + $grow}]]
+        }
+    }
+    if {![llength $obstructions]} {
+        error "route: net [$net getName] has no routed shapes"
+    }
+
+    # A net without guides is left alone by the router
+    set guides {}
+    foreach guide [$net getGuides] {
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
+            [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    $net clearGuides
+    $wire detach
+    return [list $wire $guides $obstructions]
+}
+
+proc route::release_net {net held} {
+    lassign $held wire guides obstructions
+    foreach obstruction $obstructions {
+        odb::dbObstruction_destroy $obstruction
+    }
+    $wire attach $net
+    foreach guide $guides {
+        lassign $guide layer via_layer box congested jumper connected
+        set new [odb::dbGuide_create $net $layer $via_layer $box $congested]
+        $new setIsJumper $jumper
+        $new setIsConnectedToTerm $connected
+    }
+}
+
+# A given-back net's guides below met3 move up to met3, as in the trunk
+# pass, so that the second pass keeps it on the trunk layers away from its
+# pins (trial r23: 25 faults on 7 nets against 36 on 9 with the guides as the
+# global router left them).
+proc route::lift_guides {net} {
+    set met3 [[ord::get_db_tech] findLayer met3]
+    set guides {}
+    foreach guide [$net getGuides] {
+        set layer [$guide getLayer]
+        if {[$layer getName] in {li1 met1 met2}} {
+            set layer $met3
+        }
+        lappend guides [list $layer [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
+            [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    $net clearGuides
+    foreach guide $guides {
+        lassign $guide layer via_layer box congested jumper connected
+        set new [odb::dbGuide_create $net $layer $via_layer $box $congested]
+        $new setIsJumper $jumper
+        $new setIsConnectedToTerm $connected
+    }
+}
+
+# MARKER NETS
+# The trunk pass ends with some markers left (22 nets in run r17). Held as
+# they stand, those faults stay in the layout; routed again alone with the
+# other trunks held, they stalled at 41 markers (trial A of run r20). Their
+# wires go, and the second pass routes them with the signals, still on the
+# trunk rule and their own guides (trial B of run r20: no marker left).
+set channel [open $report_dir/10_droute_trunks_drc.rpt r]
+set report [read $channel]
+close $channel
+set again {}
+foreach {match sources} [regexp -all -inline -line {^\s+srcs: (.*)$} $report] {
+    foreach source [split [string trim $sources] " "] {
+        if {![regexp {^net:(.+)$} $source match name]} continue
+        set name [string map {\\ {}} $name]
+        if {$name ni {VSS VDD} && $name ni $again} {
+            lappend again $name
+        }
+    }
+}
+set markers [regexp -all -line {^violation type:} $report]
+puts "route: the trunk pass left $markers markers on [llength $again] nets"
+
+# HELD TRUNKS
+# The trunk wires of route_trunks.tcl stand as fixed metal at their rule
+# width while the other nets are routed.
+set held {}
+set given_back 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL" || [$rule getName] ne "clock_trunk"} continue
+    if {[$net getWire] eq "NULL"} {
+        error "route: trunk net [$net getName] has no wire from the trunk pass"
+    }
+    if {[$net getName] in $again} {
+        odb::dbWire_destroy [$net getWire]
+        route::lift_guides $net
+        puts "route: trunk net [$net getName] goes back to the router"
+        incr given_back
+        continue
+    }
+    lappend held $net [route::hold_net $net]
+}
+puts "route: [expr {[llength $held] / 2}] trunk nets held, $given_back given back to the router"
+
+# SIGNAL ROUTE
+# The count falls to a few dozen markers by the sixth iteration. The route
+# ends ten iterations later, because a count still above zero by then has
+# stalled and more iterations only move the same markers around.
+detailed_route -output_drc $report_dir/10_droute_drc.rpt -verbose 1 -droute_end_iter 16
+
+foreach {net kept} $held {
+    route::release_net $net $kept
+}
+
+# CHECKS
+set antenna_count [check_antennas -report_file $report_dir/10_droute_antennas.txt]
+puts "route: $antenna_count nets break the antenna rule"
+flow::save_stage 10_droute

@@ -1,0 +1,185 @@
+source [file dirname [info script]]/../setup.tcl
+source $flow_dir/lib.tcl
+
+# VIEWS
+# Hold is repaired at the fresh fast corner as well as the aged one.
+set fresh_lib $kit_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set_thread_count $thread_count
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $sram_lefs {
+    read_lef $lef
+}
+define_corners slow fast fresh
+read_liberty -corner slow $slow_lib
+read_liberty -corner fast $fast_lib
+read_liberty -corner fresh $fresh_lib
+foreach lib $sram_libs {
+    foreach corner {slow fast fresh} {
+        read_liberty -corner $corner $lib
+    }
+}
+read_db $build_dir/8_cts.odb
+flow::apply_dont_use
+
+set ::clock_tree_built 1
+flow::read_constraints $func_sdc
+set_propagated_clock [all_clocks]
+flow::set_wire_estimates
+source $flow_dir/lionrock_spc/trial/clock_estimate.tcl
+set_wire_rc -clock -resistance $trunk_resistance -capacitance $trunk_capacitance
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# LAYER ADJUSTMENTS
+# Set here and not before placement, since the placer reads them too and
+# then packs the rest of the core too densely.
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
+
+# GLOBAL ROUTE
+global_route -congestion_iterations 50 -verbose \
+    -congestion_report_file $report_dir/9_groute_congestion.rpt
+
+# BALANCE
+# The tree stage balanced on placement parasitics. On the routed ones of run
+# r12 the latest sinks (3.59 ns against 3.5) sat below a tap and a branch
+# that it had weakened to clkbuf_8 and clkbuf_4. On the global route's
+# parasitics, every weakened clock cell whose subtree reaches within
+# late_window of the latest sink first takes back the next stronger drive,
+# and the tree is then balanced again as in the tree stage. replace_cell
+# leaves its nets marked in the estimator until a placement estimate, which
+# comes before the repair below.
+set late_window 0.15
+set balance_window 0.25
+set balance_slew_limit 0.45
+set balance_estimate {estimate_parasitics -global_routing}
+source $flow_dir/lionrock_spc/balance.tcl
+
+trunk_estimate
+set stronger [dict create]
+dict for {master next} $weaker {
+    dict set stronger $next $master
+}
+set balance_fall_time [sta::time_sta_ui [[sta::find_clock clk_core] time fall]]
+estimate_parasitics -global_routing
+flow::report_clock_insertion $report_dir/9_groute_routed_insertion.txt
+
+set trunk_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^clk_(core|lite)_(branch|tap|column|centre)_} [$inst getName]]} {
+        lappend trunk_cells $inst
+    }
+}
+for {set pass 0} {$pass < 4} {incr pass} {
+    set latest [latest_sink]
+    set changed {}
+    foreach inst $trunk_cells {
+        set master [[$inst getMaster] getName]
+        if {[dict exists $stronger $master] && [latest_below $inst] > $latest - $late_window} {
+            lappend changed $inst $master
+        }
+    }
+    foreach {inst master} $changed {
+        replace_cell [$inst getName] [dict get $stronger $master]
+    }
+    estimate_parasitics -global_routing
+    set now [latest_sink]
+    puts [format "balance: strengthening pass %d, %d clock cells, latest sink %.3f to %.3f ns" \
+        $pass [expr {[llength $changed] / 2}] $latest $now]
+    if {![llength $changed]} break
+    if {$now > $latest - 0.005} {
+        foreach {inst master} $changed {
+            replace_cell [$inst getName] $master
+        }
+        estimate_parasitics -global_routing
+        break
+    }
+}
+balance_clock_tree {branch tap column centre}
+flow::report_clock_insertion $report_dir/9_groute_balanced_insertion.txt
+report_tree_slew $report_dir/9_groute_balanced_tree_slew.txt
+puts [exec cat $report_dir/9_groute_routed_insertion.txt $report_dir/9_groute_balanced_insertion.txt]
+
+signal_estimate
+
+# The resized cells are legalized and the block routed again.
+set_placement_padding -masters $tie_cell -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
+global_route -congestion_iterations 50 -verbose \
+    -congestion_report_file $report_dir/9_groute_congestion_balanced.rpt
+
+# TREE CELLS
+# The clock cells stay where the tree put them, so that the incremental
+# routes below do not take trunk nets again into a full met3 and met4, where
+# the global router drops them to met1 and met2 (run r08).
+set tree_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^clk_(core|lite)_[a-z]+_} [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+        lappend tree_cells $inst
+    }
+}
+
+# TIMING REPAIR
+# On the global route's parasitics. The block is routed again in full after
+# each repair: in incremental mode the router gave up the trunk rule on 12
+# nets in the crowded region 5 and then stopped with GRT-0183 (heap underflow)
+# on clk_core_tap_5_49_out (run r10).
+estimate_parasitics -global_routing
+# The slew margin leaves room for the longer routed wires and the antenna
+# diodes that come after; the hold margin for the routed parasitics, which
+# took 0.05 ns more at the fast corners than the global route's (run r04).
+repair_design -slew_margin 30 -cap_margin 20
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.1
+set_placement_padding -masters $tie_cell -left 1 -right 1
+detailed_placement
+global_route -congestion_iterations 50 -verbose \
+    -congestion_report_file $report_dir/9_groute_congestion_repaired.rpt
+
+# ANTENNAS
+# The SRAM pins carry a gate area in the run-time copy of their LEF, so the
+# nets into them are repaired too. The diodes load their nets, so the design
+# is repaired again after them: in run r08 the worst transitions were on
+# diode pins (1.01 ns). The diodes are netlist edits made outside the
+# resizer, and the estimator keeps their nets as invalid until a placement
+# estimate clears them: a global-route estimate alone does not, and
+# repair_design then stopped with EST-0104 (runs r10 and r12).
+set diode_cell sky130_fd_sc_hd__diode_2
+repair_antennas $diode_cell -iterations 5 -ratio_margin 30
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin 30 -cap_margin 20
+set_placement_padding -masters $tie_cell -left 1 -right 1
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/9_groute_congestion_diodes.rpt
+check_antennas -report_file $report_dir/9_groute_antennas.txt
+foreach inst $tree_cells {
+    $inst setPlacementStatus PLACED
+}
+
+check_placement -verbose
+global_connect
+flow::check_supplies_connected
+flow::save_stage 9_groute
+
+# REPORTS
+estimate_parasitics -global_routing
+set timing_report $report_dir/9_groute_timing.txt
+tee -quiet -file $timing_report {report_tns -max}
+tee -quiet -append -file $timing_report {report_wns -max}
+foreach corner {slow fast fresh} {
+    tee -quiet -append -file $timing_report "report_checks -path_delay max -corner $corner -format end"
+    tee -quiet -append -file $timing_report "report_checks -path_delay min -corner $corner -format end"
+}
+tee -quiet -append -file $timing_report {report_check_types -max_slew -max_capacitance -max_fanout}
+trunk_estimate
+estimate_parasitics -global_routing
+flow::report_clock_insertion $report_dir/9_groute_insertion.txt
+report_tree_slew $report_dir/9_groute_tree_slew.txt
+signal_estimate
+puts [exec cat $report_dir/9_groute_insertion.txt $timing_report]
