@@ -13,11 +13,14 @@ set block [ord::get_db_block]
 namespace eval route {}
 
 # Holds a routed net as fixed metal: its wire is set aside and its shapes
-# become routing obstructions. A trunk segment comes at the rule's width
-# (0.6 um), and its obstruction, like a patch's, is 0.15 um wider a side,
-# so new wires stay at least 0.45 um from trunk metal. Held as special
-# nets instead, the trunks made the router stop on a signal 11 in
-# updateDbAccessPoints after the route had finished.
+# become routing obstructions. A trunk segment or patch comes at the rule's
+# width (0.6 um), and its obstruction is wider by the rule's spacing over
+# the layer's (0.3 um a side), so that new wires keep the rule's 0.6 um from
+# trunk metal. Grown by only 0.15 um in run r22, the obstructions let met4
+# signals run on the next track, 0.47 um from the trunk, for 10,614 um, and
+# the trunks' capacitance rose. Held as special nets instead, the trunks made
+# the router stop on a signal 11 in updateDbAccessPoints after the route had
+# finished.
 proc route::hold_net {net} {
     set block [ord::get_db_block]
     set wire [$net getWire]
@@ -36,7 +39,7 @@ proc route::hold_net {net} {
             if {$rule ne "NULL"} {
                 set layer_rule [$rule getLayerRule $layer]
                 if {$layer_rule ne "NULL"} {
-                    set grow [expr {max(0, ([$layer_rule getWidth] - [$layer getWidth]) / 2)}]
+                    set grow [expr {max(0, [$layer_rule getSpacing] - [$layer getSpacing])}]
                 }
             }
             lappend obstructions [odb::dbObstruction_create $block $layer \
