@@ -160,7 +160,7 @@ puts "cts: [llength $gates] clock gates at sdlclkp_4, $split_count of them copie
 
 # TREE
 # Six stages from the port to the sinks:
-#   1. input buffers beside the clock pin, one for every five buffers of
+#   1. input buffers beside the clock pin, one for every three buffers of
 #      stage 2;
 #   2. at the band's centre, one buffer for every eight buffers of stage 3 in
 #      an inner column of regions, or three in an outer one (a region is a
@@ -190,7 +190,7 @@ set column_size 2
 set column_pull 0.3
 set inner_centre_size 8
 set outer_centre_size 3
-set input_size 5
+set input_size 3
 set gate_cells {sky130_fd_sc_hd__sdlclkp_4}
 
 set band_lx [expr {$band_cx - $band_width / 2.0}]
@@ -325,17 +325,19 @@ for {set step 0} {$step < 8} {incr step} {
 }
 
 # BALANCE
-# Stage by stage between the branches and the spine, a buffer whose every
-# sink is clocked more than balance_window ahead of the latest sink takes the
-# next weaker drive, down to a delay cell, which delays its subtree, as long
-# as its output transition stays under 0.45 ns and no sink becomes the
-# latest. Leaf cells keep their drive, since they set the transition at the
-# register clock pins.
+# Stage by stage, a clock cell whose every sink is clocked more than
+# balance_window ahead of the latest sink takes the next weaker drive, down
+# to a delay cell, which delays its subtree, as long as the transition at
+# the pins that it drives stays under the limit and no sink becomes the
+# latest. Leaf cells and clock gates take part too, under the register clock
+# pins' own limit: in run r27's tree the earliest sinks sat behind clkbuf_16
+# leaves with one flop (0.27 ns), against 0.41 ns for a gate with five.
 set balance_window 0.25
 set balance_slew_limit 0.45
+set balance_leaf_slew_limit 0.23
 set balance_estimate {estimate_parasitics -placement}
-source $flow_dir/lionrock_spc/balance.tcl
-balance_clock_tree {branch tap column centre}
+source $flow_dir/lionrock_spc/trial/balance.tcl
+balance_clock_tree {branch tap column centre gate leaf}
 
 flow::report_clock_insertion $report_dir/8_cts_balanced_insertion.txt
 report_tree_slew $report_dir/8_cts_balanced_tree_slew.txt

@@ -54,8 +54,9 @@ global_route -congestion_iterations 50 -verbose \
 set late_window 0.15
 set balance_window 0.25
 set balance_slew_limit 0.45
+set balance_leaf_slew_limit 0.23
 set balance_estimate {estimate_parasitics -global_routing}
-source $flow_dir/lionrock_spc/balance.tcl
+source $flow_dir/lionrock_spc/trial/balance.tcl
 
 trunk_estimate
 set stronger [dict create]
@@ -68,10 +69,24 @@ flow::report_clock_insertion $report_dir/9_groute_routed_insertion.txt
 
 set trunk_cells {}
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {^clk_(core|lite)_(branch|tap|column|centre)_} [$inst getName]]} {
+    if {[regexp {^clk_(core|lite)_(branch|tap|column|centre|leaf)_} [$inst getName]] ||
+        [string match *sdlclkp* [[$inst getMaster] getName]]} {
         lappend trunk_cells $inst
     }
 }
+
+# A weakened cell whose pins now see more than the transition limit on the
+# global route's wires takes back its stronger drive first.
+set restored 0
+foreach inst $trunk_cells {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $stronger $master] && [load_slew $inst] > [slew_limit $inst]} {
+        replace_cell [$inst getName] [dict get $stronger $master]
+        incr restored
+    }
+}
+estimate_parasitics -global_routing
+puts "balance: $restored clock cells over the transition limit take a stronger drive"
 for {set pass 0} {$pass < 4} {incr pass} {
     set latest [latest_sink]
     set changed {}
@@ -97,7 +112,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
         break
     }
 }
-balance_clock_tree {branch tap column centre}
+balance_clock_tree {branch tap column centre gate leaf}
 flow::report_clock_insertion $report_dir/9_groute_balanced_insertion.txt
 report_tree_slew $report_dir/9_groute_balanced_tree_slew.txt
 puts [exec cat $report_dir/9_groute_routed_insertion.txt $report_dir/9_groute_balanced_insertion.txt]
@@ -182,4 +197,5 @@ estimate_parasitics -global_routing
 flow::report_clock_insertion $report_dir/9_groute_insertion.txt
 report_tree_slew $report_dir/9_groute_tree_slew.txt
 signal_estimate
-puts [exec cat $report_dir/9_groute_insertion.txt $timing_report]
+puts [exec cat $report_dir/9_groute_insertion.txt $report_dir/9_groute_tree_slew.txt $timing_report]
+

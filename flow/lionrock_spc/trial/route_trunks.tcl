@@ -1,6 +1,41 @@
 source [file dirname [info script]]/../setup.tcl
 source $flow_dir/lib.tcl
 
+# TREE PLAN
+# The detailed route starts only on a tree that met its planned figures on
+# the global route, with the trunk wire's RC: they leave room for the routed
+# wires under the caps of 3.5 ns, 0.6 ns and 0.5 ns.
+set plan {latest 3.30 skew 0.50 slew 0.45}
+set misses {}
+set channel [open $report_dir/9_groute_insertion.txt r]
+foreach line [split [read $channel] \n] {
+    if {[lindex $line 0] in {clk_core clk_lite}} {
+        set sink_slew [lindex $line end]
+        if {$sink_slew > [dict get $plan slew]} {
+            lappend misses "[lindex $line 0] sink transition $sink_slew ns"
+        }
+    } elseif {[lindex $line 0] eq "all"} {
+        lassign $line name all_min all_max skew
+        if {$all_max > [dict get $plan latest]} {
+            lappend misses "latest sink $all_max ns"
+        }
+        if {$skew > [dict get $plan skew]} {
+            lappend misses "skew $skew ns"
+        }
+    }
+}
+close $channel
+set channel [open $report_dir/9_groute_tree_slew.txt r]
+set tree_slew [lindex [read $channel] 1]
+close $channel
+if {$tree_slew > [dict get $plan slew]} {
+    lappend misses "tree transition $tree_slew ns"
+}
+puts "route: tree on the global route: [exec cat $report_dir/9_groute_insertion.txt $report_dir/9_groute_tree_slew.txt]"
+if {[llength $misses]} {
+    error "route: the tree misses its plan: [join $misses {, }]"
+}
+
 flow::open_stage 9_groute
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]

@@ -1,0 +1,176 @@
+# Clock tree balancing by delay. The caller sets balance_window,
+# balance_slew_limit, balance_leaf_slew_limit and balance_estimate (the
+# command that estimates parasitics).
+
+# Each master of the tree and its next weaker drive, down to the delay cells.
+# The clock tree stage and the second balancing on the global route share it.
+set weaker {
+    sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__buf_12
+    sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_8
+    sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_6
+    sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8
+    sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
+    sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2
+    sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1
+    sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_1
+    sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s18_1
+    sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s25_1
+    sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1
+    sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2
+    sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_1
+}
+
+# The worst transition at the pins that a clock cell drives. On a long trunk
+# the far pins see up to 0.1 ns more than the driver's own pin: with the limit
+# read at the driver, run r26's balanced tree reached 0.528 ns at the column
+# buffers of region 7 on the global route.
+proc load_slew {inst} {
+    set worst 0.0
+    foreach iterm [[[clock_output $inst] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+
+# Leaf cells and clock gates drive the register clock pins, whose transition
+# must stay under 150 ps at tt_025C_1v80: about 0.23 ns at the slow corner.
+proc slew_limit {inst} {
+    if {[regexp {^clk_(core|lite)_leaf_} [$inst getName]] || [string match *sdlclkp* [[$inst getMaster] getName]]} {
+        return $::balance_leaf_slew_limit
+    }
+    return $::balance_slew_limit
+}
+
+proc clock_output {inst} {
+    foreach pin {X GCLK} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL"} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# The latest arrival at the sinks below a clock cell. The lockup latch opens
+# on the falling edge, which delay cells pass more slowly than the rising one.
+proc latest_below {inst} {
+    set fall_time $::balance_fall_time
+    set latest 0.0
+    foreach iterm [[[clock_output $inst] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set load [$iterm getInst]
+        set master [[$load getMaster] getName]
+        if {[clock_output $load] ne "" && [regexp {clkbuf|clkdlybuf|sdlclkp} $master]} {
+            set latest [expr {max($latest, [latest_below $load])}]
+        } else {
+            set pin [get_pins [$load getName]/[[$iterm getMTerm] getName]]
+            if {[string match *dlxtn* $master]} {
+                set arrival [expr {[get_property $pin arrival_max_fall] - $fall_time}]
+            } else {
+                set arrival [get_property $pin arrival_max_rise]
+            }
+            set latest [expr {max($latest, $arrival)}]
+        }
+    }
+    return $latest
+}
+
+# A swapped cell loses the estimated wires of its nets until the next
+# estimate, so each stage is swapped as a batch, timed on fresh estimates,
+# and every swap that broke the slew limit or made a sink the latest is
+# taken back. A batch can still move the latest sink through cells that it
+# did not swap (run r09's trials), so the latest sink of both clocks is
+# checked after each batch, and a batch that moved it is tried again in
+# halves until every swap that moved it is found and taken back.
+proc latest_sink {} {
+    set latest 0.0
+    foreach clock {clk_core clk_lite} {
+        set latest [expr {max($latest, [lindex [flow::clock_insertion $clock] 2])}]
+    }
+    return $latest
+}
+
+proc swap_all {swaps} {
+    foreach {inst master} $swaps {
+        replace_cell [$inst getName] $master
+    }
+    {*}$::balance_estimate
+}
+
+# Applies a list of {inst weaker_master original_master} and keeps the
+# largest part that leaves the latest sink where it was.
+proc try_swaps {swaps limit} {
+    set forward {}
+    set back {}
+    foreach {inst weaker original} $swaps {
+        lappend forward $inst $weaker
+        lappend back $inst $original
+    }
+    swap_all $forward
+    if {[latest_sink] <= $limit} {
+        return [expr {[llength $swaps] / 3}]
+    }
+    swap_all $back
+    if {[llength $swaps] == 3} {
+        return 0
+    }
+    set half [expr {[llength $swaps] / 6 * 3}]
+    return [expr {[try_swaps [lrange $swaps 0 $half-1] $limit] + [try_swaps [lrange $swaps $half end] $limit]}]
+}
+
+proc balance_clock_tree {stages} {
+    set ::balance_fall_time [sta::time_sta_ui [[sta::find_clock clk_core] time fall]]
+    set stage_cells [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+            set stage gate
+        } elseif {![regexp {^clk_(core|lite)_([a-z]+)_} [$inst getName] -> clock stage]} {
+            continue
+        }
+        if {$stage in $stages} {
+            dict lappend stage_cells $stage $inst
+        }
+    }
+    for {set pass 0} {$pass < 12} {incr pass} {
+        set latest [latest_sink]
+        set swapped 0
+        foreach stage $stages {
+            if {![dict exists $stage_cells $stage]} continue
+            set changed {}
+            foreach inst [dict get $stage_cells $stage] {
+                set master [[$inst getMaster] getName]
+                if {[dict exists $::weaker $master] && [latest_below $inst] < $latest - $::balance_window} {
+                    replace_cell [$inst getName] [dict get $::weaker $master]
+                    lappend changed $inst $master
+                }
+            }
+            if {![llength $changed]} continue
+            {*}$::balance_estimate
+            set kept {}
+            set restored 0
+            foreach {inst master} $changed {
+                if {[load_slew $inst] > [slew_limit $inst] || [latest_below $inst] > $latest} {
+                    replace_cell [$inst getName] $master
+                    incr restored
+                } else {
+                    lappend kept $inst [[$inst getMaster] getName] $master
+                }
+            }
+            {*}$::balance_estimate
+            if {[latest_sink] > $latest + 0.005} {
+                set back {}
+                foreach {inst weaker original} $kept {
+                    lappend back $inst $original
+                }
+                swap_all $back
+                incr swapped [try_swaps $kept [expr {$latest + 0.005}]]
+            } else {
+                incr swapped [expr {[llength $kept] / 3}]
+            }
+        }
+        puts "balance: pass $pass, latest sink [format %.3f $latest] ns, $swapped clock cells weakened"
+        if {!$swapped} break
+    }
+}
