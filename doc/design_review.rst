@@ -1,8 +1,9 @@
 Lionrock-SPC design review
 ==========================
 
-The plan was reviewed before any design work, and a second set of cases was raised against it later. The table
-keeps each finding that held, its fix and what covers it. Bench runs are named by their plusargs.
+The plan was reviewed before any design work, a second set of cases was raised against it later, and the clock
+tree plan for the trunk rule had a review of its own. The tables keep each finding that held, its fix and what
+covers it. Bench runs are named by their plusargs.
 
 First review
 ------------
@@ -140,3 +141,84 @@ Second review
      - serious
      - A pending bit per staging slot; valid set only at commit; an INDEX write clears both and wins.
      - ``test=cross``: index rewrite with a copy staged
+
+Clock tree for the trunk rule
+-----------------------------
+
+The tree plan for the trunk rule's wires (the specification's tree for the trunk rule) was reviewed with the
+requirements alone, before any run of it. The reviewer timed single root-to-sink chains in OpenSTA with the kit's
+tables, the plan's trunk RC and the floorplan's lengths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The latest-sink budget added up only without the 5% OCV that it claimed. With OCV and the floorplan's
+       lengths (input net 1.1 mm, outer centre net 1.3 mm) the chain gives 3.26 ns, and the trunk pass's 0.10 ns
+       more leaves 0.14 ns under the cap.
+     - moderate
+     - The budget is redone with OCV and the floorplan's lengths. The global route stage's figures, on the
+       trunk RC, must meet the plan before the detailed route starts (trial ``route_trunks.tcl``).
+     - Trials r26 to r28 and r32 to r34 on the global route; the plan check was seen to fail on r27's figures
+   * - T2
+     - SRAM port-0 clock pins in the channels, up to 1.1 mm of route from the band, hung on a band branch would
+       make that branch the latest (3.52 ns), and a 0.2 pF pin would break the transition limit.
+     - serious
+     - No change to the structure: the span limits of leaves (100 um), branches (150 um) and taps (350 um) give
+       each channel pin its own leaf, branch and tap, and the pin is 6.9 fF in the macro's Liberty. On the tree
+       stage's estimate of r27 the 18 SRAM clock pins arrive at 2.89 to 3.09 ns against a latest sink of
+       3.117 ns, the corner pins of FT and DESC1 at 3.01 ns. The trunk into the channel is a hazard of its own:
+       in r26 the global route took ``clk_core_column_5_13_out`` to its two channel taps over a detour of some
+       4.6 mm and 1.14 ns of transition, a weakness listed in the record of runs r26 to r34.
+     - r27's tree stage (SRAM arrivals); a full run's ``check-clocks``, not yet run
+   * - T3
+     - Leaves are never resized, so a one-flop clkbuf_16 leaf (0.27 ns) and a five-flop gate (0.46 to 0.56 ns)
+       spread the sinks by 0.19 to 0.29 ns below the balancing window: 0.54 ns of skew, 0.64 ns with OCV.
+     - serious
+     - Leaves and clock gates join the balancing, with weaker drives under 0.23 ns at the register clock pins
+       at ss (about 150 ps at tt).
+     - r26 to r28 show it (0.61 to 0.68 ns on the global route, earliest sinks behind one-flop leaves); r32 to
+       r34 carry the fix
+   * - T4
+     - The gate split counts flops, not load: five flops in a 60 um box could reach 52 fF and 162 ps at tt. The
+       plan's wording read as a one-way cut into strips.
+     - minor
+     - The grouping is a recursive bisection, which the plan now says. No load limit was added: release 1.4's
+       gates, built by the same spans, reached at most 97 ps at tt on sign-off's parasitics (r21).
+     - r21's tt transition; a full run's tt figure, not yet run
+   * - T5
+     - A trunk net that the trunk pass leaves with a router marker is routed with the signals, which can leave
+       met1 and met2 pieces and fail the trunk check, and the plan has no end state for that.
+     - moderate
+     - Not fixed. The given-back nets' guides are moved up to met3 (trial r23: 25 faults on 7 nets against 36 on
+       9). A second trunk pass for those nets alone stalled at 41 markers in trial A of run r20.
+     - ``check-trunks`` on the route; open
+   * - T6
+     - A repair that changes a trunk net after the tree's last balancing can move a whole column: a buffer
+       halfway on an outer centre net adds 0.18 to 0.43 ns.
+     - serious
+     - The repair after routing buffers no clock net (its transition repair leaves clock and driver pins to the
+       report) and adds only antenna diodes to trunk nets. The repair that routes those nets on met3 and met4
+       is trial r25. ``check-clocks`` runs on the final database in ``make signoff``.
+     - r22's repair (10 diodes on trunk nets, no clock buffer); a full run, not yet run
+   * - T7
+     - An input buffer with five centre buffers on a 1.13 mm net gives 0.44 ns at their pins, and 0.5 ns at
+       1.35 mm.
+     - minor
+     - Input buffers take four centre buffers each. Three each (r30) put seven buffer inputs on the port and
+       raised the built tree's latest sink to 3.332 ns.
+     - r30's and r33's tree stage
+   * - T8
+     - A trunk R of 0.254 ohm per um is 3.2 times that of 0.6 um met3, so the fit may hold via resistance or
+       narrow wires.
+     - minor
+     - No change. The fit takes the cut resistances out first, every met3 and met4 trunk piece of r21 and r22 is
+       0.600 um wide, and single-width met3 signals fit to 0.245 ohm per um in the same extraction: its rules
+       hold one width for met3 and met4.
+     - The trunk RC comparison in the record of runs r26 to r34

@@ -321,6 +321,105 @@ block draws about 22 mA per rail. Signals route on met1 to met4 only.
 Full scan uses eight chains, stitched by placement after global placement. A chain does not mix clocks without a
 lockup latch, and no chain ends on a synchronizer's first stage.
 
+Tree for the trunk rule
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4's tree meets its caps only where the detailed router breaks the trunk rule: on trunks held to met3
+and met4 (run r22) the same tree reached 3.542 ns of insertion and 0.520 ns of transition. The trial flow (``make
+FLOW_TRIAL=1``) builds the tree below for the rule's own wires. It is the plan for release 1.5 and replaces the
+tree above once a run of it passes in full.
+
+The tree is sized and balanced with the trunk wire's RC as sign-off's extraction gives it at ss_100C_1v60_aged.
+The figures are fitted over the 136 trunk nets of 300 um and more of run r22, whose trunks lie on met3 and met4
+at 0.600 um:
+
+==============  ===============  =============
+Trunk wire      R (ohm per um)   C (fF per um)
+==============  ===============  =============
+met3            0.254            0.172
+met4            0.235            0.178
+==============  ===============  =============
+
+The extraction gives the double width no lower resistance than a single-width wire, so a trunk's R is 1.6 times
+the platform's met3 estimate and its C 20% below it. The tree stage takes 0.245 ohm and 0.175 fF per um for
+every clock net in its placement estimate. The global route stage times the tree with met3 and met4 at the
+values of the table and goes back to the platform's values for the signal repairs.
+
+Planned figures, by the measurement of ``make check-clocks`` (from the SDC's port driver, a buf_4, with 5% late
+OCV on cells and nets, over every flop, latch and SRAM clock pin):
+
+=========================================  ==============  ==============
+Figure                                     Plan            Cap
+=========================================  ==============  ==============
+Latest sink at ss_100C_1v60_aged           3.30 ns         3.5 ns
+Skew at ss_100C_1v60_aged                  0.50 ns         0.6 ns
+Transition in the tree at ss               0.45 ns         0.5 ns
+Register clock pin transition at tt        150 ps          150 ps
+=========================================  ==============  ==============
+
+The global route stage's figures must meet the plan, on the trunk wire's RC, before the detailed route starts.
+
+The tree has six cell stages after the port, one fewer than release 1.4. The band is split into eight regions as
+before.
+
+=====  ========  ===========  ===============================================  ==============================
+Stage  Cells     Cell         Group                                            Place
+=====  ========  ===========  ===============================================  ==============================
+1      input     buf_16       up to 4 centre buffers                           beside the clock pin
+2      centre    buf_16       up to 8 column buffers of an inner column, or    the band's centre
+                              4 of an outer one
+3      column    clkbuf_16    up to 3 taps of one region within 500 um         a third of the way from the
+                                                                               column's point to its taps
+4      tap       clkbuf_16    up to 5 branches within 350 um                   centre of its branches
+5      branch    clkbuf_16    up to 8 leaf cells within 150 um                 centre of its leaves
+6      leaf      sdlclkp_4    a gate's flops, up to 5 within 60 um             centre of its flops
+                 clkbuf_16    up to 10 ungated flops or SRAM clock pins        centre of its sinks
+                              within 100 um
+=====  ========  ===========  ===============================================  ==============================
+
+Each grouping is a recursive bisection across the longer side of the bounding box, at the count that gives
+ceil(n / size) groups of nearly equal size. Release 1.4 cut at the median, which left groups of about half the
+size. A gate is split further where its flops spread beyond 60 um, so most gates still drive two to four flops.
+The root stage of release 1.4 drove 1.8 taps on average and cost 0.38 to 0.58 ns on every path. The column
+buffers now stand pulled toward their taps, which spreads the double-width wires out of the column's point as
+the roots did. An inner column's point is its centre on the band's mid-line. An outer column's point lies a
+quarter of the way in from its centre toward the band's centre, which shortens the 1.1 mm centre nets to the
+outer columns. SRAM clock pins (6.9 fF) in the channels and corners get leaves of their own, which the span
+limits keep out of the band's groups.
+
+From the kit's tables with the aging derate and 5% OCV, at the loads of the plan and the floorplan's lengths (an
+input net of 1.1 mm and an outer centre net of 1.3 mm), the latest sink comes to about 3.2 ns:
+
+=========  =============================================  ==========  =============
+Stage      Load on its output                             Delay       Arrival
+=========  =============================================  ==========  =============
+port       3 input pins beside the pin                     \-          0.15 ns
+input      1.1 mm of trunk and 4 buf_16 pins              0.53 ns     0.68 ns
+centre     outer column: 1.3 mm of trunk and 4 pins       0.62 ns     1.30 ns
+column     about 600 um of trunk and 2 taps               0.51 ns     1.81 ns
+tap        about 600 um of trunk and 5 branches           0.48 ns     2.29 ns
+branch     about 300 um and 8 leaf pins                   0.43 ns     2.72 ns
+gate       5 flops within 60 um, about 25 fF              0.46 ns     3.18 ns
+=========  =============================================  ==========  =============
+
+The routed wires add to that (0.10 ns from the placement estimate to the trunk pass in release 1.4), which
+leaves about 0.1 ns under the cap and none under the plan on the slowest path. So the tree is balanced up to the
+latest path rather than below it, and the global route stage, which sees the real wires, gives back drive on the
+latest paths first.
+
+Balancing weakens any clock cell whose sinks are all more than 0.25 ns ahead of the latest one, down to a delay
+cell, as long as the pins it drives stay under 0.45 ns of transition and no sink becomes the latest. Leaf cells
+and clock gates take part too, under 0.23 ns at the register clock pins (about 150 ps at tt). Without that the
+earliest sinks sit behind clkbuf_16 leaves with one flop (0.27 ns), against 0.41 ns for a gate with five flops,
+and the skew stays near 0.65 ns (runs r26 to r28). The transitions are read at the driven pins, since a long
+trunk's far end sees up to 0.1 ns more than its driver.
+
+The trunk nets are routed first and alone, with the router's layers set to met3 and met4 and their guides
+below met3 moved up. Every other net is routed afterwards with the trunks held as fixed metal, grown by the
+rule's spacing over the layer's so that signals stay 0.6 um from trunk metal. A trunk net that the trunk pass
+leaves with a router marker loses its wire and is routed with the signals, on guides moved up to met3. The repair
+after routing adds antenna diodes to clock nets and no buffer.
+
 Timing budgets
 --------------
 

@@ -120,6 +120,22 @@ proc try_swaps {swaps limit} {
     return [expr {[try_swaps [lrange $swaps 0 $half-1] $limit] + [try_swaps [lrange $swaps $half end] $limit]}]
 }
 
+# The next weaker master of a cell, past those that made its subtree
+# earlier. A small cell with one flop is faster than a clkbuf_16 (0.21 against
+# 0.27 ns at ss), so a leaf walks past the small buffers to the delay cells.
+set balance_skip [dict create]
+set balance_done [dict create]
+proc next_weaker {inst master} {
+    set next [dict get $::weaker $master]
+    while {[dict exists $::balance_skip "[$inst getName] $next"]} {
+        if {![dict exists $::weaker $next]} {
+            return ""
+        }
+        set next [dict get $::weaker $next]
+    }
+    return $next
+}
+
 proc balance_clock_tree {stages} {
     set ::balance_fall_time [sta::time_sta_ui [[sta::find_clock clk_core] time fall]]
     set stage_cells [dict create]
@@ -136,24 +152,35 @@ proc balance_clock_tree {stages} {
     for {set pass 0} {$pass < 12} {incr pass} {
         set latest [latest_sink]
         set swapped 0
+        set skipped 0
         foreach stage $stages {
             if {![dict exists $stage_cells $stage]} continue
             set changed {}
             foreach inst [dict get $stage_cells $stage] {
                 set master [[$inst getMaster] getName]
-                if {[dict exists $::weaker $master] && [latest_below $inst] < $latest - $::balance_window} {
-                    replace_cell [$inst getName] [dict get $::weaker $master]
-                    lappend changed $inst $master
+                if {![dict exists $::weaker $master] || [dict exists $::balance_done [$inst getName]]} continue
+                set before [latest_below $inst]
+                if {$before < $latest - $::balance_window} {
+                    set next [next_weaker $inst $master]
+                    if {$next eq ""} continue
+                    replace_cell [$inst getName] $next
+                    lappend changed $inst $master $before
                 }
             }
             if {![llength $changed]} continue
             {*}$::balance_estimate
             set kept {}
             set restored 0
-            foreach {inst master} $changed {
-                if {[load_slew $inst] > [slew_limit $inst] || [latest_below $inst] > $latest} {
+            foreach {inst master before} $changed {
+                set after [latest_below $inst]
+                if {[load_slew $inst] > [slew_limit $inst] || $after > $latest} {
+                    dict set ::balance_done [$inst getName] 1
                     replace_cell [$inst getName] $master
                     incr restored
+                } elseif {$after < $before - 0.001} {
+                    dict set ::balance_skip "[$inst getName] [[$inst getMaster] getName]" 1
+                    replace_cell [$inst getName] $master
+                    incr skipped
                 } else {
                     lappend kept $inst [[$inst getMaster] getName] $master
                 }
@@ -170,7 +197,7 @@ proc balance_clock_tree {stages} {
                 incr swapped [expr {[llength $kept] / 3}]
             }
         }
-        puts "balance: pass $pass, latest sink [format %.3f $latest] ns, $swapped clock cells weakened"
-        if {!$swapped} break
+        puts "balance: pass $pass, latest sink [format %.3f $latest] ns, $swapped clock cells weakened, $skipped passed by"
+        if {!$swapped && !$skipped} break
     }
 }

@@ -160,14 +160,18 @@ puts "cts: [llength $gates] clock gates at sdlclkp_4, $split_count of them copie
 
 # TREE
 # Six stages from the port to the sinks:
-#   1. input buffers beside the clock pin, one for every three buffers of
+#   1. input buffers beside the clock pin, one for every four buffers of
 #      stage 2;
 #   2. at the band's centre, one buffer for every eight buffers of stage 3 in
-#      an inner column of regions, or three in an outer one (a region is a
+#      an inner column of regions, or four in an outer one (a region is a
 #      quarter of the band's width and half its height);
-#   3. column buffers, one for every two taps of a region, each a third of
-#      the way from its column's centre to its taps, so that the buffers and
-#      their double-width wires do not crowd one spot;
+#   3. column buffers, one for every three taps of a region within 500 um,
+#      each a third of the way from its column's point to its taps, so that
+#      the buffers and their double-width wires do not crowd one spot. An
+#      outer column's point lies a quarter of the way in toward the band's
+#      centre: with 1.1 mm of trunk to the column's centre and the spread
+#      beyond it, the centre buffers' far pins saw 0.53 to 0.59 ns in runs
+#      r26 to r28;
 #   4. taps, one for every five branches within 350 um, at their centre;
 #   5. branches, one for every eight leaf cells within 150 um;
 #   6. leaf cells: the clock gates, and a clkbuf_16 for every ten ungated
@@ -179,6 +183,7 @@ puts "cts: [llength $gates] clock gates at sdlclkp_4, $split_count of them copie
 # have equal depth.
 set trunk_cell sky130_fd_sc_hd__clkbuf_16
 set spine_cell sky130_fd_sc_hd__buf_16
+set column_cell $trunk_cell
 set leaf_cell sky130_fd_sc_hd__clkbuf_16
 set leaf_size 10
 set leaf_span 100.0
@@ -186,11 +191,13 @@ set branch_size 8
 set branch_span 150.0
 set tap_size 5
 set tap_span 350.0
-set column_size 2
+set column_size 3
+set column_span 500.0
 set column_pull 0.3
+set outer_column_shift 0.25
 set inner_centre_size 8
-set outer_centre_size 3
-set input_size 3
+set outer_centre_size 4
+set input_size 4
 set gate_cells {sky130_fd_sc_hd__sdlclkp_4}
 
 set band_lx [expr {$band_cx - $band_width / 2.0}]
@@ -265,9 +272,12 @@ foreach clock {clk_core clk_lite} offset {-40.0 40.0} input_depth {8.0 32.0} {
         set items [dict get $by_region $region]
         set column [expr {$region / 2}]
         set x [expr {[column_centre $column] + $offset}]
+        if {$column in {0 3}} {
+            set x [expr {$x + $outer_column_shift * ($band_cx - $x)}]
+        }
         set branches [fan_out $trunk_cell ${clock}_branch_$region [bisect $items $branch_size $branch_span]]
         set taps [fan_out $trunk_cell ${clock}_tap_$region [bisect $branches $tap_size $tap_span]]
-        set buffers [fan_out $trunk_cell ${clock}_column_$region [bisect $taps $column_size] \
+        set buffers [fan_out $column_cell ${clock}_column_$region [bisect $taps $column_size $column_span] \
             [list $x [expr {$band_cy - 6.0}]] $column_pull]
         dict lappend by_column $column {*}$buffers
         puts [format "cts: %s region %d has %d leaf cells, %d branches, %d taps, %d column buffers" $clock $region \
