@@ -38,6 +38,7 @@ TRIAL := $(filter 1,$(FLOW_TRIAL))
 stage_script = $(if $(TRIAL),$(firstword $(wildcard $(FLOW)/trial/$(1)) $(FLOW)/$(1)),$(FLOW)/$(1))
 TRIAL_CLOCK := $(if $(TRIAL),$(FLOW)/trial/clock_estimate.tcl)
 TRIAL_ROUTE := $(if $(TRIAL),$(FLOW)/trial/route_trunks.tcl $(FLOW)/trial/wire_shapes.tcl)
+TRIAL_ECO := $(if $(TRIAL),$(FLOW)/trial/eco_trunks.tcl)
 
 AGED_LIBS := $(BUILD)/lib/sky130_fd_sc_hd__ss_100C_1v60_aged.lib $(BUILD)/lib/sky130_fd_sc_hd__ff_n40C_1v95_aged.lib
 SRAM_VIEWS := $(foreach sram,$(SRAMS),$(BUILD)/sram/$(sram).lef $(BUILD)/sram/$(sram).lib)
@@ -70,7 +71,7 @@ $(eval $(call content_hash,place_detail,$(FLOW)/place_detail.tcl $(FLOW_LIBRARY)
 $(eval $(call content_hash,cts,$(call stage_script,cts.tcl) $(call stage_script,balance.tcl) $(TRIAL_CLOCK) $(FLOW_LIBRARY) constraints/func.sdc,$(HASH_DIR)/place_detail.hash))
 $(eval $(call content_hash,route_global,$(call stage_script,route_global.tcl) $(call stage_script,balance.tcl) $(TRIAL_CLOCK) $(FLOW_LIBRARY) constraints/func.sdc,$(HASH_DIR)/cts.hash))
 $(eval $(call content_hash,route_detail,$(call stage_script,route_detail.tcl) $(TRIAL_ROUTE) $(FLOW_LIBRARY),$(HASH_DIR)/route_global.hash))
-$(eval $(call content_hash,eco,$(foreach script,eco.tcl eco_lib.tcl eco_repair.tcl eco_route.tcl,$(call stage_script,$(script))) $(FLOW)/extract.tcl $(FLOW)/cuts.tcl $(TRIAL_ROUTE) $(FLOW_LIBRARY) constraints/func.sdc,$(HASH_DIR)/route_detail.hash))
+$(eval $(call content_hash,eco,$(foreach script,eco.tcl eco_lib.tcl eco_repair.tcl eco_route.tcl,$(call stage_script,$(script))) $(TRIAL_ECO) $(FLOW)/extract.tcl $(FLOW)/cuts.tcl $(TRIAL_ROUTE) $(FLOW_LIBRARY) constraints/func.sdc,$(HASH_DIR)/route_detail.hash))
 $(eval $(call content_hash,finish,$(FLOW)/finish.tcl $(FLOW_LIBRARY) constraints/func.sdc,$(HASH_DIR)/eco.hash))
 $(eval $(call content_hash,gds,scripts/stream_gds.py,$(HASH_DIR)/finish.hash))
 

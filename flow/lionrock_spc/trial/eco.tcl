@@ -9,8 +9,9 @@ source $flow_dir/lib.tcl
 #
 # The stage runs in rounds. Each round extracts the routed database, reads
 # its antenna and transition misses on the detailed wires and repairs them
-# (eco_repair.tcl), and then routes what changed (eco_route.tcl). The next
-# round reads the result again, so that a net that the route changed is
+# (eco_repair.tcl), and then routes what changed: the trunk nets alone on
+# met3 and met4 (eco_trunks.tcl), then the signal nets (eco_route.tcl). The
+# next round reads the result again, so that a net that the route changed is
 # judged on its new wires: one round in run r18 left 5 signal nets over the
 # antenna rule, 3 of them made by the route itself, and in run r17 a buf_2
 # net that took a diode read 0.98 ns after the route. The round that finds
@@ -45,6 +46,21 @@ proc eco::session {script} {
     return $status
 }
 
+# Routes the trunk nets without a wire in STAGE and returns the stage that
+# the signal route reads.
+proc eco::route_trunks {stage output} {
+    set ::env(ECO_STAGE) $stage
+    set ::env(ECO_TRUNK_STAGE) $output
+    set status [eco::session eco_trunks.tcl]
+    if {$status eq "none"} {
+        return $stage
+    }
+    if {$status ne "routed"} {
+        error "eco: eco_trunks.tcl wrote the status '$status'"
+    }
+    return $output
+}
+
 # The intermediate databases of an earlier run are removed, so that a
 # stale one is never read.
 foreach path [glob -nocomplain $build_dir/11_eco*.odb $build_dir/11_eco*.spef $build_dir/11_eco.status] {
@@ -66,11 +82,11 @@ for {set round 0} {$round <= $eco_rounds} {incr round} {
     if {$status ne "repaired"} {
         error "eco: eco_repair.tcl wrote the status '$status'"
     }
-    set ::env(ECO_STAGE) 11_eco_repaired_$round
+    set ::env(ECO_STAGE) [eco::route_trunks 11_eco_repaired_$round 11_eco_trunks_$round]
     set ::env(ECO_MARKER_ROUND) 0
     set status [eco::session eco_route.tcl]
     if {$status eq "marker"} {
-        set ::env(ECO_STAGE) 11_eco_marker_$round
+        set ::env(ECO_STAGE) [eco::route_trunks 11_eco_marker_$round 11_eco_marker_trunks_$round]
         set ::env(ECO_MARKER_ROUND) 1
         set status [eco::session eco_route.tcl]
     }

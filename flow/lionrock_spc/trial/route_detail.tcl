@@ -51,12 +51,7 @@ proc route::hold_net {net} {
     }
 
     # A net without guides is left alone by the router
-    set guides {}
-    foreach guide [$net getGuides] {
-        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
-            [$guide isJumper] [$guide isConnectedToTerm]]
-    }
-    $net clearGuides
+    set guides [route::take_guides $net]
     $wire detach
     return [list $wire $guides $obstructions]
 }
@@ -67,29 +62,21 @@ proc route::release_net {net held} {
         odb::dbObstruction_destroy $obstruction
     }
     $wire attach $net
-    foreach guide $guides {
-        lassign $guide layer via_layer box congested jumper connected
-        set new [odb::dbGuide_create $net $layer $via_layer $box $congested]
-        $new setIsJumper $jumper
-        $new setIsConnectedToTerm $connected
-    }
+    route::put_guides $net $guides
 }
 
-# A given-back net's guides below met3 move up to met3, as in the trunk
-# pass, so that the second pass keeps it on the trunk layers away from its
-# pins (trial r23: 25 faults on 7 nets against 36 on 9 with the guides as the
-# global router left them).
-proc route::lift_guides {net} {
-    set met3 [[ord::get_db_tech] findLayer met3]
+# Removes the guides of a net and returns them as plain lists.
+proc route::take_guides {net} {
     set guides {}
     foreach guide [$net getGuides] {
-        set layer [$guide getLayer]
-        if {[$layer getName] in {li1 met1 met2}} {
-            set layer $met3
-        }
-        lappend guides [list $layer [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
             [$guide isJumper] [$guide isConnectedToTerm]]
     }
+    $net clearGuides
+    return $guides
+}
+
+proc route::put_guides {net guides} {
     $net clearGuides
     foreach guide $guides {
         lassign $guide layer via_layer box congested jumper connected
@@ -123,9 +110,16 @@ puts "route: the trunk pass left $markers markers on [llength $again] nets"
 
 # HELD TRUNKS
 # The trunk wires of route_trunks.tcl stand as fixed metal at their rule
-# width while the other nets are routed.
+# width while the other nets are routed. A net given back keeps its guides,
+# but those below met3 move up to met3 for this route, as in the trunk pass:
+# left on li1 to met2 they led 9 of the 22 given-back nets of run r22 onto
+# met1 and met2. The lifted guides must not stay in the database, since the
+# repair stage's incremental global route stops on them (GRT-0075,
+# connection between non-adjacent layers).
+set met3 [[ord::get_db_tech] findLayer met3]
 set held {}
-set given_back 0
+set given_back {}
+set lifted 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set rule [$net getNonDefaultRule]
@@ -135,14 +129,23 @@ foreach net [$block getNets] {
     }
     if {[$net getName] in $again} {
         odb::dbWire_destroy [$net getWire]
-        route::lift_guides $net
+        set guides [route::take_guides $net]
+        set raised {}
+        foreach guide $guides {
+            if {[[lindex $guide 0] getName] in {li1 met1 met2}} {
+                lset guide 0 $met3
+                incr lifted
+            }
+            lappend raised $guide
+        }
+        route::put_guides $net $raised
+        lappend given_back $net $guides
         puts "route: trunk net [$net getName] goes back to the router"
-        incr given_back
         continue
     }
     lappend held $net [route::hold_net $net]
 }
-puts "route: [expr {[llength $held] / 2}] trunk nets held, $given_back given back to the router"
+puts "route: [expr {[llength $held] / 2}] trunk nets held, [expr {[llength $given_back] / 2}] given back to the router with $lifted guides lifted to met3"
 
 # SIGNAL ROUTE
 # The count falls to a few dozen markers by the sixth iteration. The route
@@ -152,6 +155,9 @@ detailed_route -output_drc $report_dir/10_droute_drc.rpt -verbose 1 -droute_end_
 
 foreach {net kept} $held {
     route::release_net $net $kept
+}
+foreach {net guides} $given_back {
+    route::put_guides $net $guides
 }
 
 # CHECKS

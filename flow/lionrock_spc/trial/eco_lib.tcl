@@ -1,0 +1,135 @@
+# Shared by the sessions of the repair stage (eco.tcl, eco_repair.tcl,
+# eco_trunks.tcl, eco_route.tcl).
+source [file dirname [info script]]/wire_shapes.tcl
+
+namespace eval eco {}
+
+# The status that a session leaves for the driver (eco.tcl).
+proc eco::status {text} {
+    global build_dir
+    set channel [open $build_dir/11_eco.status w]
+    puts $channel $text
+    close $channel
+}
+
+# Holds a net for the route: its shapes, at the width of the net's rule,
+# become special wires, and its pins are taken off the net. The rule's
+# double spacing is not drawn around the shapes: grown by 0.3 um a side, the
+# trunks met 2,665 met3 spacing markers against wires of the first route, so
+# new wires keep the default spacing from the trunks. With the pins left on
+# a special net, the router stopped on a signal in dbITerm::setAccessPoint
+# when it wrote its pin access back.
+proc eco::hold_net {net} {
+    set wire [$net getWire]
+    set swire [odb::dbSWire_create $net FIXED]
+    set shapes 0
+    foreach shape [wire::shapes $wire] {
+        if {[lindex $shape 0] eq "via"} {
+            lassign $shape kind via x y
+            odb::dbSBox_create $swire $via $x $y NONE
+        } else {
+            lassign $shape kind layer x_min y_min x_max y_max
+            odb::dbSBox_create $swire $layer $x_min $y_min $x_max $y_max NONE
+        }
+        incr shapes
+    }
+    if {$shapes == 0} {
+        error "eco: net [$net getName] has no routed shapes"
+    }
+    # The router reads the guides of special nets too and stops on those
+    # that no longer reach a pin (DRT-0218), so they are set aside as well.
+    set guides [eco::take_guides $net]
+    set iterms [$net getITerms]
+    foreach iterm $iterms {
+        $iterm disconnect
+    }
+    set copy [odb::dbWire_create [$net getBlock]]
+    $copy append $wire
+    $net setSpecial
+    return [list [eco::wire_digest $wire] $guides $iterms $copy]
+}
+
+# A checksum over the opcodes and values of a wire, to show that a held wire
+# came back as it was.
+proc eco::wire_digest {wire} {
+    set values {}
+    for {set index 0} {$index < [$wire length]} {incr index} {
+        lappend values [$wire getOpcode $index] [$wire getData $index]
+    }
+    return [list [llength $values] [zlib crc32 $values]]
+}
+
+proc eco::release_net {net held {reroute 0}} {
+    lassign $held digest guides iterms copy
+    $net destroySWires
+    $net clearSpecial
+    foreach iterm $iterms {
+        $iterm connect $net
+    }
+    set restored 0
+    if {[$net getWire] eq "NULL" || [eco::wire_digest [$net getWire]] ne $digest} {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        [odb::dbWire_create $net] append $copy
+        set restored 1
+    }
+    odb::dbWire_destroy $copy
+    if {[eco::wire_digest [$net getWire]] ne $digest} {
+        error "eco: the held wire of [$net getName] did not come back"
+    }
+    if {$reroute} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    eco::put_guides $net $guides
+    return $restored
+}
+
+# Removes the guides of a net and returns them as plain lists, so that they
+# can be put back.
+proc eco::take_guides {net} {
+    set guides {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+            [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+        odb::delete_Rect $box
+    }
+    $net clearGuides
+    return $guides
+}
+
+proc eco::put_guides {net guides} {
+    $net clearGuides
+    foreach guide $guides {
+        lassign $guide layer via_layer x1 y1 x2 y2 congested jumper connected
+        if {$via_layer eq "NULL"} {
+            set via_layer $layer
+        }
+        set box [odb::new_Rect $x1 $y1 $x2 $y2]
+        set new [odb::dbGuide_create $net $layer $via_layer $box $congested]
+        odb::delete_Rect $box
+        $new setIsJumper $jumper
+        $new setIsConnectedToTerm $connected
+    }
+}
+
+# Markers of a router report and the nets that they name.
+proc eco::marker_nets {report} {
+    if {![file exists $report]} {
+        error "eco: the router wrote no report $report"
+    }
+    set channel [open $report r]
+    set text [read $channel]
+    close $channel
+    set count [regexp -all -line {^violation type: } $text]
+    set nets {}
+    foreach {match sources} [regexp -all -inline -line {^\s+srcs: (.*)$} $text] {
+        foreach source [split [string trim $sources] " "] {
+            if {[regexp {^net:(.+)$} $source match name] && $name ni $nets} {
+                lappend nets $name
+            }
+        }
+    }
+    return [list $count $nets]
+}
