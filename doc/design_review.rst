@@ -165,7 +165,8 @@ tables, the plan's trunk RC and the floorplan's lengths.
      - moderate
      - The budget is redone with OCV and the floorplan's lengths. The global route stage's figures, on the
        trunk RC, must meet the plan before the detailed route starts (trial ``route_trunks.tcl``).
-     - Trials r26 to r28 and r32 to r34 on the global route; the plan check was seen to fail on r27's figures
+     - Trials r26 to r28 and r32 to r36 on the global route, none within the plan (best latest sink 3.327 ns,
+       r33); the plan check was seen to fail on r27's figures
    * - T2
      - SRAM port-0 clock pins in the channels, up to 1.1 mm of route from the band, hung on a band branch would
        make that branch the latest (3.52 ns), and a 0.2 pF pin would break the transition limit.
@@ -175,7 +176,7 @@ tables, the plan's trunk RC and the floorplan's lengths.
        stage's estimate of r27 the 18 SRAM clock pins arrive at 2.89 to 3.09 ns against a latest sink of
        3.117 ns, the corner pins of FT and DESC1 at 3.01 ns. The trunk into the channel is a hazard of its own:
        in r26 the global route took ``clk_core_column_5_13_out`` to its two channel taps over a detour of some
-       4.6 mm and 1.14 ns of transition, a weakness listed in the record of runs r26 to r34.
+       4.6 mm and 1.14 ns of transition, a weakness listed in the record of runs r26 to r36.
      - r27's tree stage (SRAM arrivals); a full run's ``check-clocks``, not yet run
    * - T3
      - Leaves are never resized, so a one-flop clkbuf_16 leaf (0.27 ns) and a five-flop gate (0.46 to 0.56 ns)
@@ -183,8 +184,10 @@ tables, the plan's trunk RC and the floorplan's lengths.
      - serious
      - Leaves and clock gates join the balancing, with weaker drives under 0.23 ns at the register clock pins
        at ss (about 150 ps at tt).
-     - r26 to r28 show it (0.61 to 0.68 ns on the global route, earliest sinks behind one-flop leaves); r32 to
-       r34 carry the fix
+     - Open. r26 to r28 show the spread (0.61 to 0.68 ns on the balanced global route, earliest sinks behind
+       one-flop leaves). With the fix, r32 to r34 came out worse, since a small buffer with one flop is faster
+       than a clkbuf_16; r35 and r36 take back a swap that speeds its subtree up, and kept 0.55 ns at the tree
+       stage and 0.60 to 0.72 ns on the global route (r36)
    * - T4
      - The gate split counts flops, not load: five flops in a 60 um box could reach 52 fF and 162 ps at tt. The
        plan's wording read as a one-way cut into strips.
@@ -213,7 +216,8 @@ tables, the plan's trunk RC and the floorplan's lengths.
      - minor
      - Input buffers take four centre buffers each. Three each (r30) put seven buffer inputs on the port and
        raised the built tree's latest sink to 3.332 ns.
-     - r30's and r33's tree stage
+     - r30's and r33's tree stage. The far ends of the centre nets to the outer columns stay the worst pins
+       (0.55 to 0.59 ns on the global route), which the case's 1.35 mm figure foresaw: open
    * - T8
      - A trunk R of 0.254 ohm per um is 3.2 times that of 0.6 um met3, so the fit may hold via resistance or
        narrow wires.
@@ -221,4 +225,4 @@ tables, the plan's trunk RC and the floorplan's lengths.
      - No change. The fit takes the cut resistances out first, every met3 and met4 trunk piece of r21 and r22 is
        0.600 um wide, and single-width met3 signals fit to 0.245 ohm per um in the same extraction: its rules
        hold one width for met3 and met4.
-     - The trunk RC comparison in the record of runs r26 to r34
+     - The trunk RC comparison in the record of runs r26 to r36

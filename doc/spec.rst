@@ -418,7 +418,15 @@ The trunk nets are routed first and alone, with the router's layers set to met3 
 below met3 moved up. Every other net is routed afterwards with the trunks held as fixed metal, grown by the
 rule's spacing over the layer's so that signals stay 0.6 um from trunk metal. A trunk net that the trunk pass
 leaves with a router marker loses its wire and is routed with the signals, on guides moved up to met3. The repair
-after routing adds antenna diodes to clock nets and no buffer.
+after routing adds antenna diodes to clock nets and no buffer, and routes a trunk net that it changes alone on met3
+and met4.
+
+No tree of this plan has met its figures on the global route yet (runs r26 to r36). Their best was a latest sink
+of 3.327 ns, 0.662 ns of skew and 0.549 ns of transition. Three limits remain. A buf_16 cannot drive the centre
+nets to the outer columns, 1.3 to 1.6 mm of routed trunk with their loads, under 0.45 ns at the trunk wire's
+resistance. Trunks into the north channel, where the SRAMs' port-0 pins and their registers lie, take long
+detours on the global route. And balancing by weaker drives alone leaves 0.6 ns between the earliest and the
+latest sink.
 
 Timing budgets
 --------------

@@ -23,16 +23,24 @@ The stage scripts at the head of `main` equal those of commit 271720c, and every
 equals r21's, so `make signoff` there rebuilds release 1.4. r21 made release 1.3's layout (run r19, built in two
 `make` steps) again: every recorded figure is r19's.
 
-New since release 1.3:
+The next release's flow stands beside the release flow as a trial (`make FLOW_TRIAL=1`, scripts in
+`flow/lionrock_spc/trial/`), since a tree that meets its caps only on wires that break the trunk rule is not the
+tree that the requirements ask for. It is not released and has not run to the end:
 
-- Release 1.4 is one `make signoff` from one commit in an empty folder (r21), which release 1.3 was not.
-- `check-trunks` reads the router's patches, the short pieces of metal that the router stores as RECT entries of
-  a wire, and which it had let pass unread. A patch counts at a pin, at a via of its trunk layer or inside the
-  net's own wire. `make probe-trunk-patch` adds a stray patch to a copy of a routed database and passes only if
-  the check names it. On r21's final database the check still finds 2,709 faults.
-- A full run of the trunk pass (r22, commit 1e55888) cut the trunk faults to 231 on 19 nets and passed sign-off,
-  but raised the clock insertion to 3.542 ns and the tree transition to 0.520 ns, over their caps. The flow went
-  back to the single route (commit 1302c6e). See Open items.
+- A clock tree for the trunk rule's wires (the specification's tree for the trunk rule), with one stage fewer
+  than release 1.4's, sized and balanced on the trunk wire's RC as sign-off's extraction gives it (0.25 ohm and
+  0.175 fF per um). Eleven trials and stopped runs of it are recorded (r26 to r36,
+  `runs/r26_tree_trials.rst`). None met the plan on the global route (latest sink 3.30 ns, skew 0.50 ns,
+  transition 0.45 ns), so no detailed route of it has run. On the final global route the best latest sink was
+  3.327 ns (r33), the best skew 0.662 ns (r28), and every trial kept 0.549 ns or more of transition at the far
+  ends of the long trunks. By the same measures release 1.4's tree gave 3.510 ns and 0.540 ns there, on the
+  platform's wire RC.
+- The trunk pass of run r22, with signals held 0.6 um from trunk metal, the given-back nets' guides moved up to
+  met3, and a repair stage that routes the trunk nets that it changes alone on met3 and met4. On r22's route
+  that repair left 25 trunk faults on 7 nets where r22's left 231 on 19 (trial r25,
+  `runs/r25_trunk_repair_trial.rst`).
+- Synthesis that reads the RTL by paths relative to the checkout. Two syntheses from clones at different paths
+  give byte-equal netlists; the release flow's differ in 193 lines.
 
 ## Exit criteria
 
@@ -65,7 +73,7 @@ New since release 1.3:
 | Utilization | 45% at the start | 51.2% routed | r21 |
 | Coverage | 90% lines and branches | 99.7% lines, 99.4% branches | r21 |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | r21 |
-| CI time | 20 minutes | 1,053 s in a fresh clone with an empty HOME | commit 92569f8 |
+| CI time | 20 minutes | 783 s in a fresh clone with an empty HOME | commit 0a6eebf |
 
 ## RTL freeze
 
@@ -102,8 +110,9 @@ signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage` beside the flow through placement, then `signoff run --early` on the placed database and the floorplan and scan rules (1,053 s in a fresh clone of commit 92569f8) |
+| `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage` beside the flow through placement, then `signoff run --early` on the placed database and the floorplan and scan rules (783 s in a fresh clone of commit 0a6eebf) |
 | `make signoff` | the flow to GDS, the hand-off views, the whole sign-off command (both modes, four corners) and every own check; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff FLOW_TRIAL=1` | the same with the trial flow of the next release; its global route stage must meet the tree plan before the detailed route starts |
 | `make place` | synthesis to detailed placement in `build/lionrock_spc/` |
 | `make cts`, `make detail-route`, `make eco`, `make final`, `make gds` | clock tree, routing, the repair after routing, the final database with fill, and GDS |
 | `make handoff` | the hand-off views in `build/lionrock_spc/handoff/`: LEF, Liberty model, netlists, SPEF, SDC (see the integration notes) |
@@ -121,7 +130,7 @@ from the committed files, and a stage runs again only when the content of its in
 The pending list (`signoff/pending`) holds each known miss with its figure.
 
 - Trunk wires: the detailed router has no layer range for clock nets and runs short trunk pieces on met1 and met2
-  to save vias: 2,709 pieces on 469 of 616 trunk nets in r21 (and r19). Seven attempts are recorded:
+  to save vias: 2,709 pieces on 469 of 616 trunk nets in r21 (and r19). Seven attempts on the route are recorded:
   1. the clock layer range for the global router (r08);
   2. the trunks routed first and alone with met1 and met2 blocked away from their pins (r09, r14);
   3. the tree cells held in place during the repair (r12, r13);
@@ -139,12 +148,31 @@ The pending list (`signoff/pending`) holds each known miss with its figure.
   7. the given-back nets' guides moved up to met3 (r23, a trial on r22's trunk pass): 25 faults on 7 nets on
      the route, without the repair stage or sign-off.
 
-  The release keeps the single route, which meets the clock targets. Still to try: find where the trunk pass's
-  capacitance comes from, or balance the tree on the trunk pass's wires; r23's guides; and a repair route that
-  keeps a changed trunk net on met3 and met4.
-- The netlist's net names depend on the folder of the checkout: Yosys names some nets after the RTL file with its
-  absolute path, so r21's final DEF differs from r19's in 236 lines of such names, and so do the hand-off
-  netlists and SPEF. The cells, places and wires are the same.
+  The release keeps the single route, which meets the clock targets on wires that break the rule. The trial flow
+  carries the work since: the cause of r22's extra trunk capacitance (signals on the next met4 track, more metal
+  at the pins, trunks beside trunks; record of r26 to r36), a tree rebuilt for the rule's wires, and a repair that
+  keeps changed trunks on the rule (r25: 25 faults on 7 nets, all on nets that the trunk pass gave back to the
+  signal route). New attempts on the tree itself are recorded, none of which meets its plan on the global
+  route:
+  8. the root stage removed and groups of equal count (r26, r27), and gates split at 100 um (r28): latest sink
+     3.37 to 3.94 ns, skew 0.66 to 1.34 ns, transition 0.57 to 1.14 ns on the final global route;
+  9. leaves and gates in the balancing, outer columns moved in, column groups within 500 um (r32 to r34): 3.33
+     to 3.50 ns, 0.68 to 0.81 ns, 0.55 to 0.57 ns;
+  10. no balancing swap that makes a subtree earlier (r35), and outer centre buffers of two column buffers
+      (r36): 3.419 ns, 0.720 ns, 0.566 ns (r36); r35's global route stopped on 12 overflows in the north
+      channel.
+
+  What limits them: a buf_16 cannot drive the 1.1 to 1.6 mm centre nets to the outer columns under 0.45 ns at
+  the trunk wire's 0.25 ohm per um, the global route detours trunks into the north channel (4.6 mm for
+  `clk_core_column_5_13_out` in r26), and the balancing, which only weakens, leaves 0.60 ns or more between the
+  earliest and the latest sink on the global route. The balancing of leaves and gates also made the tree stage
+  slow (about 40 minutes a trial at four threads).
+- The trial scripts repeat much of the release scripts they replace (the `duplicates` listing shows the pairs),
+  until one of them replaces the other.
+- The release flow's net names depend on the folder of the checkout: Yosys names two inlined function results
+  in `rtl/spc_check.v` after the RTL file with its absolute path, so r21's final DEF differs from r19's in such
+  names, and so do the hand-off netlists and SPEF. The cells, places and wires are the same. The trial flow's
+  synthesis reads the files by relative paths and gives byte-equal netlists at two paths.
 - In every round of r21's repair stage the held trunk net `clk_core_tap_5_54_out` met a router marker and was
   routed again in the marker session. The held trunks lacked the router's patches; r22, which holds them, met no
   marker in any round. That change is not in the release flow.
@@ -152,13 +180,17 @@ The pending list (`signoff/pending`) holds each known miss with its figure.
   (`u_regs.access_addr[4]` to `u_regs.rdata_q[24]`). The capture clock arrives 0.37 ns before the launch clock
   (2.848 against 3.219 ns, behind the centre buffers `clk_core_centre_7` and `_8`), and the data path crosses the
   die through 15 buffers. The margin fell from r13 to r15, when the trunk rule reached 38 more clock nets and the
-  routes changed from the tree stage on.
+  routes changed from the tree stage on. The trial trees keep +0.28 to +0.50 ns at ss on the global route (r27 to r34), against r21's
+  +0.39 ns there, and r26 lost it (-0.25 ns on `u_regs.rdata_q[4]`); hold stays at +0.05 ns or more at the fast
+  corners in every trial but r26 (-0.17 ns). Sign-off has not run on any of them.
 - Size: the first estimate was about 36,000 cells. The design synthesizes to 50,804 cells, because the arithmetic
   is mapped for delay (a full adder takes about 1.2 ns at the aged slow corner, and area recovery misses timing in
   the dv subtract and the cross lane's sum, run r01) and because it holds 11,052 flops against about 8,500
   planned. The specification now plans about 51,000 cells, under the ceiling of 72,000.
 - Power: 128.8 mW (r21) against the plan's estimate of about 40 mW. The SRAMs' share (68.4 mW) rests on their
-  typical-only view, and the clock tree takes 41.0 mW for its clkbuf_16 leaves and 3,172 clock gates. The placed
+  typical-only view, and the clock tree takes 41.0 mW for its clkbuf_16 leaves and 3,172 clock gates. On one
+  estimate at the tree stage (tt, placement wires, default activity), r21's tree takes 44.4 mW, r27's 41.6 mW,
+  r33's 37.5 mW (weakened leaves and gates) and r28's 33.5 mW (2,093 gates). The placed
   cells (70,424) come within 1,600 of the ceiling of 72,000.
 - Mutants that survive: `u_state.e2_write` never reset, and `u_sequencer.transfer` stuck at 1. Neither can change
   an output that the interface defines: the reset lasts at least three clock edges, which reload `e2_write` from a
