@@ -165,8 +165,8 @@ tables, the plan's trunk RC and the floorplan's lengths.
      - moderate
      - The budget is redone with OCV and the floorplan's lengths. The global route stage's figures, on the
        trunk RC, must meet the plan before the detailed route starts (trial ``route_trunks.tcl``).
-     - Trials r26 to r28 and r32 to r36 on the global route, none within the plan (best latest sink 3.327 ns,
-       r33); the plan check was seen to fail on r27's figures
+     - Trials r26 to r28 and r32 to r37 on the global route, none within the plan at the end of the stage (best
+       latest sink 3.327 ns, r33); the plan check was seen to fail on r27's figures
    * - T2
      - SRAM port-0 clock pins in the channels, up to 1.1 mm of route from the band, hung on a band branch would
        make that branch the latest (3.52 ns), and a 0.2 pF pin would break the transition limit.
@@ -176,8 +176,9 @@ tables, the plan's trunk RC and the floorplan's lengths.
        stage's estimate of r27 the 18 SRAM clock pins arrive at 2.89 to 3.09 ns against a latest sink of
        3.117 ns, the corner pins of FT and DESC1 at 3.01 ns. The trunk into the channel is a hazard of its own:
        in r26 the global route took ``clk_core_column_5_13_out`` to its two channel taps over a detour of some
-       4.6 mm and 1.14 ns of transition, a weakness listed in the record of runs r26 to r36.
-     - r27's tree stage (SRAM arrivals); a full run's ``check-clocks``, not yet run
+       4.6 mm and 1.14 ns of transition, a weakness listed in the record of runs r26 to r37.
+     - r27's tree stage (SRAM arrivals). Since r37, branches and taps stay inside the band and only leaf nets
+       enter the channels. A full run's ``check-clocks`` has not run yet
    * - T3
      - Leaves are never resized, so a one-flop clkbuf_16 leaf (0.27 ns) and a five-flop gate (0.46 to 0.56 ns)
        spread the sinks by 0.19 to 0.29 ns below the balancing window: 0.54 ns of skew, 0.64 ns with OCV.
@@ -187,7 +188,7 @@ tables, the plan's trunk RC and the floorplan's lengths.
      - Open. r26 to r28 show the spread (0.61 to 0.68 ns on the balanced global route, earliest sinks behind
        one-flop leaves). With the fix, r32 to r34 came out worse, since a small buffer with one flop is faster
        than a clkbuf_16; r35 and r36 take back a swap that speeds its subtree up, and kept 0.55 ns at the tree
-       stage and 0.60 to 0.72 ns on the global route (r36)
+       stage and 0.54 to 0.72 ns on the global route (r36, r37)
    * - T4
      - The gate split counts flops, not load: five flops in a 60 um box could reach 52 fF and 162 ps at tt. The
        plan's wording read as a one-way cut into strips.
@@ -225,4 +226,4 @@ tables, the plan's trunk RC and the floorplan's lengths.
      - No change. The fit takes the cut resistances out first, every met3 and met4 trunk piece of r21 and r22 is
        0.600 um wide, and single-width met3 signals fit to 0.245 ohm per um in the same extraction: its rules
        hold one width for met3 and met4.
-     - The trunk RC comparison in the record of runs r26 to r36
+     - The trunk RC comparison in the record of runs r26 to r37

@@ -367,11 +367,13 @@ Stage  Cells     Cell         Group                                            P
 =====  ========  ===========  ===============================================  ==============================
 1      input     buf_16       up to 4 centre buffers                           beside the clock pin
 2      centre    buf_16       up to 8 column buffers of an inner column, or    the band's centre
-                              4 of an outer one
+                              2 of an outer one
 3      column    clkbuf_16    up to 3 taps of one region within 500 um         a third of the way from the
                                                                                column's point to its taps
-4      tap       clkbuf_16    up to 5 branches within 350 um                   centre of its branches
-5      branch    clkbuf_16    up to 8 leaf cells within 150 um                 centre of its leaves
+4      tap       clkbuf_16    up to 5 branches within 350 um                   centre of its branches,
+                                                                               inside the band
+5      branch    clkbuf_16    up to 8 leaf cells within 150 um                 centre of its leaves,
+                                                                               inside the band
 6      leaf      sdlclkp_4    a gate's flops, up to 5 within 60 um             centre of its flops
                  clkbuf_16    up to 10 ungated flops or SRAM clock pins        centre of its sinks
                               within 100 um
@@ -388,24 +390,26 @@ outer columns. SRAM clock pins (6.9 fF) in the channels and corners get leaves o
 limits keep out of the band's groups.
 
 From the kit's tables with the aging derate and 5% OCV, at the loads of the plan and the floorplan's lengths (an
-input net of 1.1 mm and an outer centre net of 1.3 mm), the latest sink comes to about 3.2 ns:
+input net of 1.1 mm and an outer centre net of 1.3 mm), the latest sink comes to about 3.3 ns:
 
 =========  =============================================  ==========  =============
 Stage      Load on its output                             Delay       Arrival
 =========  =============================================  ==========  =============
-port       3 input pins beside the pin                     \-          0.15 ns
-input      1.1 mm of trunk and 4 buf_16 pins              0.53 ns     0.68 ns
-centre     outer column: 1.3 mm of trunk and 4 pins       0.62 ns     1.30 ns
-column     about 600 um of trunk and 2 taps               0.51 ns     1.81 ns
-tap        about 600 um of trunk and 5 branches           0.48 ns     2.29 ns
-branch     about 300 um and 8 leaf pins                   0.43 ns     2.72 ns
-gate       5 flops within 60 um, about 25 fF              0.46 ns     3.18 ns
+port       5 input pins beside the pin                     \-          0.30 ns
+input      1.1 mm of trunk and 4 buf_16 pins              0.53 ns     0.83 ns
+centre     outer column: 1.3 mm of trunk and 2 pins       0.60 ns     1.43 ns
+column     about 600 um of trunk and 3 taps               0.53 ns     1.96 ns
+tap        about 600 um of trunk and 5 branches           0.48 ns     2.44 ns
+branch     about 300 um and 8 leaf pins                   0.43 ns     2.87 ns
+gate       5 flops within 60 um, about 25 fF              0.46 ns     3.33 ns
 =========  =============================================  ==========  =============
 
-The routed wires add to that (0.10 ns from the placement estimate to the trunk pass in release 1.4), which
-leaves about 0.1 ns under the cap and none under the plan on the slowest path. So the tree is balanced up to the
-latest path rather than below it, and the global route stage, which sees the real wires, gives back drive on the
-latest paths first.
+The port stage is the port's buf_4 into five input buffers, 0.30 ns in run r37's tree stage: with outer centres
+of two column buffers the tree has 18 centre buffers. The routed wires add to the sum (0.10 ns from the
+placement estimate to the trunk pass in release 1.4), so on the slowest path nothing is left under the plan and
+about 0.1 ns under the cap. The tree is therefore balanced up to the latest path rather than below it, and the
+global route stage, which sees the real wires, gives back drive on the latest paths first. The port stage is the
+first to shorten.
 
 Balancing weakens any clock cell whose sinks are all more than 0.25 ns ahead of the latest one, down to a delay
 cell, as long as the pins it drives stay under 0.45 ns of transition and no sink becomes the latest. Leaf cells
@@ -421,12 +425,16 @@ leaves with a router marker loses its wire and is routed with the signals, on gu
 after routing adds antenna diodes to clock nets and no buffer, and routes a trunk net that it changes alone on met3
 and met4.
 
-No tree of this plan has met its figures on the global route yet (runs r26 to r36). Their best was a latest sink
-of 3.327 ns, 0.662 ns of skew and 0.549 ns of transition. Three limits remain. A buf_16 cannot drive the centre
-nets to the outer columns, 1.3 to 1.6 mm of routed trunk with their loads, under 0.45 ns at the trunk wire's
-resistance. Trunks into the north channel, where the SRAMs' port-0 pins and their registers lie, take long
-detours on the global route. And balancing by weaker drives alone leaves 0.6 ns between the earliest and the
-latest sink.
+No tree of this plan has met its figures on the global route yet (runs r26 to r37). At the end of the stage their
+best was a latest sink of 3.327 ns, 0.628 ns of skew and 0.507 ns of transition. Branches and taps are held
+inside the band, 10 um from the macro rows, so that only leaf nets enter the channels, where the SRAMs' port-0
+pins crowd the tracks and trunks took long detours on the global route (run r37). Three limits remain:
+
+* A buf_16 cannot drive the centre nets to the outer columns, 1.3 to 1.6 mm of routed trunk with their loads,
+  under 0.45 ns at the trunk wire's resistance.
+* Balancing by weaker drives alone leaves 0.54 ns or more between the earliest and the latest sink.
+* The stage routes the block again after its last balancing, and the clock nets come out longer (r37: 3.291 to
+  3.411 ns).
 
 Timing budgets
 --------------

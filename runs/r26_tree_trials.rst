@@ -1,4 +1,4 @@
-r26 to r36: a clock tree for the trunk rule's wires
+r26 to r37: a clock tree for the trunk rule's wires
 ===================================================
 
 Release 1.4's tree was built and balanced on wires that break the trunk rule, and on trunks held to met3 and
@@ -6,7 +6,7 @@ met4 (run r22) it missed two caps: 3.542 ns of insertion and 0.520 ns of transit
 in the trial flow (``make FLOW_TRIAL=1``), all from r21's placement unless named otherwise, and judge it at the
 tree stage and on the global route with the trunk wire's RC, as the specification's tree plan asks. None of them
 reached the detailed route: r29 and r30 were full runs stopped in their tree stage, r31 a trial stopped with
-r30, and the trials r26 to r28 and r32 to r36 end at the global route by design.
+r30, and the trials r26 to r28 and r32 to r37 end at the global route by design.
 
 The runs share r21's placement (commit 271720c's flow up to detailed placement), since the RTL is frozen and
 the trial flow changes no stage before the tree but synthesis, whose netlist differs only in two names. Each
@@ -78,6 +78,7 @@ r33    as r32, with input buffers of 4 centres
 r34    as r33, with buf_16 column buffers
 r35    as r33, with no balancing swap that makes its subtree earlier (commit b5c3fb6)
 r36    as r35, with outer centres of 2 column buffers
+r37    as r36, with branches and taps held inside the band, 10 um from the macro rows
 =====  =====================================================================================================
 
 r29 (tree of r26, commit 3964aa1) and r30 (tree of r32 with input buffers of 3 centres, commit 2a5773f) were
@@ -112,6 +113,7 @@ r33    2.616-3.272 (0.656)    2.649-3.281 (0.632)    2.651-3.327 (0.676)    0.54
 r34    2.504-3.137 (0.633)    2.654-3.329 (0.675)    2.650-3.415 (0.766)    0.564       +0.500 / +0.05
 r35    2.635-3.190 (0.555)    \-                     \-                     \-          \-
 r36    2.670-3.220 (0.549)    2.699-3.299 (0.600)    2.700-3.419 (0.720)    0.566       +0.380 / +0.04
+r37    2.723-3.208 (0.486)    2.746-3.291 (0.544)    2.783-3.411 (0.628)    0.507       +0.220 / +0.06
 =====  =====================  =====================  =====================  ==========  =============
 
 r21's own tree stage gave 3.103-3.573 (0.470) and its final global route 2.969-3.510 (0.540), both on the
@@ -134,7 +136,7 @@ Causes of the misses
   ``clk_core_column_5_13`` at (1,747, 1,262) um drove a tap at (1,562, 1,909) um and one at (1,704, 1,912) um,
   and the global route took the net over guides spanning x = 1,559 to 2,704 um and y = 703 to 1,952 um, about
   4.6 mm, which gave 1.143 ns at ``clk_core_tap_5_26/A`` and a latest sink of 3.935 ns. The same channel held
-  r35's overflows.
+  r35's overflows. r37 keeps branches and taps inside the band, so that only leaf nets enter the channels.
 * Skew below the window. On r27's tree stage the earliest sinks sit behind clkbuf_16 leaves with one sink
   (0.266 ns, 87 leaves), and the latest behind gates with four or five flops (0.405 ns). Leaves and gates in the
   balancing (r32 to r34) first made it worse: a small buffer with one flop is faster than a clkbuf_16, so the
@@ -142,6 +144,11 @@ Causes of the misses
   stage's skew from 0.656 ns (r33) to 0.555 ns, still above r27's 0.455 ns without leaf balancing.
 * In r32 and r33 the latest sink rose by 0.10 ns between the balancing and the end of the tree stage (3.171 to
   3.272 ns in r33), in its timing repair and legalization; r27 moved by 0.004 ns there. Not traced.
+* The global route stage's last routes. r37, which keeps branches and taps out of the channels, met the plan's
+  latest sink (3.291 ns) and transition (0.449 ns) after its balancing and missed the skew by 0.044 ns (0.544
+  ns). The signal repair, the antenna diodes and the routes after them then took it to 3.411 ns, 0.628 ns and
+  0.507 ns (``clk_core_column_7_5/A``): the stage routes the whole block again after the last balancing, and
+  the clock nets come out longer. r21 lost 0.05 ns the same way (3.457 to 3.510 ns).
 * Runtime. With leaves and gates in it, the tree stage's balancing took 30 to 40 minutes at four threads (r21's
   whole tree stage: 22 minutes at eight), since each pass steps a cell one drive down.
 
@@ -163,6 +170,7 @@ r28       +1.147 / +0.365    +3.752 / +0.132    +4.393 / +0.033    +4.330 / +0.0
 r33       +1.134 / +0.335    +3.752 / +0.095    +4.442 / +0.031    +4.380 / +0.032
 r34       +1.087 / +0.324    +3.887 / +0.105    +4.450 / +0.025    +4.388 / +0.024
 r36       +1.144 / +0.394    +3.850 / +0.128    +4.423 / +0.049    +4.360 / +0.057
+r37       +0.862 / +0.442    +3.815 / +0.145    +4.396 / +0.043    +4.331 / +0.061
 ========  =================  =================  =================  =================
 
 ========  =================  =================  =================  =================
@@ -174,9 +182,12 @@ r28       +15.768 / +0.365   +17.422 / +0.136   +17.993 / +0.036   +17.930 / +0.
 r33       +15.855 / +0.335   +17.477 / +0.095   +18.042 / +0.031   +17.980 / +0.032
 r34       +15.837 / +0.324   +17.487 / +0.105   +18.050 / +0.025   +17.988 / +0.024
 r36       +15.801 / +0.394   +17.450 / +0.128   +18.023 / +0.049   +17.960 / +0.057
+r37       +15.747 / +0.461   +17.415 / +0.145   +17.996 / +0.043   +17.931 / +0.061
 ========  =================  =================  =================  =================
 
-On this estimate no tree loses hold against r21 at any corner, and only r34 loses setup at ss (0.035 ns). The
+On this estimate no tree loses hold against r21 at any corner. r34 loses 0.035 ns of setup at ss and r37 0.26 ns,
+on the register read multiplexer (``u_regs.rdata_q[6]``, +0.22 ns at ss on r37's global route against r21's
++0.39 ns there), the path family of release 1.4's worst slack. The
 shift mode's setup is the 40 ns period's; its hold equals or exceeds the func mode's.
 
 Figures beside the tree

@@ -163,7 +163,7 @@ puts "cts: [llength $gates] clock gates at sdlclkp_4, $split_count of them copie
 #   1. input buffers beside the clock pin, one for every four buffers of
 #      stage 2;
 #   2. at the band's centre, one buffer for every eight buffers of stage 3 in
-#      an inner column of regions, or four in an outer one (a region is a
+#      an inner column of regions, or two in an outer one (a region is a
 #      quarter of the band's width and half its height);
 #   3. column buffers, one for every three taps of a region within 500 um,
 #      each a third of the way from its column's point to its taps, so that
@@ -196,7 +196,7 @@ set column_span 500.0
 set column_pull 0.3
 set outer_column_shift 0.25
 set inner_centre_size 8
-set outer_centre_size 4
+set outer_centre_size 2
 set input_size 4
 set gate_cells {sky130_fd_sc_hd__sdlclkp_4}
 
@@ -218,6 +218,17 @@ proc region_of {location} {
     return [expr {2 * $column + ($y >= $band_cy)}]
 }
 
+# Branches and taps stay inside the band, 10 um from the macro rows, so that
+# no trunk net runs into the channels between the macro rows and the core's
+# edge. There the SRAMs' port-0 pins crowd the tracks: in run r26 a column
+# net to two taps in the north channel took a 4.6 mm detour on the global
+# route, and r35's global route overflowed there. Only leaf nets, on the
+# default rule, reach the sinks in the channels.
+proc band_row_clamp {y} {
+    global band_ly band_uy dbu
+    return [expr {max($band_ly / double($dbu) + 10.0, min($band_uy / double($dbu) - 10.0, $y))}]
+}
+
 # One clock cell of the given master for each group of loads, at its centre
 # or around a fixed location; returns {x y input_pin} of each cell. Cells
 # at one location stand in a grid four wide, 15 um by 8 um apart, so each
@@ -230,6 +241,9 @@ proc fan_out {master prefix groups {location ""} {pull 0.0}} {
     foreach group $groups {
         if {$location eq ""} {
             set at [centre $group]
+            if {[regexp {_(branch|tap)_} $prefix]} {
+                set at [list [lindex $at 0] [band_row_clamp [lindex $at 1]]]
+            }
         } elseif {$pull > 0.0} {
             lassign [centre $group] group_x group_y
             lassign $location x y

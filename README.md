@@ -29,11 +29,11 @@ tree that the requirements ask for. It is not released and has not run to the en
 
 - A clock tree for the trunk rule's wires (the specification's tree for the trunk rule), with one stage fewer
   than release 1.4's, sized and balanced on the trunk wire's RC as sign-off's extraction gives it (0.25 ohm and
-  0.175 fF per um). Eleven trials and stopped runs of it are recorded (r26 to r36,
+  0.175 fF per um). Twelve trials and stopped runs of it are recorded (r26 to r37,
   `runs/r26_tree_trials.rst`). None met the plan on the global route (latest sink 3.30 ns, skew 0.50 ns,
   transition 0.45 ns), so no detailed route of it has run. On the final global route the best latest sink was
-  3.327 ns (r33), the best skew 0.662 ns (r28), and every trial kept 0.549 ns or more of transition at the far
-  ends of the long trunks. By the same measures release 1.4's tree gave 3.510 ns and 0.540 ns there, on the
+  3.327 ns (r33), the best skew 0.628 ns and the best transition 0.507 ns (r37, whose balanced tree met the
+  latest sink and transition of the plan and missed its skew by 0.044 ns before the stage's last routes). By the same measures release 1.4's tree gave 3.510 ns and 0.540 ns there, on the
   platform's wire RC.
 - The trunk pass of run r22, with signals held 0.6 um from trunk metal, the given-back nets' guides moved up to
   met3, and a repair stage that routes the trunk nets that it changes alone on met3 and met4. On r22's route
@@ -150,7 +150,7 @@ The pending list (`signoff/pending`) holds each known miss with its figure.
 
   The release keeps the single route, which meets the clock targets on wires that break the rule. The trial flow
   carries the work since: the cause of r22's extra trunk capacitance (signals on the next met4 track, more metal
-  at the pins, trunks beside trunks; record of r26 to r36), a tree rebuilt for the rule's wires, and a repair that
+  at the pins, trunks beside trunks; record of r26 to r37), a tree rebuilt for the rule's wires, and a repair that
   keeps changed trunks on the rule (r25: 25 faults on 7 nets, all on nets that the trunk pass gave back to the
   signal route). New attempts on the tree itself are recorded, none of which meets its plan on the global
   route:
@@ -160,12 +160,15 @@ The pending list (`signoff/pending`) holds each known miss with its figure.
      to 3.50 ns, 0.68 to 0.81 ns, 0.55 to 0.57 ns;
   10. no balancing swap that makes a subtree earlier (r35), and outer centre buffers of two column buffers
       (r36): 3.419 ns, 0.720 ns, 0.566 ns (r36); r35's global route stopped on 12 overflows in the north
-      channel.
+      channel;
+  11. branches and taps held inside the band, so that only leaf nets enter the channels (r37): 3.291 ns,
+      0.544 ns and 0.449 ns after the balancing, 3.411 ns, 0.628 ns and 0.507 ns at the end of the stage.
 
   What limits them: a buf_16 cannot drive the 1.1 to 1.6 mm centre nets to the outer columns under 0.45 ns at
-  the trunk wire's 0.25 ohm per um, the global route detours trunks into the north channel (4.6 mm for
-  `clk_core_column_5_13_out` in r26), and the balancing, which only weakens, leaves 0.60 ns or more between the
-  earliest and the latest sink on the global route. The balancing of leaves and gates also made the tree stage
+  the trunk wire's 0.25 ohm per um, the global route detoured trunks into the north channel (4.6 mm for
+  `clk_core_column_5_13_out` in r26, which r37 ends), the balancing, which only weakens, leaves 0.54 ns or more
+  between the earliest and the latest sink, and the global route stage routes the block again after its last
+  balancing, which cost r37 0.12 ns of latest sink and 0.08 ns of skew. The balancing of leaves and gates also made the tree stage
   slow (about 40 minutes a trial at four threads).
 - The trial scripts repeat much of the release scripts they replace (the `duplicates` listing shows the pairs),
   until one of them replaces the other.
@@ -180,8 +183,8 @@ The pending list (`signoff/pending`) holds each known miss with its figure.
   (`u_regs.access_addr[4]` to `u_regs.rdata_q[24]`). The capture clock arrives 0.37 ns before the launch clock
   (2.848 against 3.219 ns, behind the centre buffers `clk_core_centre_7` and `_8`), and the data path crosses the
   die through 15 buffers. The margin fell from r13 to r15, when the trunk rule reached 38 more clock nets and the
-  routes changed from the tree stage on. The trial trees keep +0.28 to +0.50 ns at ss on the global route (r27 to r34), against r21's
-  +0.39 ns there, and r26 lost it (-0.25 ns on `u_regs.rdata_q[4]`); hold stays at +0.05 ns or more at the fast
+  routes changed from the tree stage on. The trial trees keep +0.22 to +0.50 ns at ss on the global route (r27 to r37), against r21's
+  +0.39 ns there, and r26 lost it (-0.25 ns on `u_regs.rdata_q[4]`); r37 spends 0.17 ns on `u_regs.rdata_q[6]`; hold stays at +0.05 ns or more at the fast
   corners in every trial but r26 (-0.17 ns). Sign-off has not run on any of them.
 - Size: the first estimate was about 36,000 cells. The design synthesizes to 50,804 cells, because the arithmetic
   is mapped for delay (a full adder takes about 1.2 ns at the aged slow corner, and area recovery misses timing in
