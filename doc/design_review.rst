@@ -165,7 +165,7 @@ tables, the plan's trunk RC and the floorplan's lengths.
      - moderate
      - The budget is redone with OCV and the floorplan's lengths. The global route stage's figures, on the
        trunk RC, must meet the plan before the detailed route starts (trial ``route_trunks.tcl``).
-     - Trials r26 to r28 and r32 to r37 on the global route, none within the plan at the end of the stage (best
+     - Trials r26 to r28 and r32 to r38 on the global route, none within the plan at the end of the stage (best
        latest sink 3.327 ns, r33); the plan check was seen to fail on r27's figures
    * - T2
      - SRAM port-0 clock pins in the channels, up to 1.1 mm of route from the band, hung on a band branch would
@@ -176,7 +176,7 @@ tables, the plan's trunk RC and the floorplan's lengths.
        stage's estimate of r27 the 18 SRAM clock pins arrive at 2.89 to 3.09 ns against a latest sink of
        3.117 ns, the corner pins of FT and DESC1 at 3.01 ns. The trunk into the channel is a hazard of its own:
        in r26 the global route took ``clk_core_column_5_13_out`` to its two channel taps over a detour of some
-       4.6 mm and 1.14 ns of transition, a weakness listed in the record of runs r26 to r37.
+       4.6 mm and 1.14 ns of transition, a weakness listed in the record of runs r26 to r38.
      - r27's tree stage (SRAM arrivals). Since r37, branches and taps stay inside the band and only leaf nets
        enter the channels. A full run's ``check-clocks`` has not run yet
    * - T3
@@ -226,4 +226,4 @@ tables, the plan's trunk RC and the floorplan's lengths.
      - No change. The fit takes the cut resistances out first, every met3 and met4 trunk piece of r21 and r22 is
        0.600 um wide, and single-width met3 signals fit to 0.245 ohm per um in the same extraction: its rules
        hold one width for met3 and met4.
-     - The trunk RC comparison in the record of runs r26 to r37
+     - The trunk RC comparison in the record of runs r26 to r38

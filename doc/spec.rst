@@ -425,7 +425,7 @@ leaves with a router marker loses its wire and is routed with the signals, on gu
 after routing adds antenna diodes to clock nets and no buffer, and routes a trunk net that it changes alone on met3
 and met4.
 
-No tree of this plan has met its figures on the global route yet (runs r26 to r37). At the end of the stage their
+No tree of this plan has met its figures on the global route yet (runs r26 to r38). At the end of the stage their
 best was a latest sink of 3.327 ns, 0.628 ns of skew and 0.507 ns of transition. Branches and taps are held
 inside the band, 10 um from the macro rows, so that only leaf nets enter the channels, where the SRAMs' port-0
 pins crowd the tracks and trunks took long detours on the global route (run r37). Three limits remain:
@@ -434,7 +434,7 @@ pins crowd the tracks and trunks took long detours on the global route (run r37)
   under 0.45 ns at the trunk wire's resistance.
 * Balancing by weaker drives alone leaves 0.54 ns or more between the earliest and the latest sink.
 * The stage routes the block again after its last balancing, and the clock nets come out longer (r37: 3.291 to
-  3.411 ns).
+  3.411 ns). A second balancing on that route finds nothing to strengthen on the latest path (r38).
 
 Timing budgets
 --------------

@@ -1,4 +1,4 @@
-r26 to r37: a clock tree for the trunk rule's wires
+r26 to r38: a clock tree for the trunk rule's wires
 ===================================================
 
 Release 1.4's tree was built and balanced on wires that break the trunk rule, and on trunks held to met3 and
@@ -6,7 +6,7 @@ met4 (run r22) it missed two caps: 3.542 ns of insertion and 0.520 ns of transit
 in the trial flow (``make FLOW_TRIAL=1``), all from r21's placement unless named otherwise, and judge it at the
 tree stage and on the global route with the trunk wire's RC, as the specification's tree plan asks. None of them
 reached the detailed route: r29 and r30 were full runs stopped in their tree stage, r31 a trial stopped with
-r30, and the trials r26 to r28 and r32 to r37 end at the global route by design.
+r30, and the trials r26 to r28 and r32 to r38 end at the global route by design.
 
 The runs share r21's placement (commit 271720c's flow up to detailed placement), since the RTL is frozen and
 the trial flow changes no stage before the tree but synthesis, whose netlist differs only in two names. Each
@@ -79,6 +79,7 @@ r34    as r33, with buf_16 column buffers
 r35    as r33, with no balancing swap that makes its subtree earlier (commit b5c3fb6)
 r36    as r35, with outer centres of 2 column buffers
 r37    as r36, with branches and taps held inside the band, 10 um from the macro rows
+r38    r37's tree stage, and a second balancing after the global route stage's repair and its full route
 =====  =====================================================================================================
 
 r29 (tree of r26, commit 3964aa1) and r30 (tree of r32 with input buffers of 3 centres, commit 2a5773f) were
@@ -114,6 +115,7 @@ r34    2.504-3.137 (0.633)    2.654-3.329 (0.675)    2.650-3.415 (0.766)    0.56
 r35    2.635-3.190 (0.555)    \-                     \-                     \-          \-
 r36    2.670-3.220 (0.549)    2.699-3.299 (0.600)    2.700-3.419 (0.720)    0.566       +0.380 / +0.04
 r37    2.723-3.208 (0.486)    2.746-3.291 (0.544)    2.783-3.411 (0.628)    0.507       +0.220 / +0.06
+r38    2.723-3.208 (0.486)    2.746-3.291 (0.544)    \-                     \-          \-
 =====  =====================  =====================  =====================  ==========  =============
 
 r21's own tree stage gave 3.103-3.573 (0.470) and its final global route 2.969-3.510 (0.540), both on the
@@ -148,7 +150,12 @@ Causes of the misses
   latest sink (3.291 ns) and transition (0.449 ns) after its balancing and missed the skew by 0.044 ns (0.544
   ns). The signal repair, the antenna diodes and the routes after them then took it to 3.411 ns, 0.628 ns and
   0.507 ns (``clk_core_column_7_5/A``): the stage routes the whole block again after the last balancing, and
-  the clock nets come out longer. r21 lost 0.05 ns the same way (3.457 to 3.510 ns).
+  the clock nets come out longer. r21 lost 0.05 ns the same way (3.457 to 3.510 ns). r38 shows that the
+  repair's full route takes nearly all of it (2.781 to 3.407 ns, 0.626 ns, after that route) and that a second
+  balancing there cannot give it back: its strengthening pass found nothing to strengthen on the latest path
+  (``latest sink 3.407 to 3.407 ns``) and its weakening left 2.782 to 3.404 ns. r38 then stopped in the
+  legalization after its diodes (``DPL-0033``: two resized tree cells, held in place, overlapped tap cells),
+  and the second balancing is not in the trial flow.
 * Runtime. With leaves and gates in it, the tree stage's balancing took 30 to 40 minutes at four threads (r21's
   whole tree stage: 22 minutes at eight), since each pass steps a cell one drive down.
 

@@ -67,52 +67,60 @@ set balance_fall_time [sta::time_sta_ui [[sta::find_clock clk_core] time fall]]
 estimate_parasitics -global_routing
 flow::report_clock_insertion $report_dir/9_groute_routed_insertion.txt
 
-set trunk_cells {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {^clk_(core|lite)_(branch|tap|column|centre|leaf)_} [$inst getName]] ||
-        [string match *sdlclkp* [[$inst getMaster] getName]]} {
-        lappend trunk_cells $inst
+proc balance_on_route {} {
+    global stronger late_window
+    set trunk_cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^clk_(core|lite)_(branch|tap|column|centre|leaf)_} [$inst getName]] ||
+            [string match *sdlclkp* [[$inst getMaster] getName]]} {
+            lappend trunk_cells $inst
+        }
     }
-}
 
-# A weakened cell whose pins now see more than the transition limit on the
-# global route's wires takes back its stronger drive first.
-set restored 0
-foreach inst $trunk_cells {
-    set master [[$inst getMaster] getName]
-    if {[dict exists $stronger $master] && [load_slew $inst] > [slew_limit $inst]} {
-        replace_cell [$inst getName] [dict get $stronger $master]
-        incr restored
-    }
-}
-estimate_parasitics -global_routing
-puts "balance: $restored clock cells over the transition limit take a stronger drive"
-for {set pass 0} {$pass < 4} {incr pass} {
-    set latest [latest_sink]
-    set changed {}
+    # A weakened cell whose pins now see more than the transition limit on
+    # the global route's wires takes back its stronger drive first.
+    set restored 0
     foreach inst $trunk_cells {
         set master [[$inst getMaster] getName]
-        if {[dict exists $stronger $master] && [latest_below $inst] > $latest - $late_window} {
-            lappend changed $inst $master
+        if {[dict exists $stronger $master] && [load_slew $inst] > [slew_limit $inst]} {
+            replace_cell [$inst getName] [dict get $stronger $master]
+            incr restored
         }
-    }
-    foreach {inst master} $changed {
-        replace_cell [$inst getName] [dict get $stronger $master]
     }
     estimate_parasitics -global_routing
-    set now [latest_sink]
-    puts [format "balance: strengthening pass %d, %d clock cells, latest sink %.3f to %.3f ns" \
-        $pass [expr {[llength $changed] / 2}] $latest $now]
-    if {![llength $changed]} break
-    if {$now > $latest - 0.005} {
+    puts "balance: $restored clock cells over the transition limit take a stronger drive"
+
+    for {set pass 0} {$pass < 4} {incr pass} {
+        set latest [latest_sink]
+        set changed {}
+        foreach inst $trunk_cells {
+            set master [[$inst getMaster] getName]
+            if {[dict exists $stronger $master] && [latest_below $inst] > $latest - $late_window} {
+                lappend changed $inst $master
+            }
+        }
         foreach {inst master} $changed {
-            replace_cell [$inst getName] $master
+            replace_cell [$inst getName] [dict get $stronger $master]
         }
         estimate_parasitics -global_routing
-        break
+        set now [latest_sink]
+        puts [format "balance: strengthening pass %d, %d clock cells, latest sink %.3f to %.3f ns" \
+            $pass [expr {[llength $changed] / 2}] $latest $now]
+        if {![llength $changed]} break
+        if {$now > $latest - 0.005} {
+            foreach {inst master} $changed {
+                replace_cell [$inst getName] $master
+            }
+            estimate_parasitics -global_routing
+            break
+        }
     }
+    set ::balance_done [dict create]
+    set ::balance_skip [dict create]
+    balance_clock_tree {branch tap column centre gate leaf}
 }
-balance_clock_tree {branch tap column centre gate leaf}
+
+balance_on_route
 flow::report_clock_insertion $report_dir/9_groute_balanced_insertion.txt
 report_tree_slew $report_dir/9_groute_balanced_tree_slew.txt
 puts [exec cat $report_dir/9_groute_routed_insertion.txt $report_dir/9_groute_balanced_insertion.txt]

@@ -19,8 +19,8 @@ so `make signoff` fails too: it finds 2,709 trunk wire pieces on met1 and met2 o
 hand-off views are written by `make handoff` (`doc/integration.rst`). The figures below come from run r21 unless
 a row names another run.
 
-The stage scripts at the head of `main` equal those of commit 271720c, and every stage hash computed at the head
-equals r21's, so `make signoff` there rebuilds release 1.4. r21 made release 1.3's layout (run r19, built in two
+The release flow's stage scripts at the head of `main` equal those of commit 271720c, and every stage hash
+computed at the head without `FLOW_TRIAL` equals r21's, so `make signoff` there rebuilds release 1.4. r21 made release 1.3's layout (run r19, built in two
 `make` steps) again: every recorded figure is r19's.
 
 The next release's flow stands beside the release flow as a trial (`make FLOW_TRIAL=1`, scripts in
@@ -29,12 +29,12 @@ tree that the requirements ask for. It is not released and has not run to the en
 
 - A clock tree for the trunk rule's wires (the specification's tree for the trunk rule), with one stage fewer
   than release 1.4's, sized and balanced on the trunk wire's RC as sign-off's extraction gives it (0.25 ohm and
-  0.175 fF per um). Twelve trials and stopped runs of it are recorded (r26 to r37,
+  0.175 fF per um). Thirteen trials and stopped runs of it are recorded (r26 to r38,
   `runs/r26_tree_trials.rst`). None met the plan on the global route (latest sink 3.30 ns, skew 0.50 ns,
   transition 0.45 ns), so no detailed route of it has run. On the final global route the best latest sink was
   3.327 ns (r33), the best skew 0.628 ns and the best transition 0.507 ns (r37, whose balanced tree met the
-  latest sink and transition of the plan and missed its skew by 0.044 ns before the stage's last routes). By the same measures release 1.4's tree gave 3.510 ns and 0.540 ns there, on the
-  platform's wire RC.
+  latest sink and transition of the plan and missed its skew by 0.044 ns before the stage's last routes). By the
+  same measures release 1.4's tree gave 3.510 ns and 0.540 ns there, on the platform's wire RC.
 - The trunk pass of run r22, with signals held 0.6 um from trunk metal, the given-back nets' guides moved up to
   met3, and a repair stage that routes the trunk nets that it changes alone on met3 and met4. On r22's route
   that repair left 25 trunk faults on 7 nets where r22's left 231 on 19 (trial r25,
@@ -73,7 +73,7 @@ tree that the requirements ask for. It is not released and has not run to the en
 | Utilization | 45% at the start | 51.2% routed | r21 |
 | Coverage | 90% lines and branches | 99.7% lines, 99.4% branches | r21 |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | r21 |
-| CI time | 20 minutes | 783 s in a fresh clone with an empty HOME | commit 0a6eebf |
+| CI time | 20 minutes | 632 s in a fresh clone with an empty HOME | commit 3e23910 |
 
 ## RTL freeze
 
@@ -110,7 +110,7 @@ signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage` beside the flow through placement, then `signoff run --early` on the placed database and the floorplan and scan rules (783 s in a fresh clone of commit 0a6eebf) |
+| `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage` beside the flow through placement, then `signoff run --early` on the placed database and the floorplan and scan rules (632 s in a fresh clone of commit 3e23910) |
 | `make signoff` | the flow to GDS, the hand-off views, the whole sign-off command (both modes, four corners) and every own check; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make signoff FLOW_TRIAL=1` | the same with the trial flow of the next release; its global route stage must meet the tree plan before the detailed route starts |
 | `make place` | synthesis to detailed placement in `build/lionrock_spc/` |
@@ -150,7 +150,7 @@ The pending list (`signoff/pending`) holds each known miss with its figure.
 
   The release keeps the single route, which meets the clock targets on wires that break the rule. The trial flow
   carries the work since: the cause of r22's extra trunk capacitance (signals on the next met4 track, more metal
-  at the pins, trunks beside trunks; record of r26 to r37), a tree rebuilt for the rule's wires, and a repair that
+  at the pins, trunks beside trunks; record of r26 to r38), a tree rebuilt for the rule's wires, and a repair that
   keeps changed trunks on the rule (r25: 25 faults on 7 nets, all on nets that the trunk pass gave back to the
   signal route). New attempts on the tree itself are recorded, none of which meets its plan on the global
   route:
@@ -162,13 +162,16 @@ The pending list (`signoff/pending`) holds each known miss with its figure.
       (r36): 3.419 ns, 0.720 ns, 0.566 ns (r36); r35's global route stopped on 12 overflows in the north
       channel;
   11. branches and taps held inside the band, so that only leaf nets enter the channels (r37): 3.291 ns,
-      0.544 ns and 0.449 ns after the balancing, 3.411 ns, 0.628 ns and 0.507 ns at the end of the stage.
+      0.544 ns and 0.449 ns after the balancing, 3.411 ns, 0.628 ns and 0.507 ns at the end of the stage;
+  12. a second balancing after the stage's repair and its full route (r38): 3.407 to 3.404 ns and 0.626 to
+      0.623 ns, nothing to strengthen on the latest path.
 
   What limits them: a buf_16 cannot drive the 1.1 to 1.6 mm centre nets to the outer columns under 0.45 ns at
   the trunk wire's 0.25 ohm per um, the global route detoured trunks into the north channel (4.6 mm for
   `clk_core_column_5_13_out` in r26, which r37 ends), the balancing, which only weakens, leaves 0.54 ns or more
   between the earliest and the latest sink, and the global route stage routes the block again after its last
-  balancing, which cost r37 0.12 ns of latest sink and 0.08 ns of skew. The balancing of leaves and gates also made the tree stage
+  balancing, which cost r37 0.12 ns of latest sink and 0.08 ns of skew, and which a second balancing cannot
+  give back (r38). The balancing of leaves and gates also made the tree stage
   slow (about 40 minutes a trial at four threads).
 - The trial scripts repeat much of the release scripts they replace (the `duplicates` listing shows the pairs),
   until one of them replaces the other.
