@@ -357,7 +357,51 @@ Transition in the tree at ss               0.45 ns         0.5 ns
 Register clock pin transition at tt        150 ps          150 ps
 =========================================  ==============  ==============
 
-The global route stage's figures must meet the plan, on the trunk wire's RC, before the detailed route starts.
+The plan is the design target of the structure. What a global route must meet before the detailed route starts
+is the gate below, which comes from a calibration of the estimate against sign-off.
+
+Calibration and gate
+^^^^^^^^^^^^^^^^^^^^
+
+Run r22 is the one tree that has been routed to the trunk rule and signed off: release 1.4's tree (run r21) on
+r22's trunk pass. Its global route (r21's) was timed the way the trials are, with the trunk wire's RC on met3
+and met4 (``flow/lionrock_spc/trial/calibrate.tcl``), and compared with r22's final database on sign-off's
+extraction at ss_100C_1v60_aged, over the same 10,969 register clock pins (``scripts/calibration_table.py``):
+
+===============  ========  ========  ==========
+Figure (ns)      Estimate  Sign-off  Difference
+===============  ========  ========  ==========
+Latest sink      3.500     3.542     +0.042
+Earliest sink    2.969     3.010     +0.041
+Skew             0.531     0.532     +0.001
+Tree transition  0.496     0.520     +0.024
+===============  ========  ========  ==========
+
+Sink by sink, sign-off less the estimate averages +0.030 ns with a standard deviation of 0.046 ns, from -0.154
+to +0.160 ns (1st and 99th percentiles -0.087 and +0.128 ns). Stage by stage, the estimate reads 0.01 to 0.04 ns
+heavy on the port, input and centre stages, and 0.02 to 0.10 ns light from the column stage down, where the
+routed nets are on met1 and met2 near their pins. Sign-off's latest sink (3.542 ns, a gate in u_cross) was 3.405
+ns on the estimate: on its path the difference grows from +0.007 ns at the column buffer to +0.066 ns at the
+branch and +0.137 ns at the flop. The estimate's latest sink (3.500 ns) came to 3.475 ns.
+
+The gate is each cap less the difference where the estimate reads light, less a margin for the routes of a
+different tree: 0.06 ns on the latest sink, 0.05 ns on the skew (about one standard deviation of the sink by
+sink difference, since a tighter tree has more sinks near its extremes), and 0.025 ns on the transition.
+
+==================  ======  ===================  ==========  ========
+Figure              Cap     Estimate reads       Margin      Gate
+==================  ======  ===================  ==========  ========
+Latest sink         3.5 ns  0.042 ns light       0.06 ns     3.40 ns
+Skew                0.6 ns  0.001 ns light       0.05 ns     0.55 ns
+Tree transition     0.5 ns  0.024 ns light       0.025 ns    0.45 ns
+==================  ======  ===================  ==========  ========
+
+The trial flow's trunk pass stops unless the global route stage's last figures meet the gate. Judged on it, the
+best trials of the plan miss: r33 (3.327 ns, 0.676 ns, 0.549 ns) on skew and transition, r36 (3.419 ns, 0.720
+ns, 0.566 ns) on all three, and r37 (3.411 ns, 0.628 ns, 0.507 ns) on all three, by 0.011, 0.078 and 0.057 ns.
+With the measured difference added, r37 would reach 3.453 ns, 0.629 ns and 0.531 ns at sign-off, within 0.1 ns
+of every cap. r37's earliest sink is the lockup latch scan_lockup_7 (2.783 ns, on the falling edge); its flops
+alone start at 2.865 ns, which gives 0.546 ns of skew.
 
 The tree has six cell stages after the port, one fewer than release 1.4. The band is split into eight regions as
 before.

@@ -201,3 +201,173 @@ proc balance_clock_tree {stages} {
         if {!$swapped && !$skipped} break
     }
 }
+
+# DELAY CELLS
+# Weaker drives alone left the earliest sinks 0.54 ns or more ahead of the
+# latest in runs r33 to r38: a one-flop clkbuf_16 leaf or the lockup latch's
+# leaf gets no slower by a weaker drive within the register pins' transition
+# limit. Each leaf cell or clock gate whose sinks all lie more than
+# delay_window ahead of the latest sink gets a clkbuf_1 in series before its
+# clock input, beside it, on the net of its branch. No trunk gets longer: the
+# cell's new net runs a few microns to the leaf. A cell whose pins break the
+# transition limit or that makes a sink the latest is taken out again, and
+# balance_clock_tree then weakens the rest down the delay cells
+# (clkdlybuf4s15_1 to clkdlybuf4s50_1) under the same rules as the tree.
+set delay_master sky130_fd_sc_hd__clkbuf_1
+
+proc clock_input {inst} {
+    foreach pin {A CLK} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL"} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# A trunk net feeds only clock buffers and takes the trunk rule, as in the
+# tree stage.
+proc assign_trunk_rule {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {![regexp {^sky130_fd_sc_hd__(clkbuf|clkdlybuf4s[0-9]+|buf)_} [[[$iterm getInst] getMaster] getName]]} {
+            return 0
+        }
+    }
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    return 1
+}
+
+proc remove_delay {inst} {
+    set block [ord::get_db_block]
+    set output_net [[$inst findITerm X] getNet]
+    set input_net [[$inst findITerm A] getNet]
+    foreach iterm [$output_net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        $iterm disconnect
+        $iterm connect $input_net
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+}
+
+# A delay cell of the given master at a location, driven from input_net and
+# driving the given pins from a new net.
+proc add_delay_cell {master name input_net loads location} {
+    set block [ord::get_db_block]
+    set cell [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_out]
+    $net setSigType CLOCK
+    [$cell findITerm A] connect $input_net
+    [$cell findITerm X] connect $net
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    $cell setLocation {*}$location
+    $cell setPlacementStatus PLACED
+    return $cell
+}
+
+proc insert_delays {window {rule 0}} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set master [$db findMaster $::delay_master]
+    set latest [latest_sink]
+    set candidates {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[regexp {^clk_(core|lite)_leaf_} $name -> clock]} {
+        } elseif {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+            set clock core
+        } else {
+            continue
+        }
+        if {[latest_below $inst] < $latest - $window} {
+            lappend candidates $inst $clock
+        }
+    }
+    # A sink far ahead of the other sinks of its leaf: the lockup latch opens
+    # on the falling edge, which the tree passes about 0.4 ns faster than the
+    # rising one, so in runs r37 and r40 it sat 0.41 ns ahead of the flops on
+    # its leaf and set the skew alone. It gets a delay cell of its own,
+    # between the leaf and its pin, named as a leaf cell so that it keeps the
+    # register pins' transition limit.
+    set sink_candidates {}
+    foreach clock {clk_core clk_lite} {
+        foreach sink [flow::clock_sinks $clock] {
+            lassign $sink pin edge
+            set time [expr {[get_property $pin arrival_max_$edge] - ($edge eq "fall" ? $::balance_fall_time : 0.0)}]
+            if {$time >= $latest - $window} continue
+            set iterm [sta::sta_to_db_pin $pin]
+            set driver [[$iterm getNet] getFirstOutput]
+            if {$driver eq "NULL"} continue
+            set leaf [$driver getInst]
+            if {[lsearch -exact $candidates $leaf] >= 0} continue
+            if {![regexp {^clk_(core|lite)_leaf_} [$leaf getName]] && ![string match *sdlclkp* [[$leaf getMaster] getName]]} continue
+            lappend sink_candidates $iterm [string range $clock 4 end]
+        }
+    }
+    set inserted {}
+    set index 0
+    foreach {inst clock} $candidates {
+        while {[$block findInst clk_${clock}_delay_$index] ne "NULL"} {
+            incr index
+        }
+        set input [clock_input $inst]
+        lappend inserted [add_delay_cell $master clk_${clock}_delay_$index [$input getNet] [list $input] \
+            [$inst getLocation]]
+    }
+    set index 0
+    foreach {iterm clock} $sink_candidates {
+        while {[$block findInst clk_${clock}_leaf_delay_$index] ne "NULL"} {
+            incr index
+        }
+        lappend inserted [add_delay_cell $master clk_${clock}_leaf_delay_$index [$iterm getNet] [list $iterm] \
+            [[$iterm getInst] getLocation]]
+    }
+    global_connect
+    {*}$::balance_estimate
+    set kept {}
+    set removed 0
+    foreach cell $inserted {
+        if {[load_slew $cell] > [slew_limit $cell] || [latest_below $cell] > $latest} {
+            remove_delay $cell
+            incr removed
+        } else {
+            lappend kept $cell
+        }
+    }
+    {*}$::balance_estimate
+    if {[latest_sink] > $latest + 0.005} {
+        foreach cell $kept {
+            remove_delay $cell
+        }
+        {*}$::balance_estimate
+        puts "balance: [llength $kept] delay cells moved the latest sink and were taken out"
+        set kept {}
+    }
+    if {$rule} {
+        foreach cell $kept {
+            assign_trunk_rule [[$cell findITerm X] getNet]
+        }
+    }
+    puts "balance: [llength $kept] delay cells before leaf cells, clock gates and sinks more than $window ns ahead, $removed taken out"
+    return $kept
+}
+
+# Count and masters of the delay cells, for the reports.
+proc report_delay_cells {path} {
+    set counts [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^clk_(core|lite)_(leaf_)?delay_} [$inst getName]]} {
+            dict incr counts [[$inst getMaster] getName]
+        }
+    }
+    set channel [open $path w]
+    puts $channel "delay_cells [tcl::mathop::+ 0 {*}[dict values $counts]]"
+    dict for {master count} $counts {
+        puts $channel "delay_cell $master $count"
+    }
+    close $channel
+}

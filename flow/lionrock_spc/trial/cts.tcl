@@ -197,6 +197,7 @@ set column_pull 0.3
 set outer_column_shift 0.25
 set inner_centre_size 8
 set outer_centre_size 2
+set outer_centre_pull 0.0
 set input_size 4
 set gate_cells {sky130_fd_sc_hd__sdlclkp_4}
 
@@ -298,22 +299,58 @@ foreach clock {clk_core clk_lite} offset {-40.0 40.0} input_depth {8.0 32.0} {
             [llength $items] [llength $branches] [llength $taps] [llength $buffers]]
     }
 
-    # Stage 2, the spine
-    set centre_groups {}
+    # Stage 2, the spine. The buffers of the inner columns stand at the
+    # spine's point, those of each outer column outer_centre_pull of the way
+    # from it toward their column buffers. Pulled out by 0.25 and 0.5 (runs
+    # r40 and r41), they put their length on the input nets instead, whose
+    # far pins then saw 0.461 and 0.543 ns at the tree stage, against 0.441 ns
+    # for the tree's worst pin with the pull at 0 (run r37's tree); so the
+    # pull stays at 0.
+    set spine [list [expr {$band_cx + $offset}] [expr {$band_cy - 6.0}]]
+    set centre_sets {}
     dict for {column buffers} $by_column {
         set size [expr {$column in {0 3} ? $outer_centre_size : $inner_centre_size}]
+        set groups {}
         for {set first 0} {$first < [llength $buffers]} {incr first $size} {
-            lappend centre_groups [lrange $buffers $first [expr {$first + $size - 1}]]
+            lappend groups [lrange $buffers $first [expr {$first + $size - 1}]]
+        }
+        dict lappend centre_sets [expr {$column in {0 3} ? "outer_$column" : "inner"}] {*}$groups
+    }
+    set centre_classes {}
+    if {$outer_centre_pull > 0.0} {
+        dict for {class groups} $centre_sets {
+            if {$class eq "inner"} {
+                lappend centre_classes [fan_out $spine_cell ${clock}_centre $groups $spine]
+            } else {
+                lappend centre_classes [fan_out $spine_cell ${clock}_centre_[string map {_ ""} $class] $groups \
+                    $spine $outer_centre_pull]
+            }
+        }
+    } else {
+        # All at the spine's point, in one grid
+        set all_groups [concat {*}[dict values $centre_sets]]
+        set cells [fan_out $spine_cell ${clock}_centre $all_groups $spine]
+        set first 0
+        dict for {class groups} $centre_sets {
+            lappend centre_classes [lrange $cells $first [expr {$first + [llength $groups] - 1}]]
+            incr first [llength $groups]
         }
     }
-    set centres [fan_out $spine_cell ${clock}_centre $centre_groups [list [expr {$band_cx + $offset}] [expr {$band_cy - 6.0}]]]
+    set centres [concat {*}$centre_classes]
 
-    # Stage 1, driven by the port
+    # Stage 1, driven by the port. With the outer centre buffers pulled out,
+    # each input buffer drives centre buffers of one class, so that its net
+    # runs to one place.
     set pin_box [[lindex [$bterm getBPins] 0] getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
     set input_groups {}
-    for {set first 0} {$first < [llength $centres]} {incr first $input_size} {
-        lappend input_groups [lrange $centres $first [expr {$first + $input_size - 1}]]
+    if {$outer_centre_pull == 0.0} {
+        set centre_classes [list $centres]
+    }
+    foreach class_centres $centre_classes {
+        for {set first 0} {$first < [llength $class_centres]} {incr first $input_size} {
+            lappend input_groups [lrange $class_centres $first [expr {$first + $input_size - 1}]]
+        }
     }
     set inputs [fan_out $spine_cell ${clock}_input $input_groups [list $pin_x [expr {$core_top - $input_depth}]]]
     foreach item $inputs {
@@ -362,6 +399,10 @@ set balance_leaf_slew_limit 0.23
 set balance_estimate {estimate_parasitics -placement}
 source $flow_dir/lionrock_spc/trial/balance.tcl
 balance_clock_tree {branch tap column centre gate leaf}
+set delay_window 0.30
+insert_delays $delay_window
+balance_clock_tree {delay leaf}
+report_delay_cells $report_dir/8_cts_delay_cells.txt
 
 flow::report_clock_insertion $report_dir/8_cts_balanced_insertion.txt
 report_tree_slew $report_dir/8_cts_balanced_tree_slew.txt

@@ -15,7 +15,8 @@ source $flow_dir/lib.tcl
 # judged on its new wires: one round in run r18 left 5 signal nets over the
 # antenna rule, 3 of them made by the route itself, and in run r17 a buf_2
 # net that took a diode read 0.98 ns after the route. The round that finds
-# nothing to repair, or the last one, saves 11_eco with its reports.
+# nothing to repair, or the last one, saves 11_eco with its reports. A clock
+# ECO comes first (see below).
 #
 # This script only drives the sessions. Each runs in an openroad of its own
 # and exits before the next one starts, so that no two databases are held
@@ -67,7 +68,35 @@ foreach path [glob -nocomplain $build_dir/11_eco*.odb $build_dir/11_eco*.spef $b
     file delete $path
 }
 
+# CLOCK ECO
+# Before the rounds, the routed tree is timed on its extraction and mended
+# where it misses a clock cap by a little (eco_clock.tcl). The trunk nets
+# that it changed are routed alone on met3 and met4 and the rest with the
+# signals, and the rounds start from that route.
 set input 10_droute
+set ::env(EXTRACT_STAGE) $input
+exec openroad -no_init -exit [eco::script extract.tcl] >@ stdout 2>@ stderr
+set ::env(ECO_INPUT) $input
+set status [eco::session eco_clock.tcl]
+puts "eco: clock: $status"
+if {$status eq "repaired"} {
+    set ::env(ECO_PASS) clock
+    set ::env(ECO_STAGE) [eco::route_trunks 11_eco_clock 11_eco_clock_trunks]
+    set ::env(ECO_MARKER_ROUND) 0
+    set status [eco::session eco_route.tcl]
+    if {$status eq "marker"} {
+        set ::env(ECO_STAGE) [eco::route_trunks 11_eco_marker_clock 11_eco_marker_trunks_clock]
+        set ::env(ECO_MARKER_ROUND) 1
+        set status [eco::session eco_route.tcl]
+    }
+    if {$status ne "routed"} {
+        error "eco: eco_route.tcl wrote the status '$status' after the clock ECO"
+    }
+    set input 11_eco_routed_clock
+} elseif {$status ne "none"} {
+    error "eco: eco_clock.tcl wrote the status '$status'"
+}
+
 for {set round 0} {$round <= $eco_rounds} {incr round} {
     set ::env(ECO_INPUT) $input
     set ::env(ECO_PASS) $round

@@ -42,20 +42,86 @@ set_global_routing_layer_adjustment met4 0.1
 global_route -congestion_iterations 50 -verbose \
     -congestion_report_file $report_dir/9_groute_congestion.rpt
 
+# TREE CELLS
+# The clock cells stay where the tree put them while the signals are
+# repaired, so that the routes below do not take trunk nets again into a
+# full met3 and met4, where the global router drops them to met1 and met2
+# (run r08).
+set tree_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^clk_(core|lite)_[a-z]+_} [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+        lappend tree_cells $inst
+    }
+}
+
+# TIMING REPAIR
+# On the global route's parasitics. The block is routed again in full after
+# the repair: in incremental mode the router gave up the trunk rule on 12
+# nets in the crowded region 5 and then stopped with GRT-0183 (heap underflow)
+# on clk_core_tap_5_49_out (run r10).
+estimate_parasitics -global_routing
+# The slew margin leaves room for the longer routed wires and the antenna
+# diodes that come after; the hold margin for the routed parasitics, which
+# took 0.05 ns more at the fast corners than the global route's (run r04).
+repair_design -slew_margin 30 -cap_margin 20
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.1
+set_placement_padding -masters $tie_cell -left 1 -right 1
+detailed_placement
+global_route -congestion_iterations 50 -verbose \
+    -congestion_report_file $report_dir/9_groute_congestion_repaired.rpt
+
+# ANTENNAS
+# The SRAM pins carry a gate area in the run-time copy of their LEF, so the
+# nets into them are repaired too. The diodes load their nets, so the design
+# is repaired again after them: in run r08 the worst transitions were on
+# diode pins (1.01 ns). The diodes are netlist edits made outside the
+# resizer, and the estimator keeps their nets as invalid until a placement
+# estimate clears them: a global-route estimate alone does not, and
+# repair_design then stopped with EST-0104 (runs r10 and r12).
+set diode_cell sky130_fd_sc_hd__diode_2
+repair_antennas $diode_cell -iterations 5 -ratio_margin 30
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin 30 -cap_margin 20
+set_placement_padding -masters $tie_cell -left 1 -right 1
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/9_groute_congestion_diodes.rpt
+
 # BALANCE
 # The tree stage balanced on placement parasitics. On the routed ones of run
 # r12 the latest sinks (3.59 ns against 3.5) sat below a tap and a branch
 # that it had weakened to clkbuf_8 and clkbuf_4. On the global route's
 # parasitics, every weakened clock cell whose subtree reaches within
 # late_window of the latest sink first takes back the next stronger drive,
-# and the tree is then balanced again as in the tree stage. replace_cell
-# leaves its nets marked in the estimator until a placement estimate, which
-# comes before the repair below.
+# and the tree is then balanced again as in the tree stage, delay cells
+# included.
+#
+# The balancing comes last, after the signal repair and the diodes, so that
+# the trunk nets keep the routes on which they were balanced. In run r37,
+# balanced before the repair, the repair's full route took the latest sink
+# from 3.291 to 3.411 ns and the skew from 0.544 to 0.628 ns, and a second
+# balancing after it found nothing to take back (run r38).
+#
+# The drives are swapped before the incremental route starts, so that the
+# router does not take their nets again: a swap keeps the cell's origin and
+# its pins within their global-route cells. In run r39, with the swaps inside
+# the incremental route, every net of a swapped cell was routed again and the
+# latest sink went from 3.330 to 3.453 ns, on a branch net that came back
+# with 2.1 mm of guides around an SRAM. Inside it come only the delay cells,
+# whose nets are new, and the legalization: a tree cell that a swap made
+# wider moves, every other one stays where it was. The incremental route
+# that stopped with GRT-0183 in run r10 took a whole repair of the signals;
+# this one takes the delay cells' nets and the nets of the cells that the
+# legalizer moves.
 set late_window 0.15
 set balance_window 0.25
 set balance_slew_limit 0.45
 set balance_leaf_slew_limit 0.23
 set balance_estimate {estimate_parasitics -global_routing}
+set delay_window 0.30
 source $flow_dir/lionrock_spc/trial/balance.tcl
 
 trunk_estimate
@@ -66,12 +132,13 @@ dict for {master next} $weaker {
 set balance_fall_time [sta::time_sta_ui [[sta::find_clock clk_core] time fall]]
 estimate_parasitics -global_routing
 flow::report_clock_insertion $report_dir/9_groute_routed_insertion.txt
+report_tree_slew $report_dir/9_groute_routed_tree_slew.txt
 
 proc balance_on_route {} {
-    global stronger late_window
+    global stronger late_window delay_window
     set trunk_cells {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[regexp {^clk_(core|lite)_(branch|tap|column|centre|leaf)_} [$inst getName]] ||
+        if {[regexp {^clk_(core|lite)_(branch|tap|column|centre|leaf|delay)_} [$inst getName]] ||
             [string match *sdlclkp* [[$inst getMaster] getName]]} {
             lappend trunk_cells $inst
         }
@@ -120,69 +187,40 @@ proc balance_on_route {} {
     balance_clock_tree {branch tap column centre gate leaf}
 }
 
-balance_on_route
-flow::report_clock_insertion $report_dir/9_groute_balanced_insertion.txt
-report_tree_slew $report_dir/9_groute_balanced_tree_slew.txt
-puts [exec cat $report_dir/9_groute_routed_insertion.txt $report_dir/9_groute_balanced_insertion.txt]
-
-signal_estimate
-
-# The resized cells are legalized and the block routed again.
-set_placement_padding -masters $tie_cell -left 1 -right 1
-detailed_placement
-estimate_parasitics -placement
-global_route -congestion_iterations 50 -verbose \
-    -congestion_report_file $report_dir/9_groute_congestion_balanced.rpt
-
-# TREE CELLS
-# The clock cells stay where the tree put them, so that the incremental
-# routes below do not take trunk nets again into a full met3 and met4, where
-# the global router drops them to met1 and met2 (run r08).
-set tree_cells {}
+set tree_widths [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {^clk_(core|lite)_[a-z]+_} [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus FIRM
-        lappend tree_cells $inst
+    if {[regexp {^clk_(core|lite)_[a-z]+_} [$inst getName]] || [string match *sdlclkp* [[$inst getMaster] getName]]} {
+        dict set tree_widths [$inst getName] [[$inst getMaster] getWidth]
     }
 }
-
-# TIMING REPAIR
-# On the global route's parasitics. The block is routed again in full after
-# each repair: in incremental mode the router gave up the trunk rule on 12
-# nets in the crowded region 5 and then stopped with GRT-0183 (heap underflow)
-# on clk_core_tap_5_49_out (run r10).
-estimate_parasitics -global_routing
-# The slew margin leaves room for the longer routed wires and the antenna
-# diodes that come after; the hold margin for the routed parasitics, which
-# took 0.05 ns more at the fast corners than the global route's (run r04).
-repair_design -slew_margin 30 -cap_margin 20
-repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.1
-set_placement_padding -masters $tie_cell -left 1 -right 1
-detailed_placement
-global_route -congestion_iterations 50 -verbose \
-    -congestion_report_file $report_dir/9_groute_congestion_repaired.rpt
-
-# ANTENNAS
-# The SRAM pins carry a gate area in the run-time copy of their LEF, so the
-# nets into them are repaired too. The diodes load their nets, so the design
-# is repaired again after them: in run r08 the worst transitions were on
-# diode pins (1.01 ns). The diodes are netlist edits made outside the
-# resizer, and the estimator keeps their nets as invalid until a placement
-# estimate clears them: a global-route estimate alone does not, and
-# repair_design then stopped with EST-0104 (runs r10 and r12).
-set diode_cell sky130_fd_sc_hd__diode_2
-repair_antennas $diode_cell -iterations 5 -ratio_margin 30
-estimate_parasitics -placement
-estimate_parasitics -global_routing
+balance_on_route
 global_route -start_incremental
-repair_design -slew_margin 30 -cap_margin 20
+insert_delays $delay_window 1
+balance_clock_tree {delay leaf}
+set moved 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $tree_widths $name]} continue
+    if {[[$inst getMaster] getWidth] > [dict get $tree_widths $name]} {
+        $inst setPlacementStatus PLACED
+        incr moved
+    } else {
+        $inst setPlacementStatus FIRM
+    }
+}
+puts "balance: $moved tree cells wider than before the balancing may move"
+flow::report_clock_insertion $report_dir/9_groute_balanced_insertion.txt
+report_tree_slew $report_dir/9_groute_balanced_tree_slew.txt
+report_delay_cells $report_dir/9_groute_delay_cells.txt
+puts [exec cat $report_dir/9_groute_routed_insertion.txt $report_dir/9_groute_balanced_insertion.txt \
+    $report_dir/9_groute_delay_cells.txt]
+signal_estimate
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/9_groute_congestion_diodes.rpt
+global_route -end_incremental -congestion_report_file $report_dir/9_groute_congestion_balanced.rpt
 check_antennas -report_file $report_dir/9_groute_antennas.txt
-foreach inst $tree_cells {
-    $inst setPlacementStatus PLACED
+foreach name [dict keys $tree_widths] {
+    [[ord::get_db_block] findInst $name] setPlacementStatus PLACED
 }
 
 check_placement -verbose
@@ -205,5 +243,5 @@ estimate_parasitics -global_routing
 flow::report_clock_insertion $report_dir/9_groute_insertion.txt
 report_tree_slew $report_dir/9_groute_tree_slew.txt
 signal_estimate
-puts [exec cat $report_dir/9_groute_insertion.txt $report_dir/9_groute_tree_slew.txt $timing_report]
+puts [exec cat $report_dir/9_groute_balanced_insertion.txt $report_dir/9_groute_insertion.txt $report_dir/9_groute_tree_slew.txt $timing_report]
 

@@ -1,11 +1,13 @@
 source [file dirname [info script]]/../setup.tcl
 source $flow_dir/lib.tcl
 
-# TREE PLAN
-# The detailed route starts only on a tree that met its planned figures on
-# the global route, with the trunk wire's RC: they leave room for the routed
-# wires under the caps of 3.5 ns, 0.6 ns and 0.5 ns.
-set plan {latest 3.30 skew 0.50 slew 0.45}
+# TREE GATE
+# The detailed route starts only on a tree that meets the gate on the global
+# route, with the trunk wire's RC: each cap (3.5 ns, 0.6 ns, 0.5 ns) less the
+# difference by which the estimate read light against sign-off on release
+# 1.4's tree routed to the rule (0.042, 0.001 and 0.024 ns, run r22), less a
+# margin for the routes (specification, "Calibration and gate").
+set plan {latest 3.40 skew 0.55 slew 0.45}
 set misses {}
 set channel [open $report_dir/9_groute_insertion.txt r]
 foreach line [split [read $channel] \n] {
@@ -33,7 +35,7 @@ if {$tree_slew > [dict get $plan slew]} {
 }
 puts "route: tree on the global route: [exec cat $report_dir/9_groute_insertion.txt $report_dir/9_groute_tree_slew.txt]"
 if {[llength $misses]} {
-    error "route: the tree misses its plan: [join $misses {, }]"
+    error "route: the tree misses its gate: [join $misses {, }]"
 }
 
 flow::open_stage 9_groute
