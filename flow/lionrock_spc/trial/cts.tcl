@@ -197,7 +197,7 @@ set column_pull 0.3
 set outer_column_shift 0.25
 set inner_centre_size 8
 set outer_centre_size 2
-set outer_centre_pull 0.0
+set outer_centre_pull 0.25
 set input_size 4
 set gate_cells {sky130_fd_sc_hd__sdlclkp_4}
 
@@ -300,12 +300,13 @@ foreach clock {clk_core clk_lite} offset {-40.0 40.0} input_depth {8.0 32.0} {
     }
 
     # Stage 2, the spine. The buffers of the inner columns stand at the
-    # spine's point, those of each outer column outer_centre_pull of the way
-    # from it toward their column buffers. Pulled out by 0.25 and 0.5 (runs
-    # r40 and r41), they put their length on the input nets instead, whose
-    # far pins then saw 0.461 and 0.543 ns at the tree stage, against 0.441 ns
-    # for the tree's worst pin with the pull at 0 (run r37's tree); so the
-    # pull stays at 0.
+    # spine's point, those of each outer column a quarter of the way from it
+    # toward their column buffers, so that the input nets carry part of the
+    # length. With all of them at the spine, the centre nets to the outer
+    # columns were the tree's worst pins on the global route (0.507 ns in run
+    # r37). A quarter of the way out, the worst was 0.458 ns, at an outer
+    # centre buffer's input (run r40); half of the way out put 0.543 ns there
+    # already at the tree stage (run r41).
     set spine [list [expr {$band_cx + $offset}] [expr {$band_cy - 6.0}]]
     set centre_sets {}
     dict for {column buffers} $by_column {
