@@ -385,14 +385,17 @@ ns on the estimate: on its path the difference grows from +0.007 ns at the colum
 branch and +0.137 ns at the flop. The estimate's latest sink (3.500 ns) came to 3.475 ns.
 
 The gate is each cap less the difference where the estimate reads light, less a margin for the routes of a
-different tree: 0.06 ns on the latest sink, 0.05 ns on the skew (about one standard deviation of the sink by
-sink difference, since a tighter tree has more sinks near its extremes), and 0.025 ns on the transition.
+different tree. The skew's small difference came from both extremes moving by about 0.04 ns together. By top
+module the skew's difference ranges from -0.054 to +0.087 ns, so a tree whose earliest and latest sinks sit in
+other subtrees can lose about 0.09 ns, and that is the skew's margin. The latest sink takes 0.06 ns, since the
+353 sinks within 0.1 ns of the estimate's latest moved by +0.017 ns on average and +0.137 ns at most, and the
+transition 0.025 ns.
 
 ==================  ======  ===================  ==========  ========
 Figure              Cap     Estimate reads       Margin      Gate
 ==================  ======  ===================  ==========  ========
 Latest sink         3.5 ns  0.042 ns light       0.06 ns     3.40 ns
-Skew                0.6 ns  0.001 ns light       0.05 ns     0.55 ns
+Skew                0.6 ns  0.001 ns light       0.09 ns     0.51 ns
 Tree transition     0.5 ns  0.024 ns light       0.025 ns    0.45 ns
 ==================  ======  ===================  ==========  ========
 
@@ -410,8 +413,8 @@ before.
 Stage  Cells     Cell         Group                                            Place
 =====  ========  ===========  ===============================================  ==============================
 1      input     buf_16       up to 4 centre buffers                           beside the clock pin
-2      centre    buf_16       up to 8 column buffers of an inner column, or    the band's centre
-                              2 of an outer one
+2      centre    buf_16       up to 8 column buffers of an inner column, or    the band's centre, or a
+                              2 of an outer one                                quarter of the way out
 3      column    clkbuf_16    up to 3 taps of one region within 500 um         a third of the way from the
                                                                                column's point to its taps
 4      tap       clkbuf_16    up to 5 branches within 350 um                   centre of its branches,
@@ -469,16 +472,34 @@ leaves with a router marker loses its wire and is routed with the signals, on gu
 after routing adds antenna diodes to clock nets and no buffer, and routes a trunk net that it changes alone on met3
 and met4.
 
-No tree of this plan has met its figures on the global route yet (runs r26 to r38). At the end of the stage their
-best was a latest sink of 3.327 ns, 0.628 ns of skew and 0.507 ns of transition. Branches and taps are held
-inside the band, 10 um from the macro rows, so that only leaf nets enter the channels, where the SRAMs' port-0
-pins crowd the tracks and trunks took long detours on the global route (run r37). Three limits remain:
+Branches and taps are held inside the band, 10 um from the macro rows, where the SRAMs' port-0 pins crowd the
+channels' tracks and trunks took long detours on the global route (run r37). A leaf cell stands at the centre of
+its sinks, so the net from a band branch to a leaf in a channel is a trunk of 470 to 630 um through it.
 
-* A buf_16 cannot drive the centre nets to the outer columns, 1.3 to 1.6 mm of routed trunk with their loads,
-  under 0.45 ns at the trunk wire's resistance.
-* Balancing by weaker drives alone leaves 0.54 ns or more between the earliest and the latest sink.
-* The stage routes the block again after its last balancing, and the clock nets come out longer (r37: 3.291 to
-  3.411 ns). A second balancing on that route finds nothing to strengthen on the latest path (r38).
+Weaker drives alone left 0.54 ns or more between the earliest and the latest sink (runs r33 to r38). After the
+drives, each leaf cell or clock gate whose sinks are all more than 0.30 ns ahead of the latest one gets a
+clkbuf_1 before its clock input, which the balancing then weakens down the delay cells like any other cell.
+The lockup latch opens on the falling edge, which the tree passes about 0.4 ns faster than the rising one, so it
+sits far ahead of the flops on its leaf. It gets a clkdlybuf4s15_1 of its own, which is never weakened, since a
+weaker one takes the hold at its D pin below zero at ff_n40C_1v95_aged in the shift mode. A delay cell must keep
+the register pins of the leaf behind it under their limit.
+
+The global route stage balances last, after the signal repair and the diodes, so that the trunks keep the routes
+on which they were balanced. Its drive swaps come before the incremental route, which then takes only the delay
+cells' nets, the nets of moved cells and the hold and setup repair that follows the balancing. With the swaps
+inside it, the router took every swapped cell's nets again and the latest sink moved from 3.330 to 3.453 ns (run
+r39).
+
+The outer columns' centre buffers stand a quarter of the way from the spine's point toward their column
+buffers, so that the input nets carry part of the 2 mm from the port to an outer column. The far pins are bound
+by the drive's load, not the wire's resistance: a centre buffer's own pin and its far pins differ by 0.005 ns at
+most, and its transition grows with its routed length (0.185 ns at 460 um, 0.28 ns at 890 um and 0.50 ns at
+1,060 um of HPWL with a detour, run r37). With every centre buffer at the spine the worst pin was an outer
+column's input (0.507 ns in r37); a quarter of the way out it is an outer centre buffer's input (0.458 ns in run
+r40), and half of the way out 0.543 ns already at the tree stage (run r41).
+
+The port stage stays at five input buffers (0.30 ns). Fewer input buffers put more centre buffers on each input
+net, whose far pins are bound by load like the centre nets.
 
 Timing budgets
 --------------

@@ -37,7 +37,7 @@ proc load_slew {inst} {
 # Leaf cells and clock gates drive the register clock pins, whose transition
 # must stay under 150 ps at tt_025C_1v80: about 0.23 ns at the slow corner.
 proc slew_limit {inst} {
-    if {[regexp {^clk_(core|lite)_leaf_} [$inst getName]] || [string match *sdlclkp* [[$inst getMaster] getName]]} {
+    if {[regexp {^clk_(core|lite)_(leaf|sink)_} [$inst getName]] || [string match *sdlclkp* [[$inst getMaster] getName]]} {
         return $::balance_leaf_slew_limit
     }
     return $::balance_slew_limit
@@ -290,9 +290,12 @@ proc insert_delays {window {rule 0}} {
     # A sink far ahead of the other sinks of its leaf: the lockup latch opens
     # on the falling edge, which the tree passes about 0.4 ns faster than the
     # rising one, so in runs r37 and r40 it sat 0.41 ns ahead of the flops on
-    # its leaf and set the skew alone. It gets a delay cell of its own,
-    # between the leaf and its pin, named as a leaf cell so that it keeps the
-    # register pins' transition limit.
+    # its leaf and set the skew alone. It gets a clkdlybuf4s15_1 of its own,
+    # between the leaf and its pin, under the register pins' transition limit.
+    # The cell also delays the latch's closing edge, and a weaker one takes
+    # the hold at its D pin below zero at ff_n40C_1v95_aged in the shift mode
+    # (0.313 ns without a cell, 0.192 ns with this one, -0.028 ns with a
+    # clkdlybuf4s50_1, on run r39's global route), so it is never weakened.
     set sink_candidates {}
     foreach clock {clk_core clk_lite} {
         foreach sink [flow::clock_sinks $clock] {
@@ -319,11 +322,12 @@ proc insert_delays {window {rule 0}} {
             [$inst getLocation]]
     }
     set index 0
+    set sink_master [$db findMaster sky130_fd_sc_hd__clkdlybuf4s15_1]
     foreach {iterm clock} $sink_candidates {
-        while {[$block findInst clk_${clock}_leaf_delay_$index] ne "NULL"} {
+        while {[$block findInst clk_${clock}_sink_delay_$index] ne "NULL"} {
             incr index
         }
-        lappend inserted [add_delay_cell $master clk_${clock}_leaf_delay_$index [$iterm getNet] [list $iterm] \
+        lappend inserted [add_delay_cell $sink_master clk_${clock}_sink_delay_$index [$iterm getNet] [list $iterm] \
             [[$iterm getInst] getLocation]]
     }
     global_connect
@@ -331,7 +335,18 @@ proc insert_delays {window {rule 0}} {
     set kept {}
     set removed 0
     foreach cell $inserted {
-        if {[load_slew $cell] > [slew_limit $cell] || [latest_below $cell] > $latest} {
+        # The slower edge into a leaf also slows the leaf's own output, whose
+        # register pins must stay under their limit: in run r39 an SRAM clock
+        # pin behind a delay cell and a weakened leaf reached 0.252 ns.
+        set driven_slew_ok 1
+        foreach iterm [[[$cell findITerm X] getNet] getITerms] {
+            set load [$iterm getInst]
+            if {[$iterm isOutputSignal] || [clock_output $load] eq ""} continue
+            if {[load_slew $load] > [slew_limit $load]} {
+                set driven_slew_ok 0
+            }
+        }
+        if {!$driven_slew_ok || [load_slew $cell] > [slew_limit $cell] || [latest_below $cell] > $latest} {
             remove_delay $cell
             incr removed
         } else {
@@ -360,7 +375,7 @@ proc insert_delays {window {rule 0}} {
 proc report_delay_cells {path} {
     set counts [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[regexp {^clk_(core|lite)_(leaf_)?delay_} [$inst getName]]} {
+        if {[regexp {^clk_(core|lite)_(sink_)?delay_} [$inst getName]]} {
             dict incr counts [[$inst getMaster] getName]
         }
     }

@@ -214,7 +214,15 @@ report_tree_slew $report_dir/9_groute_balanced_tree_slew.txt
 report_delay_cells $report_dir/9_groute_delay_cells.txt
 puts [exec cat $report_dir/9_groute_routed_insertion.txt $report_dir/9_groute_balanced_insertion.txt \
     $report_dir/9_groute_delay_cells.txt]
+# The delay cells and weaker drives make some captures later, and the
+# repair before them saw the tree as it was: in run r39 the worst hold path
+# at both fast corners (0.04 ns) ran into a flop behind a delay cell. Setup
+# and hold are repaired again on the balanced tree, inside the incremental
+# route, with the hold margin of the repair above.
 signal_estimate
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.1
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/9_groute_congestion_balanced.rpt

@@ -7,7 +7,7 @@ source $flow_dir/lib.tcl
 # difference by which the estimate read light against sign-off on release
 # 1.4's tree routed to the rule (0.042, 0.001 and 0.024 ns, run r22), less a
 # margin for the routes (specification, "Calibration and gate").
-set plan {latest 3.40 skew 0.55 slew 0.45}
+set plan {latest 3.40 skew 0.51 slew 0.45}
 set misses {}
 set channel [open $report_dir/9_groute_insertion.txt r]
 foreach line [split [read $channel] \n] {
