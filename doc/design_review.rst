@@ -227,3 +227,125 @@ tables, the plan's trunk RC and the floorplan's lengths.
        0.600 um wide, and single-width met3 signals fit to 0.245 ohm per um in the same extraction: its rules
        hold one width for met3 and met4.
      - The trunk RC comparison in the record of runs r26 to r38
+
+Calibrated gate, delay cells and clock ECO
+------------------------------------------
+
+The calibration and gate, the delay cells before early leaves and the lockup latch, the last balancing after the
+signal repair, and the clock ECO on the routed database were reviewed by a reviewer who had no part in the work,
+against the requirements and the trial flow's scripts. The figures were measured in OpenSTA on run r39's global
+route stage database (``9_groute.odb``, 179 delay cells). Its parasitics came from the global route, with the
+trunk wire's RC on met3 and met4 as ``calibrate.tcl`` sets it, at ss_100C_1v60_aged, tt_025C_1v80,
+ff_n40C_1v95 and ff_n40C_1v95_aged. Other figures come from the calibration data of runs r21 and r22 and the
+clock ECO trial on an older routed database. Nothing was timed on extracted parasitics of a tree of the plan,
+because no tree of the plan has been routed in detail yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T9
+     - Latest and earliest sinks at ss and ff. In r39 the sinks span 2.777 to 3.453 ns at ss_100C_1v60_aged
+       (skew 0.676 ns, or 0.466 ns over flops and SRAM pins alone). The span is 1.139 to 1.385 ns at
+       ff_n40C_1v95_aged (0.246 ns), 1.075 to 1.311 ns at ff_n40C_1v95 (0.236 ns) and 1.521 to 1.905 ns at tt
+       (0.384 ns). The latest sinks sit under ``clk_core_leaf_261`` at every corner and the earliest is
+       ``scan_lockup_7`` at every corner. The delay cells take 0.182 to 0.425 ns at ss and 0.064 to 0.145 ns at
+       ff aged, about the tree's own ratio between the corners. The 364 sinks behind them lie inside the spread at
+       both corners (3.090 to 3.338 ns and 1.197 to 1.284 ns). Balancing at ss leaves no skew problem at ff.
+     - none
+     - No change for skew or insertion, since ff ends at 0.25 ns against the 0.6 ns cap. The cost of the delay
+       cells at ff shows up in hold (T10).
+     - Measured on r39's global route (func mode). ``check-clocks`` at the four corners in ``make signoff``
+       covers the routed tree; open until a full run finishes
+   * - T10
+     - The delay cells go in after the last hold repair. The global route stage repairs hold (margin 0.1 ns)
+       before its BALANCE part, and no later stage repairs hold. The clock ECO adds delay cells, and stronger
+       drives that launch earlier, on the routed database, and its repair rounds only mend antennas and
+       transitions. In r39 the worst hold slack behind a delay cell is 0.039 ns at ff aged and 0.035 ns at ff
+       fresh (926 data pins, func and shift mode alike), the design's worst hold path (0.04 and 0.03 ns). It runs
+       ``u_cross.lane[0].u_lane.stage1_bank[8].bits[17]`` Q straight into ``stage2_bank[6].bits[8]/D``, whose
+       clock passes ``clk_core_delay_48`` (0.090 ns at ff aged). The routed parasitics took 0.05 ns more hold at
+       the fast corners in run r04, so the path would come out at about -0.01 ns.
+     - serious
+     - Setup and hold (margin 0.1 ns, both fast corners) are repaired again after the last balancing, inside
+       the incremental route, so that the hold buffers' nets are routed with the delay cells' nets. Not done:
+       a hold test in ``insert_delays`` itself, so the clock ECO's delay cells get no hold repair before
+       sign-off.
+     - Full run r47's sign-off hold at ff_n40C_1v95 and ff_n40C_1v95_aged. The ECO's delay cells: open
+   * - T11
+     - An SRAM clock pin in a die corner. ``u_frame_in.u_ft.u_macro/clk0`` sits at (49.7, 1897.8) um in the
+       north channel. Its leaf ``clk_core_leaf_174`` (clkbuf_16, one pin) stands in the channel at (49, 1904) um,
+       and ``clk_core_branch_1_84`` at the band's edge drives it over 580 um of guides along the macro's west
+       side. That net feeds only a clkbuf_16, so it is a trunk net on the double-width rule. DESC1 clk0 (511 um),
+       STT1 clk0 (607 um), STT0 and STV0 clk0 (628 and 600 um) and LIM0 clk0 (469 um, through the DESC0 to LIM0
+       gap) are built the same way. Timing is not at risk: the corner pins arrive at 3.119 to 3.127 ns at ss with
+       0.076 to 0.086 ns of transition, and at 1.211 to 1.241 ns at ff aged. The specification says that only
+       leaf nets enter the channels, yet every port-0 pin takes a 470 to 630 um trunk through them, where T2's
+       detour happened.
+     - minor
+     - No change to the structure, since the corner pins keep their timing. The specification now says that a
+       band branch reaches a channel leaf over a trunk of 470 to 630 um.
+     - ``check-trunks`` on full run r47's final database
+   * - T12
+     - Register clock pin transition. The specification sets 150 ps at tt for every register clock pin, but no
+       check reads it. ``check-clocks`` reads 0.5 ns at every corner, and the gate compares the sink transition
+       with 0.45 ns. In r39, ``u_check.u_lim0.u_macro/clk1`` reaches 0.154 ns at tt and 0.252 ns at ss, against
+       the leaf limit of 0.23 ns. Its clock passes a weakened branch (clkdlybuf4s25_1), then
+       ``clk_core_delay_177`` (clkbuf_1), then ``clk_core_leaf_517``, itself weakened to clkbuf_1, which reads
+       0.189 ns at its output and 0.252 ns at the pin 41 um on. ``u_sequencer.u_desc0.u_macro/clk1`` reaches
+       0.211 ns at ss behind a leaf weakened to clkdlybuf4s15_1. The leaf limit is checked when a cell is
+       swapped, and nothing reads it again after the later routes. Run r42's tree stage ended exactly at
+       0.230 ns.
+     - moderate
+     - A delay cell is kept only where the leaf behind it keeps its register pins under 0.23 ns at ss. Not done:
+       the gate and ``check-clocks`` still read no register clock pin against 150 ps at tt, which stays in the
+       pending list.
+     - Open. The tt figures of full run r47 are read by hand in its record
+   * - T13
+     - The clock ECO on an older routed database. It started at 3.018 to 3.552 ns and made five branch cells one
+       drive stronger. It stopped at 3.505 ns, above its own target of 3.47 ns, when no stronger drive on the
+       path to ``u_cross.rule[15].y_index[6]`` helped, and still wrote the status "repaired". It added no delay
+       cell. The nine changed trunk nets were routed alone and stayed on the rule: ``check-trunks`` finds the same
+       36 faults before and after, all on older nets, and the nine nets at 0.60 um on met3 and met4. Three of the
+       nine (``clk_core_centre_3_out`` with 10 column loads, ``clk_core_column_1_4_out`` and
+       ``clk_core_root_3_5_out``) feed no resized cell and still lost their wires. The cause was not traced. On
+       the extraction after the route the tree spans 3.018 to 3.499 ns (skew 0.481 ns), and its transition stays
+       at 0.520 ns at ``clk_core_column_3_7/A``, over the 0.5 ns cap, which the ECO has no target for. In the flow
+       nothing times the tree, or hold, between the ECO and ``make signoff``.
+     - serious
+     - Not fixed. "repaired" means that the ECO changed the tree, not that it met its targets. ``make signoff``
+       runs ``check-clocks`` on the final database, so a tree that the ECO left over a cap fails there. No
+       transition target and no re-timing inside the repair stage were added, and the three nets that lost their
+       wires without a changed pin were not traced.
+     - The ECO trial (r43 in the record of runs r39 to r44). In the flow, open
+   * - T14
+     - The gate's skew margin. The 0.001 ns skew difference of r22 came from both extremes moving by about
+       +0.04 ns together. By top module, sign-off less the estimate ranges from -0.054 to +0.087 ns on the skew
+       (``u_state`` +0.087, ``u_sequencer`` +0.084, ``u_scale`` +0.075 ns) and from -0.073 to +0.074 ns on the
+       earliest sink. In r39 the extremes sit in different subtrees (the earliest under ``clk_core_leaf_181`` in
+       region 1, the latest under ``clk_core_leaf_261`` in region 3), so a tree at the 0.55 ns gate can reach
+       about 0.64 ns. The calibration tree also held no delay cell before a leaf, and its earliest sink was a
+       rising-edge flop. The latest-sink margin holds: the 353 sinks within 0.10 ns of the estimate's latest
+       moved by +0.017 ns on average and +0.137 ns at most.
+     - moderate
+     - The skew margin is 0.09 ns (gate 0.51 ns) until a tree of the plan has been routed and calibrated.
+     - The trial trunk pass's gate. The calibration rests on r22 alone: open until r47's figures are compared
+   * - T15
+     - The lockup latch's delay cell. At ss in r39 the latch's falling-edge insertion (2.777 ns) is 0.21 ns
+       ahead of the earliest flop (2.988 ns) and alone sets the skew. No trial database has held its delay cell:
+       in r39, r40 and r41 ``scan_lockup_7/GATE_N`` hangs directly on ``clk_core_leaf_181``, and r42 left no
+       database. A cell before GATE_N also delays the closing (rising) edge. With one inserted on r39, at ff aged
+       in shift mode, hold at ``scan_lockup_7/D`` fell from 0.313 ns to 0.261 ns (clkbuf_1), 0.192 ns
+       (clkdlybuf4s15_1) and -0.028 ns (clkdlybuf4s50_1), and the D path is the same in the functional mode. To
+       reach the 0.25 ns window at ss the cell needs about 0.43 ns, so balancing weakens it down the delay
+       cells.
+     - serious
+     - The latch's cell is a clkdlybuf4s15_1 that the balancing never weakens (0.192 ns of hold at its D pin at
+       ff aged in the shift mode, measured with the cell put in by hand on r39), and the hold repair after the
+       balancing sees it in the functional mode, where the D path is the same.
+     - Full run r47's sign-off hold in both modes
