@@ -485,10 +485,12 @@ weaker one takes the hold at its D pin below zero at ff_n40C_1v95_aged in the sh
 the register pins of the leaf behind it under their limit.
 
 The global route stage balances last, after the signal repair and the diodes, so that the trunks keep the routes
-on which they were balanced. Its drive swaps come before the incremental route, which then takes only the delay
-cells' nets, the nets of moved cells and the hold and setup repair that follows the balancing. With the swaps
-inside it, the router took every swapped cell's nets again and the latest sink moved from 3.330 to 3.453 ns (run
-r39).
+on which they were balanced. The balancing's swaps and delay cells, their legalization and a hold and setup
+repair after them are routed incrementally. Only a tree cell that a swap made wider may move. In run r39 one
+channel branch net came back from that route 0.123 ns later. With the latch's cell and the pull of the outer
+centres (run r40) the latest sink moved by 0.003 ns and the earliest by 0.058 ns. With the swaps made before the
+incremental route (trial r46), pins left their nets' guides, and the saved guides no longer gave the timed wires.
+The stage times the tree again on its saved guides, in a session of its own, and the gate reads both.
 
 The outer columns' centre buffers stand a quarter of the way from the spine's point toward their column
 buffers, so that the input nets carry part of the 2 mm from the port to an outer column. The far pins are bound

@@ -105,17 +105,14 @@ global_route -end_incremental -congestion_report_file $report_dir/9_groute_conge
 # from 3.291 to 3.411 ns and the skew from 0.544 to 0.628 ns, and a second
 # balancing after it found nothing to take back (run r38).
 #
-# The drives are swapped before the incremental route starts, so that the
-# router does not take their nets again: a swap keeps the cell's origin and
-# its pins within their global-route cells. In run r39, with the swaps inside
-# the incremental route, every net of a swapped cell was routed again and the
-# latest sink went from 3.330 to 3.453 ns, on a branch net that came back
-# with 2.1 mm of guides around an SRAM. Inside it come only the delay cells,
-# whose nets are new, and the legalization: a tree cell that a swap made
-# wider moves, every other one stays where it was. The incremental route
-# that stopped with GRT-0183 in run r10 took a whole repair of the signals;
-# this one takes the delay cells' nets and the nets of the cells that the
-# legalizer moves.
+# The balancing's swaps and delay cells, the legalization and the repair
+# after them are routed incrementally: only their nets are taken again. A
+# tree cell that a swap made wider may move, every other one stays where it
+# was. With the swaps made before the incremental route (trial r46), a pin
+# could leave its net's guides, and on the saved guides a branch net then
+# read 0.052 ns of transition where the stage had timed 0.34 ns. The
+# incremental route that stopped with GRT-0183 in run r10 took a whole
+# repair of the signals, with the tree cells free to move.
 set late_window 0.15
 set balance_window 0.25
 set balance_slew_limit 0.45
@@ -193,8 +190,8 @@ foreach inst [[ord::get_db_block] getInsts] {
         dict set tree_widths [$inst getName] [[$inst getMaster] getWidth]
     }
 }
-balance_on_route
 global_route -start_incremental
+balance_on_route
 insert_delays $delay_window 1
 balance_clock_tree {delay leaf}
 set moved 0
@@ -251,5 +248,11 @@ estimate_parasitics -global_routing
 flow::report_clock_insertion $report_dir/9_groute_insertion.txt
 report_tree_slew $report_dir/9_groute_tree_slew.txt
 signal_estimate
+
+# The trunk pass follows the saved guides, so the tree is timed again on
+# them in a session of its own.
+set ::env(CALIBRATE_DB) $build_dir/9_groute.odb
+set ::env(CALIBRATE_OUT) $report_dir/9_groute_saved_clock.txt
+exec openroad -no_init -exit $flow_dir/lionrock_spc/trial/calibrate.tcl > $report_dir/9_groute_saved_clock.log 2>@ stderr
 puts [exec cat $report_dir/9_groute_balanced_insertion.txt $report_dir/9_groute_insertion.txt $report_dir/9_groute_tree_slew.txt $timing_report]
 

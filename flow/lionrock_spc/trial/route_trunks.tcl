@@ -33,7 +33,22 @@ close $channel
 if {$tree_slew > [dict get $plan slew]} {
     lappend misses "tree transition $tree_slew ns"
 }
+# The same figures of clk_core on the saved guides, timed in a session of
+# their own
+set channel [open $report_dir/9_groute_saved_clock.txt r]
+set saved [read $channel]
+close $channel
+if {![regexp -line {^insertion clk_core min (\S+) max (\S+) skew (\S+)$} $saved match saved_min saved_max saved_skew] ||
+    ![regexp -line {^tree_slew_ns (\S+)} $saved match saved_slew]} {
+    error "route: 9_groute_saved_clock.txt holds no insertion or tree transition"
+}
+foreach {figure value} [list latest $saved_max skew $saved_skew slew $saved_slew] {
+    if {$value > [dict get $plan $figure]} {
+        lappend misses "$figure $value ns on the saved guides"
+    }
+}
 puts "route: tree on the global route: [exec cat $report_dir/9_groute_insertion.txt $report_dir/9_groute_tree_slew.txt]"
+puts "route: on the saved guides: clk_core $saved_min to $saved_max ns, skew $saved_skew ns, tree transition $saved_slew ns"
 if {[llength $misses]} {
     error "route: the tree misses its gate: [join $misses {, }]"
 }
