@@ -1,12 +1,13 @@
-r39 to r43: calibration, delay cells, the last balancing and a clock ECO
+r39 to r46: calibration, delay cells, the last balancing and a clock ECO
 =========================================================================
 
 Runs r26 to r38 judged each tree on one figure, the global route stage's on the trunk wire's RC, which had never
 been compared with sign-off on a tree routed to the trunk rule. We measured that difference, set a gate for the
 detailed route from it, and tried three fixes to the trial flow on r21's placement: delay cells on the earliest
 sinks, the last balancing after the signal repair, and the outer centre buffers moved toward their columns. A
-clock ECO for the routed database was tried on r22's detailed route. The full run that follows is r45 (its own
-record); r44 was its first start, stopped in its tree stage when r40 showed the better centre placement.
+clock ECO for the routed database was tried on r22's detailed route. The full run that follows is r47 (its own
+record); r44 and r45 were its first starts, stopped in their tree stage and their placement when r40 showed
+the better centre placement and a review found the hold loss behind the delay cells.
 
 Calibration
 -----------
@@ -86,9 +87,31 @@ databases were saved; both were taken on from the saved database.
 In r39 the stage's end lost 0.123 ns against the balanced tree on two flops. Their leaf sits in the north
 channel above DESC0, and its branch in the band below: the branch net came back from the incremental route with
 2.1 mm of guides around the SRAM. With the swaps inside the incremental route, every net of a swapped cell is
-routed again. The flow now swaps drives before the incremental route starts and routes only the delay cells'
-nets and the cells that legalization moves (trial r46, in the record of r45). r40 ran before that change and
-lost 0.003 ns on the latest sink and 0.058 ns on the earliest.
+routed again. r40 lost 0.003 ns on the latest sink and 0.058 ns on the earliest there, so the latest sink meets
+the 0.03 ns asked of the last routes and the earliest does not.
+
+Trial r46 made the swaps before the incremental route, on r40's tree stage, so that the router would take only
+the delay cells' nets and moved cells again. In the stage it ended as r40 did (3.015 to 3.373 ns, 0.357 ns,
+0.458 ns). Timed again in a new session on its saved guides, it read 2.811 to 3.370 ns (0.559 ns): 176 tree cells
+had a pin outside their nets' guides, and the branch net ``clk_core_branch_5_112_out`` into the north channel
+read 0.052 ns of transition where r40's read 0.344 ns. Swapping those cells to another master and back inside an
+incremental route on r46's database changed nothing. The flow went back to the swaps inside the incremental
+route, with a hold and setup repair after the balancing and the tree timed again on the saved guides for the
+gate. r40's saved guides give its in-stage figures exactly.
+
+On a placement estimate of the global route databases at all four corners in both modes (worst slack in ns,
+both modes alike but at ss):
+
+=====================  ===============  ===============  ===============
+Corner                 r21 setup, hold  r39 setup, hold  r40 setup, hold
+=====================  ===============  ===============  ===============
+ss_100C_1v60_aged      +1.122, +0.309   +1.054, +0.370   +1.324, +0.384
+tt_025C_1v80           +3.717, +0.051   +3.774, +0.106   +3.611, +0.124
+ff_n40C_1v95           +4.330, +0.011   +4.399, +0.019   +4.267, +0.001
+ff_n40C_1v95_aged      +4.263, +0.012   +4.334, +0.038   +4.195, +0.021
+=====================  ===============  ===============  ===============
+
+r40 spends 0.010 ns of hold at ff_n40C_1v95, which the repair after the balancing is there to give back.
 
 Setup and hold
 --------------
@@ -104,10 +127,7 @@ r39    +0.37        +0.04         ``u_cross.cnt_xdrop_n[0]``
 r40    +0.55        +0.02         ``u_cross.cnt_xdrop_n[0]``
 =====  ===========  ============  ======================================
 
-With the repair after the last balancing, the register read multiplexer is no longer the worst path. On a
-placement estimate of the global route database at all four corners in both modes, r39 loses no hold against r21
-(worst +0.019 ns at ff_n40C_1v95 against +0.011 ns) and 0.068 ns of setup at ss (+1.054 against +1.122 ns, on that
-estimate).
+With the repair after the last balancing, the register read multiplexer is no longer the worst path.
 
 Clock ECO on r22's route (r43)
 -------------------------------
@@ -136,6 +156,6 @@ antenna rounds, sign-off and ``check-clocks``.
 Not done
 --------
 
-* r42's global route was stopped, since r45 runs the same tree stage with the pull of r40.
+* r42's global route was stopped once r40's pull was taken into the flow.
 * No trial of this record reached a detailed route. The trials' hold on the routed wires and their clock power
   are not measured here.

@@ -211,18 +211,28 @@ report_tree_slew $report_dir/9_groute_balanced_tree_slew.txt
 report_delay_cells $report_dir/9_groute_delay_cells.txt
 puts [exec cat $report_dir/9_groute_routed_insertion.txt $report_dir/9_groute_balanced_insertion.txt \
     $report_dir/9_groute_delay_cells.txt]
+signal_estimate
+set_placement_padding -masters $tie_cell -left 1 -right 1
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/9_groute_congestion_balanced.rpt
+
+# REPAIR AFTER THE BALANCING
 # The delay cells and weaker drives make some captures later, and the
 # repair before them saw the tree as it was: in run r39 the worst hold path
 # at both fast corners (0.04 ns) ran into a flop behind a delay cell. Setup
-# and hold are repaired again on the balanced tree, inside the incremental
-# route, with the hold margin of the repair above.
-signal_estimate
+# and hold are repaired again on the balanced tree, with the hold margin of
+# the repair above, in an incremental route of their own. The delay cells
+# are netlist edits made outside the resizer, so a placement estimate comes
+# first, as for the diodes: without it the hold repair stopped with EST-0104
+# (run r47's first global route stage).
+estimate_parasitics -placement
 estimate_parasitics -global_routing
+global_route -start_incremental
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.1
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/9_groute_congestion_balanced.rpt
+global_route -end_incremental -congestion_report_file $report_dir/9_groute_congestion_balanced_repair.rpt
 check_antennas -report_file $report_dir/9_groute_antennas.txt
 foreach name [dict keys $tree_widths] {
     [[ord::get_db_block] findInst $name] setPlacementStatus PLACED
