@@ -276,7 +276,8 @@ because no tree of the plan has been routed in detail yet.
        the incremental route, so that the hold buffers' nets are routed with the delay cells' nets. Not done:
        a hold test in ``insert_delays`` itself, so the clock ECO's delay cells get no hold repair before
        sign-off.
-     - Full run r47's sign-off hold at ff_n40C_1v95 and ff_n40C_1v95_aged. The ECO's delay cells: open
+     - Full run r47's sign-off hold: +0.050 ns at ff_n40C_1v95 and +0.054 ns at ff_n40C_1v95_aged (r21: +0.042
+       and +0.045 ns). The ECO's delay cells: open, since r47's ECO inserted none
    * - T11
      - An SRAM clock pin in a die corner. ``u_frame_in.u_ft.u_macro/clk0`` sits at (49.7, 1897.8) um in the
        north channel. Its leaf ``clk_core_leaf_174`` (clkbuf_16, one pin) stands in the channel at (49, 1904) um,
@@ -290,7 +291,9 @@ because no tree of the plan has been routed in detail yet.
      - minor
      - No change to the structure, since the corner pins keep their timing. The specification now says that a
        band branch reaches a channel leaf over a trunk of 470 to 630 um.
-     - ``check-trunks`` on full run r47's final database
+     - Full run r47: ``check-trunks`` finds 85 faults on 19 of 472 trunk nets, and sign-off finds a channel
+       branch net (``clk_core_branch_3_60_out``, north channel) shorted to VDD on met3 and 0.3 um too close to
+       its neighbour. Open
    * - T12
      - Register clock pin transition. The specification sets 150 ps at tt for every register clock pin, but no
        check reads it. ``check-clocks`` reads 0.5 ns at every corner, and the gate compares the sink transition
@@ -303,9 +306,9 @@ because no tree of the plan has been routed in detail yet.
        0.230 ns.
      - moderate
      - A delay cell is kept only where the leaf behind it keeps its register pins under 0.23 ns at ss. Not done:
-       the gate and ``check-clocks`` still read no register clock pin against 150 ps at tt, which stays in the
-       pending list.
-     - Open. The tt figures of full run r47 are read by hand in its record
+       the gate and ``check-clocks`` read no register clock pin against 150 ps at tt. The sign-off command's
+       clocks group does.
+     - Sign-off's clocks group on full run r47: six flops of ``u_cross.rule[4]`` at 152.5 ps, a fail. Open
    * - T13
      - The clock ECO on an older routed database. It started at 3.018 to 3.552 ns and made five branch cells one
        drive stronger. It stopped at 3.505 ns, above its own target of 3.47 ns, when no stronger drive on the
@@ -348,4 +351,4 @@ because no tree of the plan has been routed in detail yet.
      - The latch's cell is a clkdlybuf4s15_1 that the balancing never weakens (0.192 ns of hold at its D pin at
        ff aged in the shift mode, measured with the cell put in by hand on r39), and the hold repair after the
        balancing sees it in the functional mode, where the D path is the same.
-     - Full run r47's sign-off hold in both modes
+     - Full run r47's sign-off hold in both modes (+0.050 ns at worst, at ff_n40C_1v95)

@@ -399,6 +399,24 @@ Skew                0.6 ns  0.001 ns light       0.09 ns     0.51 ns
 Tree transition     0.5 ns  0.024 ns light       0.025 ns    0.45 ns
 ==================  ======  ===================  ==========  ========
 
+Run r47 is the first tree of this plan routed to the rule and signed off, and gives a second point. Its global
+route stage, on its saved guides, against sign-off's ss SPEF of its final database (after the clock ECO, which
+made two branches stronger):
+
+===============  ========  ========  ==========
+Figure (ns)      Estimate  Sign-off  Difference
+===============  ========  ========  ==========
+Latest sink      3.370     3.452     +0.082
+Earliest sink    3.015     3.022     +0.007
+Skew             0.355     0.429     +0.074
+Tree transition  0.458     0.472     +0.014
+===============  ========  ========  ==========
+
+Sink by sink the difference averages +0.040 ns (standard deviation 0.038 ns, from -0.122 to +0.153 ns). Before the
+clock ECO, the flow's own extraction of the detailed route read 3.017 to 3.509 ns. So on this tree the estimate
+read the latest sink 0.04 ns lighter and the skew 0.07 ns lighter than on r22's, within the gate's margins of 0.06
+and 0.09 ns once the ECO had run, and outside the latest sink's margin before it.
+
 The trial flow's trunk pass stops unless the global route stage's last figures meet the gate. Judged on it, the
 best trials of the plan miss: r33 (3.327 ns, 0.676 ns, 0.549 ns) on skew and transition, r36 (3.419 ns, 0.720
 ns, 0.566 ns) on all three, and r37 (3.411 ns, 0.628 ns, 0.507 ns) on all three, by 0.011, 0.078 and 0.057 ns.

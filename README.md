@@ -42,7 +42,13 @@ tree that the requirements ask for. It is not released:
   give byte-equal netlists; the release flow's differ in 193 lines.
 
 Of the trials, r40 came closest on the global route: 3.015 to 3.370 ns, 0.355 ns of skew and 0.458 ns of tree
-transition at the end of the stage, which misses the gate's transition by 0.008 ns. RUN47_SUMMARY
+transition at the end of the stage, which misses the gate's transition by 0.008 ns. Run r47 took that tree
+through the whole trial flow, with the gate's transition waived, to sign-off (`runs/r47_trial_full_run.rst`,
+flow of commit a674f83). On sign-off's parasitics at ss the tree gives 3.022 to 3.452 ns, 0.429 ns of skew and
+0.472 ns of tree transition, within the caps, and `check-trunks` finds 85 faults on 19 of 472 trunk nets. The
+sign-off command fails it: six register clock pins reach 152.5 ps at tt against 150 ps, and two trunk nets touch
+VDD on met3 (a routing and an LVS short) where the repair stage's trunk routes left markers. Release 1.4 stays
+the signed-off release.
 
 ## Exit criteria
 
@@ -75,7 +81,7 @@ transition at the end of the stage, which misses the gate's transition by 0.008 
 | Utilization | 45% at the start | 51.2% routed | r21 |
 | Coverage | 90% lines and branches | 99.7% lines, 99.4% branches | r21 |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | r21 |
-| CI time | 20 minutes | 632 s in a fresh clone with an empty HOME | commit 3e23910 |
+| CI time | 20 minutes | 856 s in a fresh clone with an empty HOME, at low priority beside run r47 (632 s alone at commit 3e23910) | commit a674f83 |
 
 ## RTL freeze
 
@@ -112,7 +118,7 @@ signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage` beside the flow through placement, then `signoff run --early` on the placed database and the floorplan and scan rules (632 s in a fresh clone of commit 3e23910) |
+| `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage` beside the flow through placement, then `signoff run --early` on the placed database and the floorplan and scan rules (856 s in a fresh clone of commit a674f83, beside a full run) |
 | `make signoff` | the flow to GDS, the hand-off views, the whole sign-off command (both modes, four corners) and every own check; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make signoff FLOW_TRIAL=1` | the same with the trial flow of the next release; its global route stage must meet the gate of the tree plan before the detailed route starts |
 | `make place` | synthesis to detailed placement in `build/lionrock_spc/` |
@@ -180,10 +186,16 @@ The pending list (`signoff/pending`) holds each known miss with its figure.
   opens on the falling edge, which the tree passes about 0.4 ns faster than the rising one; leaves in the
   channels hang on 470 to 630 um trunks from the band; and the calibration rests on one tree (r22). The
   balancing of leaves and gates also made the tree stage slow (about 15 minutes at eight threads, 40 at four).
-- The clock ECO (trial r43) stops where no stronger drive on the latest path helps, still reports a repair, has
+- Run r47, the trial flow's tree at sign-off, fails on three counts. Six flops of `u_cross.rule[4]` reach
+  152.5 ps at tt against 150 ps, since the balancing's leaf limit of 0.23 ns at ss is not quite 150 ps at tt on
+  them. Two trunk nets touch VDD on met3 and two channel branch nets sit 0.3 um too close: the repair stage's
+  trunk routes, which route changed trunk nets alone, left markers in every round (11, 63, 17 and 4), and the
+  signal route after them holds the trunks and does not see them. Its global route missed the gate's transition
+  (0.458 against 0.45 ns) and ran on with that figure waived.
+- The clock ECO (trials r43 and r47) stops where no stronger drive on the latest path helps, still reports a repair, has
   no transition target, and took three trunk nets without a changed pin off their wires, for a reason not
-  traced. Its delay cells get no hold repair before sign-off. The tree stage's 150 ps at tt on register clock
-  pins is read by hand in the run records: no check reads it.
+  traced. Its delay cells get no hold repair before sign-off. The 150 ps at tt on register clock pins is read
+  by the sign-off command's clocks group, not by the trial flow's gate or `check-clocks`.
 - The trial scripts repeat much of the release scripts they replace (the `duplicates` listing shows the pairs),
   until one of them replaces the other.
 - The release flow's net names depend on the folder of the checkout: Yosys names two inlined function results
@@ -199,7 +211,8 @@ The pending list (`signoff/pending`) holds each known miss with its figure.
   die through 15 buffers. The margin fell from r13 to r15, when the trunk rule reached 38 more clock nets and the
   routes changed from the tree stage on. The trial trees keep +0.22 to +0.50 ns at ss on the global route (r27 to r37), against r21's
   +0.39 ns there, and r26 lost it (-0.25 ns on `u_regs.rdata_q[4]`); r37 spends 0.17 ns on `u_regs.rdata_q[6]`; hold stays at +0.05 ns or more at the fast
-  corners in every trial but r26 (-0.17 ns). Sign-off has not run on any of them.
+  corners in every trial but r26 (-0.17 ns). At sign-off, r47's tree gives +0.640 ns at ss on the same path and
+  +0.050 ns of hold at ff, with the balancing after the repair.
 - Size: the first estimate was about 36,000 cells. The design synthesizes to 50,804 cells, because the arithmetic
   is mapped for delay (a full adder takes about 1.2 ns at the aged slow corner, and area recovery misses timing in
   the dv subtract and the cross lane's sum, run r01) and because it holds 11,052 flops against about 8,500
@@ -207,7 +220,8 @@ The pending list (`signoff/pending`) holds each known miss with its figure.
 - Power: 128.8 mW (r21) against the plan's estimate of about 40 mW. The SRAMs' share (68.4 mW) rests on their
   typical-only view, and the clock tree takes 41.0 mW for its clkbuf_16 leaves and 3,172 clock gates. On one
   estimate at the tree stage (tt, placement wires, default activity), r21's tree takes 44.4 mW, r27's 41.6 mW,
-  r33's 37.5 mW (weakened leaves and gates) and r28's 33.5 mW (2,093 gates). The placed
+  r33's 37.5 mW (weakened leaves and gates) and r28's 33.5 mW (2,093 gates). At sign-off r47's tree takes
+  35.0 mW of 122.7 mW. The placed
   cells (70,424) come within 1,600 of the ceiling of 72,000.
 - Mutants that survive: `u_state.e2_write` never reset, and `u_sequencer.transfer` stuck at 1. Neither can change
   an output that the interface defines: the reset lasts at least three clock edges, which reload `e2_write` from a
