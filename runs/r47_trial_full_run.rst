@@ -101,7 +101,8 @@ spent is at the fast corners (0.07 ns of setup, none of it critical) and 0.009 n
 path at the fast corners moved to ``axil_araddr[11]`` into ``u_axil.addr_q[11]``, with 0.008 ns more margin.
 
 Power at tt on the workload is 122.7 mW against r21's 128.8 mW, and the clock network's share 35.0 mW against
-41.0 mW. Cell area is 716,387 um2 (r21: 733,029 um2) and routed wire 4,279 mm.
+41.0 mW. The tree holds 393 delay cells (392 clkbuf_1, 65 of them from the tree stage, and the lockup latch's
+clkdlybuf4s15_1), which take 0.99 mW by sign-off's instance power, of 28.3 mW for the tree's 1,853 buffers. Cell area is 716,387 um2 (r21: 733,029 um2) and routed wire 4,279 mm.
 
 Clock figures
 -------------
