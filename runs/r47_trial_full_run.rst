@@ -72,7 +72,9 @@ The sign-off command fails r47 on three groups::
 * Two trunk nets touch VDD on met3, one at the west edge and one in the north channel, and two channel branch
   nets sit too close on met3 there. The repair stage's trunk routes, which route the changed trunk nets alone,
   left markers in every round (11, 63, 17 and 4), and the signal route after them holds the trunks fixed and so
-  does not see them. The LVS short is the same two contacts.
+  does not see them. The markers of rounds 0 and 2 name exactly these nets: VDD with ``clk_core_tap_1_0_out``
+  and ``clk_core_branch_3_60_out``, and ``clk_core_branch_3_58_out`` with ``clk_core_branch_3_60_out``. The LVS
+  short is the same two contacts.
 
 The other 25 groups pass, among them slack, corners, electrical, sdc, antenna, ir, power and gatesim. The kit's
 DRC deck finds one m3.2 spacing fault, at (1252.93, 1910.97) um, the same place as the router's checker's
@@ -158,8 +160,9 @@ Stage times at eight threads: synthesis 42 s, global placement 451 s, tree 841 s
 Not done
 --------
 
-* No second clock ECO or route for the two shorts and the spacing fault: the session ended first. The cause to
-  fix is the repair stage's trunk routes, which leave markers that nothing after them reads.
+* No route again for the two shorts and the spacing fault. The cause to fix is the repair stage's trunk routes,
+  which leave markers that nothing after them reads: a marker between a trunk net and a supply or another trunk
+  must send the net to another trunk route, or stop the stage.
 * The register pins over 150 ps at tt need the leaf limit at ss read closer than 0.23 ns, or the limit at tt
   checked by the balancing itself.
 * The gate was waived on the transition. A tree that meets it has not been built.
