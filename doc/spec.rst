@@ -384,20 +384,12 @@ routed nets are on met1 and met2 near their pins. Sign-off's latest sink (3.542 
 ns on the estimate: on its path the difference grows from +0.007 ns at the column buffer to +0.066 ns at the
 branch and +0.137 ns at the flop. The estimate's latest sink (3.500 ns) came to 3.475 ns.
 
-The gate is each cap less the difference where the estimate reads light, less a margin for the routes of a
-different tree. The skew's small difference came from both extremes moving by about 0.04 ns together. By top
-module the skew's difference ranges from -0.054 to +0.087 ns, so a tree whose earliest and latest sinks sit in
-other subtrees can lose about 0.09 ns, and that is the skew's margin. The latest sink takes 0.06 ns, since the
-353 sinks within 0.1 ns of the estimate's latest moved by +0.017 ns on average and +0.137 ns at most, and the
-transition 0.025 ns.
-
-==================  ======  ===================  ==========  ========
-Figure              Cap     Estimate reads       Margin      Gate
-==================  ======  ===================  ==========  ========
-Latest sink         3.5 ns  0.042 ns light       0.06 ns     3.40 ns
-Skew                0.6 ns  0.001 ns light       0.09 ns     0.51 ns
-Tree transition     0.5 ns  0.024 ns light       0.025 ns    0.45 ns
-==================  ======  ===================  ==========  ========
+The gate is each cap less the larger of the two calibration points' light readings (r22 above, r47 below),
+less a margin for the routes of a different tree. The skew's small difference on r22 came from both extremes
+moving by about 0.04 ns together. By top module the skew's difference ranges from -0.054 to +0.087 ns, so a tree
+whose earliest and latest sinks sit in other subtrees can lose about 0.09 ns, and that is the skew's margin. The
+latest sink takes 0.06 ns, since the 353 sinks within 0.1 ns of the estimate's latest moved by +0.017 ns on
+average and +0.137 ns at most, and the transition 0.025 ns.
 
 Run r47 is the first tree of this plan routed to the rule and signed off, and gives a second point. Its global
 route stage, on its saved guides, against sign-off's ss SPEF of its final database (after the clock ECO, which
@@ -414,11 +406,21 @@ Tree transition  0.458     0.472     +0.014
 
 Sink by sink the difference averages +0.040 ns (standard deviation 0.038 ns, from -0.122 to +0.153 ns). Before the
 clock ECO, the flow's own extraction of the detailed route read 3.017 to 3.509 ns. So on this tree the estimate
-read the latest sink 0.04 ns lighter and the skew 0.07 ns lighter than on r22's, within the gate's margins of 0.06
-and 0.09 ns once the ECO had run, and outside the latest sink's margin before it.
+read the latest sink 0.04 ns lighter and the skew 0.07 ns lighter than on r22's.
 
-The trial flow's trunk pass stops unless the global route stage's last figures meet the gate. Judged on it, the
-best trials of the plan miss: r33 (3.327 ns, 0.676 ns, 0.549 ns) on skew and transition, r36 (3.419 ns, 0.720
+==================  ======  ==========================  ==========  =========  ==============
+Figure              Cap     Estimate reads (r22, r47)   Larger      Margin     Gate
+==================  ======  ==========================  ==========  =========  ==============
+Latest sink         3.5 ns  0.042, 0.082 ns light       0.082 ns    0.06 ns    3.358 ns
+Skew                0.6 ns  0.001, 0.074 ns light       0.074 ns    0.09 ns    0.436 ns
+Tree transition     0.5 ns  0.024, 0.014 ns light       0.024 ns    0.025 ns   0.451 ns
+==================  ======  ==========================  ==========  =========  ==============
+
+The first gate, from r22 alone, was 3.40 ns, 0.51 ns and 0.45 ns. On the new gate r40's and r47's global route
+(3.370 ns, 0.355 ns, 0.458 ns) misses the latest sink by 0.012 ns and the transition by 0.007 ns.
+
+The trial flow's trunk pass stops unless the global route stage's last figures meet the gate. Judged on the first
+gate, the best trials of the plan miss: r33 (3.327 ns, 0.676 ns, 0.549 ns) on skew and transition, r36 (3.419 ns, 0.720
 ns, 0.566 ns) on all three, and r37 (3.411 ns, 0.628 ns, 0.507 ns) on all three, by 0.011, 0.078 and 0.057 ns.
 With the measured difference added, r37 would reach 3.453 ns, 0.629 ns and 0.531 ns at sign-off, within 0.1 ns
 of every cap. r37's earliest sink is the lockup latch scan_lockup_7 (2.783 ns, on the falling edge); its flops
@@ -430,7 +432,7 @@ before.
 =====  ========  ===========  ===============================================  ==============================
 Stage  Cells     Cell         Group                                            Place
 =====  ========  ===========  ===============================================  ==============================
-1      input     buf_16       up to 4 centre buffers                           beside the clock pin
+1      input     clkbuf_16    up to 3 centre buffers of one class              beside the clock pin
 2      centre    buf_16       up to 8 column buffers of an inner column, or    the band's centre, or a
                               2 of an outer one                                quarter of the way out
 3      column    clkbuf_16    up to 3 taps of one region within 500 um         a third of the way from the
@@ -478,10 +480,28 @@ first to shorten.
 
 Balancing weakens any clock cell whose sinks are all more than 0.25 ns ahead of the latest one, down to a delay
 cell, as long as the pins it drives stay under 0.45 ns of transition and no sink becomes the latest. Leaf cells
-and clock gates take part too, under 0.23 ns at the register clock pins (about 150 ps at tt). Without that the
-earliest sinks sit behind clkbuf_16 leaves with one flop (0.27 ns), against 0.41 ns for a gate with five flops,
-and the skew stays near 0.65 ns (runs r26 to r28). The transitions are read at the driven pins, since a long
-trunk's far end sees up to 0.1 ns more than its driver.
+and clock gates take part too, under a leaf limit at the register clock pins. Without that the earliest sinks
+sit behind clkbuf_16 leaves with one flop (0.27 ns), against 0.41 ns for a gate with five flops, and the skew
+stays near 0.65 ns (runs r26 to r28). The transitions are read at the driven pins, since a long trunk's far end
+sees up to 0.1 ns more than its driver.
+
+The leaf limit is derived from run r47's sign-off, where six register pins behind gates weakened to sdlclkp_1
+reached 152.5 ps at tt_025C_1v80 against the limit of 150 ps. The balancing had held them to 0.23 ns at ss on
+its estimate, and sign-off's parasitics gave them 0.253 ns at ss:
+
+=============================================================  ============
+Step                                                           Figure
+=============================================================  ============
+tt over ss transition, register clock pins above 0.2 ns at ss  0.635 at most (0.606 mean, 487 pins)
+150 ps at tt, at ss                                            0.236 ns
+Estimate light at those pins (0.253 less 0.23 ns)              0.023 ns
+Margin                                                         0.013 ns
+Leaf limit at ss on the tree and global route estimates        0.20 ns
+Limit of the clock ECO on the routed extraction                0.225 ns
+=============================================================  ============
+
+Over all 11,052 register pins the ratio lies between 0.53 and 0.65. The ECO's limit keeps 0.011 ns for the
+difference between the flow's extraction and sign-off's.
 
 The trunk nets are routed first and alone, with the router's layers set to met3 and met4 and their guides
 below met3 moved up. Every other net is routed afterwards with the trunks held as fixed metal, grown by the

@@ -35,7 +35,8 @@ proc load_slew {inst} {
 }
 
 # Leaf cells and clock gates drive the register clock pins, whose transition
-# must stay under 150 ps at tt_025C_1v80: about 0.23 ns at the slow corner.
+# must stay under 150 ps at tt_025C_1v80. The caller's leaf limit at the slow
+# corner comes from the tt/ss ratio of those pins at sign-off (tree plan).
 proc slew_limit {inst} {
     if {[regexp {^clk_(core|lite)_(leaf|sink)_} [$inst getName]] || [string match *sdlclkp* [[$inst getMaster] getName]]} {
         return $::balance_leaf_slew_limit

@@ -160,7 +160,7 @@ puts "cts: [llength $gates] clock gates at sdlclkp_4, $split_count of them copie
 
 # TREE
 # Six stages from the port to the sinks:
-#   1. input buffers beside the clock pin, one for every four buffers of
+#   1. input buffers beside the clock pin, one for every three buffers of
 #      stage 2;
 #   2. at the band's centre, one buffer for every eight buffers of stage 3 in
 #      an inner column of regions, or two in an outer one (a region is a
@@ -177,12 +177,14 @@ puts "cts: [llength $gates] clock gates at sdlclkp_4, $split_count of them copie
 #   6. leaf cells: the clock gates, and a clkbuf_16 for every ten ungated
 #      flops or SRAM clock pins within 100 um.
 # Stages 1 and 2 form a symmetric spine, so every column is reached through
-# wires of equal length. Stages 1 and 2 drive wires of up to 1.3 mm: a buf_16
-# is faster than a clkbuf_16 at that load and gives a sharper edge, which
-# speeds up the stage after it. clk_lite is built the same way, so both trees
-# have equal depth.
+# wires of equal length. Stage 2 drives wires of up to 1.3 mm, where a buf_16
+# is faster than a clkbuf_16. Stage 1 uses clkbuf_16, whose transition on
+# those wires is within 0.01 ns of a buf_16's and whose input pin is 7.5 fF
+# against 13.3 fF: the port's buf_4 drove six buf_16 inputs at 0.441 ns in
+# run r47. clk_lite is built the same way, so both trees have equal depth.
 set trunk_cell sky130_fd_sc_hd__clkbuf_16
 set spine_cell sky130_fd_sc_hd__buf_16
+set input_cell $trunk_cell
 set column_cell $trunk_cell
 set leaf_cell sky130_fd_sc_hd__clkbuf_16
 set leaf_size 10
@@ -198,7 +200,7 @@ set outer_column_shift 0.25
 set inner_centre_size 8
 set outer_centre_size 2
 set outer_centre_pull 0.25
-set input_size 4
+set input_size 3
 set gate_cells {sky130_fd_sc_hd__sdlclkp_4}
 
 set band_lx [expr {$band_cx - $band_width / 2.0}]
@@ -341,7 +343,9 @@ foreach clock {clk_core clk_lite} offset {-40.0 40.0} input_depth {8.0 32.0} {
 
     # Stage 1, driven by the port. With the outer centre buffers pulled out,
     # each input buffer drives centre buffers of one class, so that its net
-    # runs to one place.
+    # runs to one place. A class is split into groups of nearly equal size:
+    # in run r47 an input buffer with four outer centre buffers gave them
+    # 0.472 ns at sign-off, one with two 0.386 ns.
     set pin_box [[lindex [$bterm getBPins] 0] getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
     set input_groups {}
@@ -349,11 +353,14 @@ foreach clock {clk_core clk_lite} offset {-40.0 40.0} input_depth {8.0 32.0} {
         set centre_classes [list $centres]
     }
     foreach class_centres $centre_classes {
-        for {set first 0} {$first < [llength $class_centres]} {incr first $input_size} {
-            lappend input_groups [lrange $class_centres $first [expr {$first + $input_size - 1}]]
+        set count [llength $class_centres]
+        set groups [expr {($count + $input_size - 1) / $input_size}]
+        for {set group 0} {$group < $groups} {incr group} {
+            lappend input_groups [lrange $class_centres [expr {$group * $count / $groups}] \
+                [expr {($group + 1) * $count / $groups - 1}]]
         }
     }
-    set inputs [fan_out $spine_cell ${clock}_input $input_groups [list $pin_x [expr {$core_top - $input_depth}]]]
+    set inputs [fan_out $input_cell ${clock}_input $input_groups [list $pin_x [expr {$core_top - $input_depth}]]]
     foreach item $inputs {
         [lindex $item 2] disconnect
         [lindex $item 2] connect $port_net
@@ -396,7 +403,7 @@ for {set step 0} {$step < 8} {incr step} {
 # leaves with one flop (0.27 ns), against 0.41 ns for a gate with five.
 set balance_window 0.25
 set balance_slew_limit 0.45
-set balance_leaf_slew_limit 0.23
+set balance_leaf_slew_limit 0.20
 set balance_estimate {estimate_parasitics -placement}
 source $flow_dir/lionrock_spc/trial/balance.tcl
 balance_clock_tree {branch tap column centre gate leaf}

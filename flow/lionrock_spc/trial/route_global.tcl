@@ -116,7 +116,7 @@ global_route -end_incremental -congestion_report_file $report_dir/9_groute_conge
 set late_window 0.15
 set balance_window 0.25
 set balance_slew_limit 0.45
-set balance_leaf_slew_limit 0.23
+set balance_leaf_slew_limit 0.20
 set balance_estimate {estimate_parasitics -global_routing}
 set delay_window 0.30
 source $flow_dir/lionrock_spc/trial/balance.tcl
