@@ -591,32 +591,47 @@ foreach corner {fast fresh} {
     dict set hold_figures $corner [list $worst_before $worst_after [lindex $exact 0]]
     set missed [dict merge $missed [lindex $exact 1]]
 }
+
+# A buffer changes the parasitics of the net that it splits, so the other
+# pins of that net are judged again, up to three times, and a pin that has
+# had its buffer is not given another.
 set index 0
-dict for {label pin} $missed {
-    set cell [eco::mend_hold $pin $index]
-    if {$cell ne ""} {
-        lappend hold_cells $cell
-        incr index
+set tried [dict create]
+set pending $missed
+for {set pass 0} {$pass < 3 && [dict size $pending]} {incr pass} {
+    dict for {label pin} $pending {
+        dict set tried $label 1
+        set cell [eco::mend_hold $pin $index]
+        if {$cell ne ""} {
+            lappend hold_cells $cell
+            incr index
+        }
+    }
+    set pending [dict create]
+    foreach corner {fast fresh} {
+        dict for {label pin} [lindex [eco::hold_exact $corner $register_instances] 1] {
+            if {![dict exists $tried $label]} {
+                dict set pending $label $pin
+                dict set missed $label $pin
+            }
+        }
     }
 }
 set hold_corners {fast ff_n40C_1v95_aged fresh ff_n40C_1v95}
 lappend hold_lines [format "%-18s %10s %10s %14s %16s" corner before_ns after_ns after_all_ns after_repair_ns]
+set left [dict create]
 foreach corner {fast fresh} {
     lassign [dict get $hold_figures $corner] worst_before worst_after worst_exact
     set worst_repaired ""
     if {[llength $register_instances]} {
-        set worst_repaired [lindex [eco::hold_exact $corner $register_instances] 0]
+        lassign [eco::hold_exact $corner $register_instances] worst_repaired corner_left
+        set left [dict merge $left $corner_left]
     }
     lappend hold_lines [format "%-18s %10s %10s %14s %16s" [dict get $hold_corners $corner] \
         [eco::slack_text $worst_before] [eco::slack_text $worst_after] [eco::slack_text $worst_exact] \
         [eco::slack_text $worst_repaired]]
 }
-set hold_left 0
-dict for {label pin} $missed {
-    if {[eco::hold_slack $pin] < $hold_target} {
-        incr hold_left
-    }
-}
+set hold_left [dict size $left]
 foreach line $hold_lines {
     puts "eco: hold $line"
 }
