@@ -471,7 +471,10 @@ branch     about 300 um and 8 leaf pins                   0.43 ns     2.87 ns
 gate       5 flops within 60 um, about 25 fF              0.46 ns     3.33 ns
 =========  =============================================  ==========  =============
 
-The port stage is the port's buf_4 into five input buffers, 0.30 ns in run r37's tree stage: with outer centres
+The table is for the first input stage, buf_16 cells with four loads. A clkbuf_16 is about 0.06 ns slower at an
+equal input edge, and the sharper edge of the lighter port net gives that back (below).
+
+The port stage is the port's buf_4 into the input buffers, 0.30 ns in run r37's tree stage: with outer centres
 of two column buffers the tree has 18 centre buffers. The routed wires add to the sum (0.10 ns from the
 placement estimate to the trunk pass in release 1.4), so on the slowest path nothing is left under the plan and
 about 0.1 ns under the cap. The tree is therefore balanced up to the latest path rather than below it, and the
@@ -479,7 +482,8 @@ global route stage, which sees the real wires, gives back drive on the latest pa
 first to shorten.
 
 Balancing weakens any clock cell whose sinks are all more than 0.25 ns ahead of the latest one, down to a delay
-cell, as long as the pins it drives stay under 0.45 ns of transition and no sink becomes the latest. Leaf cells
+cell, as long as the pins it drives stay under 0.45 ns of transition (0.43 ns in the global route stage, under
+the gate) and no sink becomes the latest. Leaf cells
 and clock gates take part too, under a leaf limit at the register clock pins. Without that the earliest sinks
 sit behind clkbuf_16 leaves with one flop (0.27 ns), against 0.41 ns for a gate with five flops, and the skew
 stays near 0.65 ns (runs r26 to r28). The transitions are read at the driven pins, since a long trunk's far end
@@ -538,8 +542,14 @@ most, and its transition grows with its routed length (0.185 ns at 460 um, 0.28 
 column's input (0.507 ns in r37); a quarter of the way out it is an outer centre buffer's input (0.458 ns in run
 r40), and half of the way out 0.543 ns already at the tree stage (run r41).
 
-The port stage stays at five input buffers (0.30 ns). Fewer input buffers put more centre buffers on each input
-net, whose far pins are bound by load like the centre nets.
+In r47 the worst pins were the port net and the input nets (0.441 ns at the input buffers and 0.472 ns at an
+outer centre buffer at sign-off), and an input net's far pins were bound by the number of centre buffers on it:
+0.386 ns with two, 0.449 ns with four. The input stage is therefore a clkbuf_16, whose transition on those nets
+is within 0.01 ns of a buf_16's and whose input pin is 7.5 fF against 13.3 fF, and each class of centre buffers
+is split into groups of nearly equal size of at most three. The port then drives seven input buffers of
+``clk_core`` at less load than six before. In trial r48 the balanced tree's latest sink came 0.117 ns earlier
+than r47's, and the global route stage ended at 2.941 to 3.271 ns, 0.330 ns of skew and 0.449 ns of transition,
+at a channel leaf's input.
 
 Timing budgets
 --------------

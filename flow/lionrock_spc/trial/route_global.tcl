@@ -113,9 +113,13 @@ global_route -end_incremental -congestion_report_file $report_dir/9_groute_conge
 # read 0.052 ns of transition where the stage had timed 0.34 ns. The
 # incremental route that stopped with GRT-0183 in run r10 took a whole
 # repair of the signals, with the tree cells free to move.
+#
+# The transition limit stands 0.02 ns under the gate's, since the balancing
+# weakens cells up to it: in trial r48 a branch weakened to clkbuf_1 at the
+# limit of 0.45 ns ended the stage at 0.449 ns, against a gate of 0.451 ns.
 set late_window 0.15
 set balance_window 0.25
-set balance_slew_limit 0.45
+set balance_slew_limit 0.43
 set balance_leaf_slew_limit 0.20
 set balance_estimate {estimate_parasitics -global_routing}
 set delay_window 0.30
