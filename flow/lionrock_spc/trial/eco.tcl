@@ -1,5 +1,6 @@
 source [file dirname [info script]]/../setup.tcl
 source $flow_dir/lib.tcl
+source $flow_dir/lionrock_spc/trial/trunk_markers.tcl
 
 # REPAIR AFTER ROUTING
 # The last antenna and transition misses show only on the detailed wires:
@@ -47,8 +48,8 @@ proc eco::session {script} {
     return $status
 }
 
-# Routes the trunk nets without a wire in STAGE and returns the stage that
-# the signal route reads.
+# Routes the trunk nets without a wire in STAGE, and again those with a
+# marker on them, and returns the stage that the signal route reads.
 proc eco::route_trunks {stage output} {
     set ::env(ECO_STAGE) $stage
     set ::env(ECO_TRUNK_STAGE) $output
@@ -59,7 +60,22 @@ proc eco::route_trunks {stage output} {
     if {$status ne "routed"} {
         error "eco: eco_trunks.tcl wrote the status '$status'"
     }
-    return $output
+    return [trunk::route_again $output]
+}
+
+# The signal route's last session must leave no marker, since the next
+# round routes only what its repair changes.
+proc eco::check_route {pass round} {
+    global report_dir
+    set markers [trunk::read_report $report_dir/11_eco_${pass}_drc_$round.rpt]
+    if {[llength $markers]} {
+        set places {}
+        foreach marker [lrange $markers 0 9] {
+            lassign $marker type layer box sources
+            lappend places "$type on $layer at ([lindex $box 0], [lindex $box 1]) [join $sources ,]"
+        }
+        error "eco: the signal route $pass.$round left [llength $markers] markers: [join $places {; }]"
+    }
 }
 
 # The intermediate databases of an earlier run are removed, so that a
@@ -92,6 +108,7 @@ if {$status eq "repaired"} {
     if {$status ne "routed"} {
         error "eco: eco_route.tcl wrote the status '$status' after the clock ECO"
     }
+    eco::check_route clock $::env(ECO_MARKER_ROUND)
     set input 11_eco_routed_clock
 } elseif {$status ne "none"} {
     error "eco: eco_clock.tcl wrote the status '$status'"
@@ -122,6 +139,7 @@ for {set round 0} {$round <= $eco_rounds} {incr round} {
     if {$status ne "routed"} {
         error "eco: eco_route.tcl wrote the status '$status'"
     }
+    eco::check_route $round $::env(ECO_MARKER_ROUND)
     set input 11_eco_routed_$round
 }
 if {![file exists $build_dir/11_eco.odb]} {

@@ -1,13 +1,17 @@
 # Shared by the sessions of the repair stage (eco.tcl, eco_repair.tcl,
-# eco_trunks.tcl, eco_route.tcl).
+# eco_trunks.tcl, eco_route.tcl) and by the passes of the trunk route that
+# follow the trunk pass.
 source [file dirname [info script]]/wire_shapes.tcl
+source [file dirname [info script]]/trunk_markers.tcl
 
 namespace eval eco {}
 
-# The status that a session leaves for the driver (eco.tcl).
+# The status that a session leaves for its driver (eco.tcl, or
+# trunk::route_again under SESSION_STATUS).
 proc eco::status {text} {
     global build_dir
-    set channel [open $build_dir/11_eco.status w]
+    set path [expr {[info exists ::env(SESSION_STATUS)] ? $::env(SESSION_STATUS) : "$build_dir/11_eco.status"}]
+    set channel [open $path w]
     puts $channel $text
     close $channel
 }
@@ -116,20 +120,14 @@ proc eco::put_guides {net guides} {
 
 # Markers of a router report and the nets that they name.
 proc eco::marker_nets {report} {
-    if {![file exists $report]} {
-        error "eco: the router wrote no report $report"
-    }
-    set channel [open $report r]
-    set text [read $channel]
-    close $channel
-    set count [regexp -all -line {^violation type: } $text]
+    set markers [trunk::read_report $report]
     set nets {}
-    foreach {match sources} [regexp -all -inline -line {^\s+srcs: (.*)$} $text] {
-        foreach source [split [string trim $sources] " "] {
+    foreach marker $markers {
+        foreach source [lindex $marker 3] {
             if {[regexp {^net:(.+)$} $source match name] && $name ni $nets} {
                 lappend nets $name
             }
         }
     }
-    return [list $count $nets]
+    return [list [llength $markers] $nets]
 }

@@ -8,11 +8,26 @@ source $flow_dir/lionrock_spc/trial/eco_lib.tcl
 # met2 wire at its pins and along its run: 10 trunk nets took diodes in run
 # r22 and all of them failed the trunk check. Here those nets are routed
 # alone under the settings of the trunk pass (route_trunks.tcl), before the
-# signal route, which then holds them with the other trunks.
+# signal route, which then holds them with the other trunks. The same
+# session routes the marker nets again after the trunk pass and after each
+# trunk route here (trunk::route_again).
 flow::open_stage $::env(ECO_STAGE)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
+
+# AGAIN
+# A pass of trunk::route_again first takes the wire off every trunk net
+# named in a trunk-class marker of the stage that it reads.
+if {[info exists ::env(TRUNK_MARKERS)]} {
+    foreach name [trunk::marker_nets $::env(TRUNK_MARKERS)] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+            error "trunks: marker net $name has no wire to take off"
+        }
+        odb::dbWire_destroy [$net getWire]
+    }
+}
 
 set changed {}
 foreach net [$block getNets] {
@@ -76,18 +91,17 @@ foreach net $changed {
 puts "eco: $lifted trunk guides lifted to met3"
 
 # DETAILED ROUTE
-# The route ends with markers left between trunk and signal wires (1,463 in
-# trial r25, nearly all on met3 beside held trunks). They are left to the
-# signal route that follows, which moves the signal wires with every trunk
-# held and ended with none.
+# Markers against the wire of a routed signal are left to the signal route
+# that follows, which moves the signal wires with every trunk held (1,463 in
+# trial r25, nearly all on met3 beside held trunks, and none after the
+# signal route). Every other marker on a trunk net is sorted out after the
+# release and sends its nets to trunk::route_again.
 set pass $::env(ECO_PASS)
 set stage $::env(ECO_TRUNK_STAGE)
 set report $report_dir/${stage}_drc.rpt
 set_routing_layers -signal $clock_layers -clock $clock_layers
 detailed_route -output_drc $report -verbose 1 -droute_end_iter 12
 set_routing_layers -signal $signal_layers -clock $clock_layers
-lassign [eco::marker_nets $report] markers nets
-puts "eco: trunk route of round $pass left $markers markers on [llength $nets] nets"
 
 # RELEASE
 set restored 0
@@ -111,6 +125,9 @@ foreach net $changed {
 if {[llength $unrouted]} {
     error "eco: [llength $unrouted] trunk nets without a wire: [lrange $unrouted 0 9]"
 }
+
+set counts [trunk::write_markers $report $stage]
+puts "trunks: $pass left [dict get $counts trunk] markers for a trunk route, [dict get $counts signal] for the signal route, [dict get $counts other] on no trunk"
 
 global_connect
 flow::save_stage $stage

@@ -1,6 +1,7 @@
 source [file dirname [info script]]/../setup.tcl
 source $flow_dir/lib.tcl
 source [file dirname [info script]]/wire_shapes.tcl
+source [file dirname [info script]]/trunk_markers.tcl
 
 # DETAILED ROUTE
 # The trunks were routed alone on met3 and met4 (route_trunks.tcl). Here
@@ -86,40 +87,21 @@ proc route::put_guides {net guides} {
     }
 }
 
-# MARKER NETS
-# The trunk pass ends with some markers left (22 nets in run r17). Held as
-# they stand, those faults stay in the layout; routed again alone with the
-# other trunks held, they stalled at 41 markers (trial A of run r20). Their
-# wires go, and the second pass routes them with the signals, still on the
-# trunk rule and their own guides (trial B of run r20: no marker left).
-set channel [open $report_dir/10_droute_trunks_drc.rpt r]
-set report [read $channel]
+# TRUNK MARKERS
+# The trunk pass ends with no marker on a trunk net, or stops (trunk::route_again).
+set channel [open $report_dir/10_droute_trunks_passes.txt r]
+set passes [split [string trim [read $channel]] \n]
 close $channel
-set again {}
-foreach {match sources} [regexp -all -inline -line {^\s+srcs: (.*)$} $report] {
-    foreach source [split [string trim $sources] " "] {
-        if {![regexp {^net:(.+)$} $source match name]} continue
-        set name [string map {\\ {}} $name]
-        if {$name ni {VSS VDD} && $name ni $again} {
-            lappend again $name
-        }
-    }
+lassign [lindex $passes end] pass last_stage marker_nets
+if {![string is integer -strict $marker_nets] || $marker_nets != 0} {
+    error "route: the trunk pass ended with markers on trunk nets ([lindex $passes end])"
 }
-set markers [regexp -all -line {^violation type:} $report]
-puts "route: the trunk pass left $markers markers on [llength $again] nets"
+puts "route: no marker on a trunk net after the trunk pass and $pass routes again"
 
 # HELD TRUNKS
 # The trunk wires of route_trunks.tcl stand as fixed metal at their rule
-# width while the other nets are routed. A net given back keeps its guides,
-# but those below met3 move up to met3 for this route, as in the trunk pass:
-# left on li1 to met2 they led 9 of the 22 given-back nets of run r22 onto
-# met1 and met2. The lifted guides must not stay in the database, since the
-# repair stage's incremental global route stops on them (GRT-0075,
-# connection between non-adjacent layers).
-set met3 [[ord::get_db_tech] findLayer met3]
+# width while the other nets are routed.
 set held {}
-set given_back {}
-set lifted 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set rule [$net getNonDefaultRule]
@@ -127,25 +109,9 @@ foreach net [$block getNets] {
     if {[$net getWire] eq "NULL"} {
         error "route: trunk net [$net getName] has no wire from the trunk pass"
     }
-    if {[$net getName] in $again} {
-        odb::dbWire_destroy [$net getWire]
-        set guides [route::take_guides $net]
-        set raised {}
-        foreach guide $guides {
-            if {[[lindex $guide 0] getName] in {li1 met1 met2}} {
-                lset guide 0 $met3
-                incr lifted
-            }
-            lappend raised $guide
-        }
-        route::put_guides $net $raised
-        lappend given_back $net $guides
-        puts "route: trunk net [$net getName] goes back to the router"
-        continue
-    }
     lappend held $net [route::hold_net $net]
 }
-puts "route: [expr {[llength $held] / 2}] trunk nets held, [expr {[llength $given_back] / 2}] given back to the router with $lifted guides lifted to met3"
+puts "route: [expr {[llength $held] / 2}] trunk nets held"
 
 # SIGNAL ROUTE
 # The count falls to a few dozen markers by the sixth iteration. The route
@@ -156,8 +122,11 @@ detailed_route -output_drc $report_dir/10_droute_drc.rpt -verbose 1 -droute_end_
 foreach {net kept} $held {
     route::release_net $net $kept
 }
-foreach {net guides} $given_back {
-    route::put_guides $net $guides
+set counts [trunk::write_markers $report_dir/10_droute_drc.rpt 10_droute]
+set left [llength [trunk::read_markers 10_droute]]
+puts "route: the signal route left $left markers, [dict get $counts trunk] of them on trunk nets"
+foreach marker [lrange [trunk::read_markers 10_droute] 0 9] {
+    puts "route: marker [lrange $marker 1 end]"
 }
 
 # CHECKS

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/../setup.tcl
 source $flow_dir/lib.tcl
+source $flow_dir/lionrock_spc/trial/trunk_markers.tcl
 
 # TREE GATE
 # The detailed route starts only on a tree that meets the gate on the global
@@ -195,4 +196,17 @@ foreach net $trunks {
 if {[llength $unrouted]} {
     error "route: [llength $unrouted] trunk nets without a wire: [lrange $unrouted 0 9]"
 }
+
+# MARKERS
+# No trunk net goes to the signal route with a marker on it: routed with the
+# signals, the 64 marker nets of run r47 kept the rule's width but 19 of
+# them took met1 and met2 wire at their pins (85 faults of the trunk check).
+# The marker nets are routed alone again instead (trunk::route_again).
+set counts [trunk::write_markers $report_dir/10_droute_trunks_drc.rpt 10_droute_trunks]
+puts "route: the trunk pass left [dict get $counts trunk] markers on trunk nets"
 flow::save_stage 10_droute_trunks
+set last [trunk::route_again 10_droute_trunks]
+if {$last ne "10_droute_trunks"} {
+    file rename -force $build_dir/$last.odb $build_dir/10_droute_trunks.odb
+    puts "route: $last saved as 10_droute_trunks.odb"
+}

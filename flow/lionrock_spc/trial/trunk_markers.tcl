@@ -1,0 +1,187 @@
+namespace eval trunk {}
+
+# Markers of a router report, each as {type layer {x1 y1 x2 y2} sources}.
+proc trunk::read_report {report} {
+    if {![file exists $report]} {
+        error "trunks: the router wrote no report $report"
+    }
+    set channel [open $report r]
+    set lines [split [read $channel] \n]
+    close $channel
+    set markers {}
+    for {set index 0} {$index < [llength $lines]} {incr index} {
+        set line [lindex $lines $index]
+        if {![regexp {^violation type: (.+)$} $line match type]} continue
+        set sources_line [lindex $lines [expr {$index + 1}]]
+        set box_line [lindex $lines [expr {$index + 2}]]
+        if {![regexp {^\s+srcs: ?(.*)$} $sources_line match sources] ||
+            ![regexp {^\s+bbox = \((\S+), (\S+)\) - \((\S+), (\S+)\) on Layer (\S+)} $box_line match x1 y1 x2 y2 layer]} {
+            error "trunks: unread marker at line [expr {$index + 1}] of $report"
+        }
+        lappend markers [list [string trim $type] $layer [list $x1 $y1 $x2 $y2] [split [string trim $sources] " "]]
+    }
+    if {[llength $markers] != [regexp -all -line {^violation type:} [join $lines \n]]} {
+        error "trunks: unread markers in $report"
+    }
+    return $markers
+}
+
+# SORTING
+# A marker on a trunk net falls in one of two classes. Against the wire of
+# a routed signal net it is left to the signal route, which moves the signal
+# with every trunk held. Any other (against a supply, another trunk, a pin,
+# or the net itself) only a trunk route can clear, because the signal route
+# holds both shapes fixed. Markers that name no trunk net are counted only.
+proc trunk::sort_markers {markers} {
+    set block [ord::get_db_block]
+    set sorted {}
+    foreach marker $markers {
+        lassign $marker type layer box sources
+        set trunks {}
+        set others {}
+        set routed_signal 0
+        foreach source $sources {
+            if {![regexp {^net:(.+)$} $source match name]} {
+                lappend others $source
+                continue
+            }
+            set name [string map {\\ {}} $name]
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                error "trunks: marker source $name is no net of the block"
+            }
+            set rule [$net getNonDefaultRule]
+            if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+                if {$name ni $trunks} {
+                    lappend trunks $name
+                }
+                continue
+            }
+            lappend others $name
+            if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                set routed_signal 1
+            }
+        }
+        if {![llength $trunks]} {
+            set class other
+        } elseif {$routed_signal} {
+            set class signal
+        } else {
+            set class trunk
+        }
+        lappend sorted [list $class $type $layer $box $trunks $others]
+    }
+    return $sorted
+}
+
+# Writes the sorted markers of REPORT to STAGE_markers.txt, one Tcl list a
+# line, and returns the count in each class.
+proc trunk::write_markers {report stage} {
+    global report_dir
+    set sorted [trunk::sort_markers [trunk::read_report $report]]
+    set counts [dict create trunk 0 signal 0 other 0]
+    set channel [open $report_dir/${stage}_markers.txt w]
+    foreach marker $sorted {
+        puts $channel $marker
+        dict incr counts [lindex $marker 0]
+    }
+    close $channel
+    return $counts
+}
+
+proc trunk::read_markers {stage} {
+    global report_dir
+    set path $report_dir/${stage}_markers.txt
+    if {![file exists $path]} {
+        error "trunks: no sorted markers $path"
+    }
+    set channel [open $path r]
+    set markers {}
+    foreach line [split [read $channel] \n] {
+        if {$line eq ""} continue
+        if {[catch {llength $line} length] || $length != 6} {
+            error "trunks: unread line in $path: $line"
+        }
+        lappend markers $line
+    }
+    close $channel
+    return $markers
+}
+
+# Trunk nets named in the trunk-class markers of STAGE.
+proc trunk::marker_nets {stage} {
+    set nets {}
+    foreach marker [trunk::read_markers $stage] {
+        if {[lindex $marker 0] ne "trunk"} continue
+        foreach name [lindex $marker 4] {
+            if {$name ni $nets} {
+                lappend nets $name
+            }
+        }
+    }
+    return $nets
+}
+
+proc trunk::describe {marker} {
+    lassign $marker class type layer box trunks others
+    lassign $box x1 y1
+    set against [concat [lrange $trunks 1 end] $others]
+    if {![llength $against]} {
+        set against itself
+    }
+    return "[lindex $trunks 0] $layer $type at ($x1, $y1) against [join $against ,]"
+}
+
+# AGAIN
+# Each trunk net named in a trunk-class marker of STAGE loses its wire and
+# is routed alone once more, on met3 and met4, in a new openroad session
+# (eco_trunks.tcl) with the other trunks held. A second route in the session
+# of the first stops with DRT-0053. Up to three passes are made, and markers
+# still left then stop the flow. Returns the stage of the last pass.
+set trunk::passes 3
+
+proc trunk::route_again {stage} {
+    global build_dir report_dir flow_dir
+    set input $stage
+    set history [open $report_dir/${stage}_passes.txt w]
+    puts $history "0 $stage [llength [trunk::marker_nets $stage]]"
+    for {set pass 1} {$pass <= $trunk::passes} {incr pass} {
+        set nets [trunk::marker_nets $input]
+        if {![llength $nets]} break
+        set output ${stage}_again_$pass
+        set status_file $build_dir/$output.status
+        file delete $build_dir/$output.odb $status_file
+        puts "trunks: pass $pass routes [llength $nets] nets of $input again"
+        exec env ECO_STAGE=$input ECO_TRUNK_STAGE=$output ECO_PASS=$output TRUNK_MARKERS=$input \
+            SESSION_STATUS=$status_file \
+            openroad -no_init -exit $flow_dir/lionrock_spc/trial/eco_trunks.tcl >@ stdout 2>@ stderr
+        if {![file exists $status_file]} {
+            error "trunks: pass $pass wrote no status"
+        }
+        set channel [open $status_file r]
+        set status [string trim [read $channel]]
+        close $channel
+        file delete $status_file
+        if {$status ne "routed"} {
+            error "trunks: pass $pass wrote the status '$status'"
+        }
+        if {$input ne $stage} {
+            file delete $build_dir/$input.odb
+        }
+        set input $output
+        puts $history "$pass $input [llength [trunk::marker_nets $input]]"
+        flush $history
+    }
+    close $history
+
+    set left {}
+    foreach marker [trunk::read_markers $input] {
+        if {[lindex $marker 0] eq "trunk"} {
+            lappend left [trunk::describe $marker]
+        }
+    }
+    if {[llength $left]} {
+        error "trunks: [llength $left] markers on trunk nets after $trunk::passes passes: [join $left {; }]"
+    }
+    return $input
+}
