@@ -45,11 +45,15 @@ proc trunk::sort_markers {markers} {
                 lappend others $source
                 continue
             }
-            set name [string map {\\ {}} $name]
+            # A bus bit is stored with its brackets escaped
             set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                set net [$block findNet [string map {\\ {}} $name]]
+            }
             if {$net eq "NULL"} {
                 error "trunks: marker source $name is no net of the block"
             }
+            set name [$net getName]
             set rule [$net getNonDefaultRule]
             if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
                 if {$name ni $trunks} {
@@ -181,7 +185,10 @@ proc trunk::route_again {stage} {
         }
     }
     if {[llength $left]} {
-        error "trunks: [llength $left] markers on trunk nets after $trunk::passes passes: [join $left {; }]"
+        foreach line $left {
+            puts "trunks: left $line"
+        }
+        error "trunks: [llength $left] markers on trunk nets after $trunk::passes passes, listed in ${input}_markers.txt"
     }
     return $input
 }
