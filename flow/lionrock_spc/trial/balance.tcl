@@ -19,6 +19,55 @@ set weaker {
     sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2
     sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_1
 }
+set stronger [dict create]
+dict for {master next} $weaker {
+    dict set stronger $next $master
+}
+
+# NARROW CELLS
+# The A and X pins of a clkbuf_1 or clkbuf_2 stand under 1 um apart, too close
+# for two via stacks at the trunk rule's spacing. In run r47, 99 of the trunk
+# pass's 105 markers sat at such a cell between two trunk nets, and routing
+# those nets again alone did not clear them (105 markers, then 120, 117 and
+# 115). A cell between two trunk nets therefore passes over these masters,
+# from clkbuf_4 straight to clkdlybuf4s15_1, whose pins are 2.7 um apart.
+set narrow_masters {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2}
+
+proc feeds_buffers {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[string match sky130_fd_sc_hd__diode_* $master]} continue
+        if {![regexp {^sky130_fd_sc_hd__(clkbuf|clkdlybuf4s[0-9]+|buf)_} $master]} {
+            return 0
+        }
+        incr loads
+    }
+    return [expr {$loads > 0}]
+}
+
+proc between_trunks {inst} {
+    set input [clock_input $inst]
+    set output [clock_output $inst]
+    if {$input eq "" || $output eq "" || [$input getNet] eq "NULL" || [$output getNet] eq "NULL"} {
+        return 0
+    }
+    return [expr {[feeds_buffers [$input getNet]] && [feeds_buffers [$output getNet]]}]
+}
+
+# The next stronger master of a cell, past the narrow ones between trunks;
+# empty at the strongest.
+proc next_stronger {inst master} {
+    if {![dict exists $::stronger $master]} {
+        return ""
+    }
+    set next [dict get $::stronger $master]
+    while {$next in $::narrow_masters && [dict exists $::stronger $next] && [between_trunks $inst]} {
+        set next [dict get $::stronger $next]
+    }
+    return $next
+}
 
 # The worst transition at the pins that a clock cell drives. On a long trunk
 # the far pins see up to 0.1 ns more than the driver's own pin: with the limit
@@ -128,7 +177,8 @@ set balance_skip [dict create]
 set balance_done [dict create]
 proc next_weaker {inst master} {
     set next [dict get $::weaker $master]
-    while {[dict exists $::balance_skip "[$inst getName] $next"]} {
+    set narrow [between_trunks $inst]
+    while {[dict exists $::balance_skip "[$inst getName] $next"] || ($narrow && $next in $::narrow_masters)} {
         if {![dict exists $::weaker $next]} {
             return ""
         }
@@ -214,6 +264,8 @@ proc balance_clock_tree {stages} {
 # transition limit or that makes a sink the latest is taken out again, and
 # balance_clock_tree then weakens the rest down the delay cells
 # (clkdlybuf4s15_1 to clkdlybuf4s50_1) under the same rules as the tree.
+# Before a leaf buffer on a trunk net the cell is a clkdlybuf4s15_1, since a
+# clkbuf_1 there stands between two trunk nets (narrow cells, above).
 set delay_master sky130_fd_sc_hd__clkbuf_1
 
 proc clock_input {inst} {
@@ -229,11 +281,8 @@ proc clock_input {inst} {
 # A trunk net feeds only clock buffers and takes the trunk rule, as in the
 # tree stage.
 proc assign_trunk_rule {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        if {![regexp {^sky130_fd_sc_hd__(clkbuf|clkdlybuf4s[0-9]+|buf)_} [[[$iterm getInst] getMaster] getName]]} {
-            return 0
-        }
+    if {![feeds_buffers $net]} {
+        return 0
     }
     assign_ndr -ndr clock_trunk -net [$net getName]
     return 1
@@ -274,6 +323,7 @@ proc insert_delays {window {rule 0}} {
     set db [ord::get_db]
     set block [ord::get_db_block]
     set master [$db findMaster $::delay_master]
+    set trunk_delay_master [$db findMaster sky130_fd_sc_hd__clkdlybuf4s15_1]
     set latest [latest_sink]
     set candidates {}
     foreach inst [$block getInsts] {
@@ -319,7 +369,12 @@ proc insert_delays {window {rule 0}} {
             incr index
         }
         set input [clock_input $inst]
-        lappend inserted [add_delay_cell $master clk_${clock}_delay_$index [$input getNet] [list $input] \
+        set cell_master $master
+        if {[regexp {^sky130_fd_sc_hd__(clkbuf|clkdlybuf4s[0-9]+|buf)_} [[$inst getMaster] getName]] &&
+            [feeds_buffers [$input getNet]]} {
+            set cell_master $trunk_delay_master
+        }
+        lappend inserted [add_delay_cell $cell_master clk_${clock}_delay_$index [$input getNet] [list $input] \
             [$inst getLocation]]
     }
     set index 0

@@ -78,10 +78,6 @@ set hold_target 0.0
 set balance_estimate {}
 source $flow_dir/lionrock_spc/trial/balance.tcl
 set balance_window $skew_target
-set stronger [dict create]
-dict for {master next} $weaker {
-    dict set stronger $next $master
-}
 
 proc eco::clock_figures {} {
     set all_min ""
@@ -253,7 +249,7 @@ proc eco::registers_below {inst} {
 # taken back, and a pin that no cell brings under the limit
 # is left to the report.
 proc eco::mend_pins {} {
-    global stronger latest_target
+    global latest_target
     set mended {}
     set left {}
     foreach entry [eco::pins_over] {
@@ -272,8 +268,8 @@ proc eco::mend_pins {} {
             if {$upstream ne ""} {
                 set upstream_slew [expr {max([slew_limit $upstream], [load_slew $upstream])}]
             }
-            while {[dict exists $stronger $trial]} {
-                set trial [dict get $stronger $trial]
+            while {[next_stronger $inst $trial] ne ""} {
+                set trial [next_stronger $inst $trial]
                 replace_cell [$inst getName] $trial
                 set latest [latest_sink]
                 if {$latest > $limit + 0.0005 || ($upstream ne "" && [load_slew $upstream] > $upstream_slew)} {
@@ -523,12 +519,13 @@ for {set step 0} {$step < 20} {incr step} {
     set gained 0
     foreach inst [eco::path_cells $iterm] {
         set master [[$inst getMaster] getName]
-        if {![dict exists $stronger $master]} continue
-        replace_cell [$inst getName] [dict get $stronger $master]
+        set next [next_stronger $inst $master]
+        if {$next eq ""} continue
+        replace_cell [$inst getName] $next
         set now [latest_sink]
         if {$now < $latest - 0.002 && [load_slew $inst] <= [slew_limit $inst]} {
             puts [format "eco: %s from %s to %s, latest sink %.3f to %.3f ns" [$inst getName] $master \
-                [dict get $stronger $master] $latest $now]
+                $next $latest $now]
             lappend resized $inst
             set gained 1
             break

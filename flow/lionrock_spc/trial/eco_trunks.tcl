@@ -20,12 +20,14 @@ set tech [ord::get_db_tech]
 # A pass of trunk::route_again first takes the wire off every trunk net
 # named in a trunk-class marker of the stage that it reads.
 if {[info exists ::env(TRUNK_MARKERS)]} {
-    foreach name [trunk::marker_nets $::env(TRUNK_MARKERS)] {
+    foreach name [concat [trunk::marker_nets $::env(TRUNK_MARKERS)] [trunk::clear_straps $::env(TRUNK_MARKERS)]] {
         set net [$block findNet $name]
-        if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-            error "trunks: marker net $name has no wire to take off"
+        if {$net eq "NULL"} {
+            error "trunks: marker net $name is no net of the block"
         }
-        odb::dbWire_destroy [$net getWire]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
     }
 }
 

@@ -126,17 +126,13 @@ set delay_window 0.30
 source $flow_dir/lionrock_spc/trial/balance.tcl
 
 trunk_estimate
-set stronger [dict create]
-dict for {master next} $weaker {
-    dict set stronger $next $master
-}
 set balance_fall_time [sta::time_sta_ui [[sta::find_clock clk_core] time fall]]
 estimate_parasitics -global_routing
 flow::report_clock_insertion $report_dir/9_groute_routed_insertion.txt
 report_tree_slew $report_dir/9_groute_routed_tree_slew.txt
 
 proc balance_on_route {} {
-    global stronger late_window delay_window
+    global late_window delay_window
     set trunk_cells {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[regexp {^clk_(core|lite)_(branch|tap|column|centre|leaf|delay)_} [$inst getName]] ||
@@ -149,9 +145,9 @@ proc balance_on_route {} {
     # the global route's wires takes back its stronger drive first.
     set restored 0
     foreach inst $trunk_cells {
-        set master [[$inst getMaster] getName]
-        if {[dict exists $stronger $master] && [load_slew $inst] > [slew_limit $inst]} {
-            replace_cell [$inst getName] [dict get $stronger $master]
+        set next [next_stronger $inst [[$inst getMaster] getName]]
+        if {$next ne "" && [load_slew $inst] > [slew_limit $inst]} {
+            replace_cell [$inst getName] $next
             incr restored
         }
     }
@@ -163,20 +159,21 @@ proc balance_on_route {} {
         set changed {}
         foreach inst $trunk_cells {
             set master [[$inst getMaster] getName]
-            if {[dict exists $stronger $master] && [latest_below $inst] > $latest - $late_window} {
-                lappend changed $inst $master
+            set next [next_stronger $inst $master]
+            if {$next ne "" && [latest_below $inst] > $latest - $late_window} {
+                lappend changed $inst $master $next
             }
         }
-        foreach {inst master} $changed {
-            replace_cell [$inst getName] [dict get $stronger $master]
+        foreach {inst master next} $changed {
+            replace_cell [$inst getName] $next
         }
         estimate_parasitics -global_routing
         set now [latest_sink]
         puts [format "balance: strengthening pass %d, %d clock cells, latest sink %.3f to %.3f ns" \
-            $pass [expr {[llength $changed] / 2}] $latest $now]
+            $pass [expr {[llength $changed] / 3}] $latest $now]
         if {![llength $changed]} break
         if {$now > $latest - 0.005} {
-            foreach {inst master} $changed {
+            foreach {inst master next} $changed {
                 replace_cell [$inst getName] $master
             }
             estimate_parasitics -global_routing

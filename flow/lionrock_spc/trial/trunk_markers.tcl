@@ -136,6 +136,100 @@ proc trunk::describe {marker} {
     return "[lindex $trunks 0] $layer $type at ($x1, $y1) against [join $against ,]"
 }
 
+# SUPPLY MARKERS
+# A trunk pin right under a power via stack cannot take its own stack at the
+# rule's spacing: the two sign-off shorts of run r47 sat 1.2 um from the met3
+# pads where the met1 rails meet the met4 straps, and routing the nets again
+# does not move the pin. The cell of the trunk pin nearest such a marker
+# moves along its row until its trunk pins stand clear of the strap, with
+# every other cell locked, and each net on the moved cell loses its wire.
+# Returns the names of those nets.
+set trunk::strap_clearance 1.2
+
+proc trunk::clear_straps {stage} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set clearance [expr {round($trunk::strap_clearance * $dbu)}]
+    set straps {}
+    foreach name {VDD VSS} {
+        foreach swire [[$block findNet $name] getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia] && [[$box getTechLayer] getName] eq "met4"} {
+                    lappend straps [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+                }
+            }
+        }
+    }
+    set moved {}
+    foreach marker [trunk::read_markers $stage] {
+        lassign $marker class type layer box trunks others
+        if {$class ne "trunk" || ![llength [lsearch -all -inline -regexp $others {^(VDD|VSS)$}]]} continue
+        lassign [lmap value $box {expr {round($value * $dbu)}}] x1 y1 x2 y2
+        set centre_x [expr {($x1 + $x2) / 2}]
+        set centre_y [expr {($y1 + $y2) / 2}]
+        set nearest ""
+        set distance ""
+        foreach name $trunks {
+            foreach iterm [[$block findNet $name] getITerms] {
+                set pin [$iterm getBBox]
+                set d [expr {abs(([$pin xMin] + [$pin xMax]) / 2 - $centre_x) + abs(([$pin yMin] + [$pin yMax]) / 2 - $centre_y)}]
+                if {$distance eq "" || $d < $distance} {
+                    set distance $d
+                    set nearest $iterm
+                }
+            }
+        }
+        if {$nearest eq "" || [[$nearest getInst] getName] in $moved} continue
+        set strap ""
+        foreach candidate $straps {
+            lassign $candidate sx1 sx2 sy1 sy2
+            if {$centre_x > $sx1 - $clearance && $centre_x < $sx2 + $clearance && $centre_y >= $sy1 && $centre_y <= $sy2} {
+                set strap $candidate
+            }
+        }
+        if {$strap eq ""} continue
+        lassign $strap sx1 sx2
+        set inst [$nearest getInst]
+        set pin [$nearest getBBox]
+        set right [expr {$sx2 + $clearance - [$pin xMin]}]
+        set left [expr {[$pin xMax] - ($sx1 - $clearance)}]
+        set site [[lindex [$block getRows] 0] getSite]
+        set step [$site getWidth]
+        set shift [expr {$right <= $left ? $right : -$left}]
+        set shift [expr {$shift > 0 ? ($shift + $step - 1) / $step * $step : -((-$shift + $step - 1) / $step * $step)}]
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {$x + $shift}] $y
+        puts [format "trunks: %s moves %.2f um off the %s strap at x %.2f um" [$inst getName] \
+            [expr {$shift / double($dbu)}] [join [lsearch -all -inline -regexp $others {^(VDD|VSS)$}] ,] [expr {$sx1 / double($dbu)}]]
+        lappend moved [$inst getName]
+    }
+    if {![llength $moved]} {
+        return {}
+    }
+
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $moved} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    set nets {}
+    foreach name $moved {
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getName] ni $nets} {
+                lappend nets [$net getName]
+            }
+        }
+    }
+    return $nets
+}
+
 # AGAIN
 # Each trunk net named in a trunk-class marker of STAGE loses its wire and
 # is routed alone once more, on met3 and met4, in a new openroad session
