@@ -44,3 +44,20 @@ clkbuf_1 up to it. The global route stage's balancing limit is therefore 0.43 ns
 trial, 0.02 ns under the gate; that change was not run before run r49. The
 register pins end 0.010 ns over the leaf limit after the repair and the incremental route that follow the
 balancing; the clock ECO's limit of 0.225 ns on the routed extraction covers that.
+
+Trunk pass
+----------
+
+The trunk pass of commit f22f648 ran on r48's global route as a test of the marker passes and the strap move,
+on this tree, which still has clkbuf_1 and clkbuf_2 cells between trunk nets. It passed the new gate::
+
+    route: on the saved guides: clk_core 2.941 to 3.271 ns, skew 0.330 ns, tree transition 0.449 ns
+    route: the trunk pass left 29 markers on trunk nets
+    trunks: pass 1 routes 27 nets of 10_droute_trunks again
+    trunks: clk_core_delay_256 moves -1.38 um off the VSS strap at x 2299.20 um
+    trunks: 10_droute_trunks_again_1 left 31 markers for a trunk route, 0 for the signal route, 0 on no trunk
+    trunks: pass 2 routes 30 nets of 10_droute_trunks_again_1 again
+    trunks: clk_core_branch_3_31 moves 1.84 um off the VSS strap at x 1376.44 um
+
+We stopped it in its second pass, once the move and the legalisation had run. The trunk pass left 29 markers on
+this tree, against 105 on r47's.
