@@ -29,26 +29,29 @@ tree that the requirements ask for. It is not released:
 
 - A clock tree for the trunk rule's wires (the specification's tree for the trunk rule), with one stage fewer
   than release 1.4's, sized and balanced on the trunk wire's RC as sign-off's extraction gives it (0.25 ohm and
-  0.175 fF per um), with delay cells before early leaves and the lockup latch, outer centre buffers a quarter of
-  the way toward their columns, and its last balancing after the global route stage's repair.
-- A gate before the detailed route (latest sink 3.40 ns, skew 0.51 ns, tree transition 0.45 ns on the global
-  route), set from a calibration of the estimate against sign-off on release 1.4's tree routed to the rule
-  (run r22): the estimate reads 0.042 ns light on the latest sink, 0.001 ns on the skew and 0.024 ns on the
-  transition (`runs/r39_tree_trials.rst`).
-- The trunk pass of run r22, with signals held 0.6 um from trunk metal, and a repair stage that starts with a
-  clock ECO on the routed tree and routes every trunk net that it changes alone on met3 and met4 (trials r25 and
-  r43).
+  0.175 fF per um). Its input stage is clkbuf_16 over groups of at most three centre buffers, the outer centre
+  buffers stand a quarter of the way toward their columns, and delay cells go before early leaves and the
+  lockup latch. Its leaves are held to 0.20 ns at ss, from the tt/ss ratio of r47's register pins, and no
+  clkbuf_1 or clkbuf_2 stands between two trunk nets, whose pins are too close for two trunk via stacks.
+- A gate before the detailed route (latest sink 3.358 ns, skew 0.436 ns, tree transition 0.451 ns on the global
+  route), from two calibrations of the estimate against sign-off, on release 1.4's tree routed to the rule (run
+  r22) and on r47: the larger light readings are 0.082, 0.074 and 0.024 ns.
+- A trunk pass that routes the trunk nets alone on met3 and met4 and then routes the nets of its markers again,
+  alone, in new sessions, moving a trunk cell off a power strap where a marker is against the supply. No net goes
+  back to the signal route, and markers left after three passes stop the flow. The repair stage starts with a
+  clock ECO that reports each target as met or short, mends register pins over 0.225 ns and repairs hold behind
+  its changes, and it routes every trunk net that it changes in the same way.
 - Synthesis that reads the RTL by paths relative to the checkout. Two syntheses from clones at different paths
   give byte-equal netlists; the release flow's differ in 193 lines.
 
-Of the trials, r40 came closest on the global route: 3.015 to 3.370 ns, 0.355 ns of skew and 0.458 ns of tree
-transition at the end of the stage, which misses the gate's transition by 0.008 ns. Run r47 took that tree
-through the whole trial flow, with the gate's transition waived, to sign-off (`runs/r47_trial_full_run.rst`,
-flow of commit a674f83). On sign-off's parasitics at ss the tree gives 3.022 to 3.452 ns, 0.429 ns of skew and
-0.472 ns of tree transition, within the caps, and `check-trunks` finds 85 faults on 19 of 472 trunk nets. The
-sign-off command fails it: six register clock pins reach 152.5 ps at tt against 150 ps, and two trunk nets touch
-VDD on met3 (a routing and an LVS short) where the repair stage's trunk routes left markers. Release 1.4 stays
-the signed-off release.
+Run r47 (`runs/r47_trial_full_run.rst`) took the earlier tree to sign-off with the gate's transition waived. On
+sign-off's parasitics at ss it gives 3.022 to 3.452 ns, 0.429 ns of skew and 0.472 ns of tree transition, and
+`check-trunks` finds 85 faults on 19 of 472 trunk nets. The sign-off command fails it on six register clock pins
+at 152.5 ps at tt and on two trunk shorts to VDD that the repair stage's trunk routes left. Trial r48
+(`runs/r48_tree_trial.rst`) built the present tree on r47's placement: its global route stage ends at 2.941 to
+3.271 ns, 0.330 ns of skew and 0.449 ns of transition, within the new gate. Run r49, one `make signoff
+FLOW_TRIAL=1 SIGNOFF_ARGS=--record` of commit f22f648 from a fresh clone, is the test of the whole trial flow.
+Release 1.4 stays the signed-off release.
 
 ## Exit criteria
 
@@ -179,23 +182,28 @@ The pending list (`signoff/pending`) holds each known miss with its figure.
   14. the lockup latch's own delay cell and the outer centre buffers a quarter of the way out (r40): 3.370 ns,
       0.355 ns and 0.458 ns at the end of the stage, the first tree within the gate's latest sink and skew;
   15. the balancing's swaps before the incremental route (r46): its saved guides missed 176 tree cells' pins
-      and timed 0.2 ns early, so the flow keeps r40's order.
+      and timed 0.2 ns early, so the flow keeps r40's order;
+  16. a clkbuf_16 input stage over groups of at most three centre buffers and a leaf limit of 0.20 ns (r48):
+      2.941 to 3.271 ns, 0.330 ns and 0.449 ns at the end of the stage, within the gate of 3.358, 0.436 and
+      0.451 ns.
 
-  What limits them: the far pins of the centre and input nets are bound by the buf_16's load, not the wire's
-  resistance (0.458 ns at an outer centre buffer's input in r40, against 0.45 ns in the gate); the lockup latch
-  opens on the falling edge, which the tree passes about 0.4 ns faster than the rising one; leaves in the
-  channels hang on 470 to 630 um trunks from the band; and the calibration rests on one tree (r22). The
-  balancing of leaves and gates also made the tree stage slow (about 15 minutes at eight threads, 40 at four).
-- Run r47, the trial flow's tree at sign-off, fails on three counts. Six flops of `u_cross.rule[4]` reach
-  152.5 ps at tt against 150 ps, since the balancing's leaf limit of 0.23 ns at ss is not quite 150 ps at tt on
-  them. Two trunk nets touch VDD on met3 and two channel branch nets sit 0.3 um too close: the repair stage's
-  trunk routes, which route changed trunk nets alone, left markers in every round (11, 63, 17 and 4), and the
-  signal route after them holds the trunks and does not see them. Its global route missed the gate's transition
-  (0.458 against 0.45 ns) and ran on with that figure waived.
-- The clock ECO (trials r43 and r47) stops where no stronger drive on the latest path helps, still reports a repair, has
-  no transition target, and took three trunk nets without a changed pin off their wires, for a reason not
-  traced. Its delay cells get no hold repair before sign-off. The 150 ps at tt on register clock pins is read
-  by the sign-off command's clocks group, not by the trial flow's gate or `check-clocks`.
+  What limits them: the far pins of the input nets were bound by their load (0.472 ns at sign-off in r47 with
+  four centre buffers on one net, 0.386 ns with two); the lockup latch opens on the falling edge, which the tree
+  passes about 0.4 ns faster than the rising one; leaves in the channels hang on 470 to 630 um trunks from the
+  band, and in r48 the worst pin is such a leaf's input behind a branch weakened up to the balancing's limit.
+  The balancing of leaves and gates also makes the tree stage slow (about 15 minutes at eight threads, 35 at six
+  beside other jobs).
+- Run r47, the trial flow's tree at sign-off, fails on three counts: six flops of `u_cross.rule[4]` at
+  152.5 ps at tt behind gates weakened to sdlclkp_1, and two trunk shorts to VDD and one met3 spacing fault where
+  the repair stage's trunk routes left markers that nothing read. 94 of its trunk pass's 105 markers sat at a
+  clkbuf_1 between two trunk nets, and routing the marker nets again alone did not clear them (trials r51 and
+  r52, `runs/r51_trunk_marker_trials.rst`). The flow now keeps those cells out of the balancing, lowers the leaf
+  limit and moves cells off the power straps; run r49 tests it.
+- The clock ECO has no step that mends the tree transition (0.473 ns on r47's route against its own 0.45 ns,
+  reported as short), and it checks hold on the flow's rc max extraction to 0 ns, with no margin for sign-off's
+  parasitics at the fast corners.
+- The three-corner session setup of the tree stage, the global route stage and the clock ECO is written out in
+  each of them (the `duplicates` listing shows the pairs).
 - The trial scripts repeat much of the release scripts they replace (the `duplicates` listing shows the pairs),
   until one of them replaces the other.
 - The release flow's net names depend on the folder of the checkout: Yosys names two inlined function results
