@@ -352,3 +352,154 @@ because no tree of the plan has been routed in detail yet.
        ff aged in the shift mode, measured with the cell put in by hand on r39), and the hold repair after the
        balancing sees it in the functional mode, where the D path is the same.
      - Full run r47's sign-off hold in both modes (+0.050 ns at worst, at ff_n40C_1v95)
+
+Trunk markers, narrow cells and the second calibration point
+------------------------------------------------------------
+
+The trial flow's changes after run r47 (the clkbuf_16 input stage, the leaf limit of 0.20 ns, the gate from two
+calibration points, the narrow cells kept off trunk nets, the marker passes of the trunk routes and the clock
+ECO's verdicts, pin repair and hold check) were reviewed independently of that work, against the requirements and
+the scripts. Register clock pins and hold were timed in OpenSTA on r47's final database, on sign-off's SPEFs at
+ss_100C_1v60_aged, tt_025C_1v80 and ff_n40C_1v95 and on the flow's rc max extraction, and r47's global route stage
+was timed on its saved guides with the trunk wire's RC, as the gate times it. The supply markers of r47's trunk
+pass and repair rounds and of trial r48's trunk pass were put through the strap move's arithmetic on their
+databases, without changing them. One marker pass (``eco_trunks.tcl``) ran on a copy of r47's last repair-stage
+trunk route, once as committed and once with the strap move switched off. Run r49's tree stage and run r50's
+repair stage were read. r50 stopped in its first repair round on a trunk marker left after three passes, and r49's
+global route had not finished, so no tree of this commit has been routed in detail or signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T16
+     - A trunk-alone route leaves a marker against VDD or VSS. The marker sorts as a trunk marker, and the next
+       pass moves the cell of the nearest pin of the marker's trunk nets, antenna diodes included, by the shift
+       that takes that one pin 1.2 um clear of the met4 strap. The cell is legalized with every other placed cell
+       locked, every net on it loses its wire, and the trunk nets among them are routed alone. A leaf net of the
+       moved cell, or in the repair stage any of its signal nets, waits for the signal route on the guides of the
+       cell's old place. The other trunk pin of the cell is not cleared. At r47's clkbuf_1 delay cells it would
+       end 0.46 to 0.67 um from the strap, and in r48's first pass ``clk_core_delay_256``'s A pin would have stood
+       0.69 um from it had the legalizer not moved the cell 1.38 um further (2.76 um in all, where the log prints
+       1.38 um). Nothing reads the strap again after the legalization, and the nearest pin need not stand near the
+       strap, so a marker in the middle of a trunk run would pull a distant cell toward it. That was not seen,
+       since each of the ten supply markers replayed had a trunk pin 0.86 to 1.73 um away. At r47's two sign-off
+       shorts the nearest pin is an antenna diode (``ANTENNA_5430``, ``ANTENNA_5423``), which moves 2.30 um. The
+       pass on r47's last trunk route left none of its four markers, and none with the move switched off as well,
+       so routing the marker nets again cleared that short and no marker has yet been shown to need the move. A
+       move that leaves its marker is made again from the cell's new place in the next pass, and after three
+       passes the stage stops with the markers listed. In r50's first repair round the first pass moved two diodes
+       2.30 um and ``clk_core_branch_1_0`` 0.46 um off VDD straps, and both of r47's sign-off shorts were gone
+       after it.
+     - minor
+     - Not fixed. The stop after three passes keeps a marker that the move does not clear away from the signal
+       route and from sign-off, so the cost is a run. The shift would have to clear every trunk pin of the cell,
+       be checked after the legalization and apply only to a pin at the strap.
+     - r47 (replay, and the pass on ``11_eco_trunks_2``), r48 (passes 1 and 2), r50 (round 0). r49's trunk pass:
+       open
+   * - T17
+     - A trunk net with a marker after the fix. ``route_detail.tcl`` gives no net back. It stops unless the last
+       marker pass left no trunk-class marker and every net on the clock_trunk rule has a wire, and it holds all
+       of them as fixed metal. In the repair stage a held net named in a marker of the signal route loses its wire
+       and is routed alone, and a second signal route that still leaves a marker stops the stage. r48's pass file
+       (27 marker nets, then 30) would stop ``route_detail.tcl``. r50 stopped in its first repair round after
+       three passes (25 marker nets, then 2, 2 and 1), on a met4 spacing marker of ``clk_core_tap_4_1_out``
+       against itself, so the stop holds but a marker that moves from net to net ends the run. One path is left,
+       because the route goes by the rule while ``check-trunks`` goes by the loads. A delay cell that the clock
+       ECO puts before a clock gate that is the only load of its branch net other than buffers makes that net a
+       trunk without the rule, since ``insert_delays`` gives the rule only to the delay cell's output net. The
+       branch net's pins changed, so it loses its wire and ``eco_route.tcl`` routes it with the signals at the
+       default width on met1 to met4. In r47's final database 21 branch nets drive exactly one gate and one to
+       three buffers (``clk_core_branch_1_37_out`` among them). The clock ECO trials on r47 put their delay cells
+       only before leaf buffers (none, or four with tighter targets), so this has not been seen. The signal route
+       of ``route_detail.tcl`` also prints its markers and goes on, and the repair stage routes only what it
+       changes, so a signal marker against held trunk metal there would reach sign-off (r47 had none).
+     - minor
+     - Not fixed, because no trial has made such a net and ``check-trunks`` in ``make signoff`` finds one. The rule
+       would also have to go to the delay cell's input net when that net feeds only buffers.
+     - r47 (count of branch nets), r50 (the stop). Open
+   * - T18
+     - Register clock pins at tt behind the weakest leaf drivers. On r47's sign-off SPEFs the tt over ss
+       transition of the 11,070 register clock pins lies between 0.532 and 0.652, and over the 489 pins above
+       0.2 ns at ss it is 0.632 at most (0.606 on average). By driver it is at most 0.638 behind sdlclkp_1 gates
+       (972 pins, up to 0.257 ns at ss), 0.641 behind clkbuf_2 leaves with five flops (at 0.15 to 0.19 ns), 0.639
+       behind clkdlybuf4s15_1 leaves with one to three pins, 0.628 behind the one clkbuf_1 leaf (two pins) and 0.634
+       over the 959 pins behind a delay cell. At the ECO's 0.225 ns the worst ratio
+       gives 144 ps at tt, 6 ps under the limit. The flow's rc max extraction and sign-off's ss SPEF give every
+       register clock pin the same transition on the same database (``11_eco_routed_2``), so the 0.011 ns that the
+       ECO keeps for a difference between extractions is margin for the antenna rounds after it. The leaf limit on
+       the estimate keeps no margin. Against sign-off, r47's global route estimate read the pins above 0.19 ns up
+       to 0.036 ns light (the gate of ``u_cross.rule[6].ts_bank[1]``, 0.221 ns against 0.257 ns and 150.05 ps at
+       tt) and up to 0.099 ns heavy, where the derivation takes 0.023 ns from the six failing pins. 0.20 ns and
+       0.036 ns make 0.236 ns, which is 150 ps at 0.635. The stage itself ended above its limit in r47 (0.264 ns
+       in ``9_groute_insertion.txt``; the record of r48 quotes 0.234 ns, the figure after the balancing) and in
+       r48 (0.210 ns). So 150 ps at tt rests on the clock ECO's pin repair.
+     - minor
+     - Not fixed. The clock ECO mends every pin over 0.225 ns on the routed extraction, which keeps 6 ps under
+       150 ps at the measured ratios. A pin that it cannot mend is reported and left (T20). On r47's route the
+       ECO of this commit took 60 pins over 0.225 ns to none (r50).
+     - r47 (measured), r50's clock ECO. Sign-off at tt of r49 and r50: open
+   * - T19
+     - The gate on r40's figures. At the end of r40's global route stage (3.015 to 3.370 ns, 0.355 ns of skew,
+       0.458 ns of tree transition) the latest sink misses 3.358 ns by 0.012 ns and the transition misses
+       0.451 ns by 0.007 ns, and the skew meets 0.436 ns with 0.081 ns to spare. Each gate's sum is right, but
+       r47's point does not compare the estimate with the routed tree. Its sign-off figures come after the clock
+       ECO, which took the latest sink from 3.509 to 3.445 ns with two stronger branches. On the flow's extraction,
+       which reads as sign-off's does (T18), r47's detailed route read 0.139 ns light on the latest sink and
+       0.138 ns on the skew (3.017 to 3.509 ns), against 0.082 and 0.074 ns in the table. From those readings the
+       gate would be 3.301 ns and 0.372 ns, and the transition's stays 0.451 ns (0.473 ns before the ECO, 0.015 ns
+       light). A tree at the present gate that reads like r47 reaches about 3.497 ns and 0.574 ns on its detailed
+       route, 0.003 and 0.026 ns under the caps. The margins of 0.06 and 0.09 ns for a different tree's routes are
+       then spent, and what they were to cover falls to the ECO. The two points also differ from each other by
+       0.04 ns on the latest sink and 0.07 ns on the skew, about as much as the margins.
+     - serious
+     - Not fixed. The gate stays at 3.358, 0.436 and 0.451 ns. Trial r48 (3.271 ns, 0.330 ns, 0.449 ns) would also
+       meet a gate taken from the route alone, with 0.030 and 0.042 ns to spare.
+     - r47 (figures), r48. r49's gate and detailed route: open
+   * - T20
+     - A clock ECO that misses a target. ``11_eco_clock.txt`` and the log give "met" or "short by" per target, and
+       the status says only whether the database changed. ``eco.tcl`` prints the status and goes on into the
+       antenna rounds, which route the trunk nets that take diodes again (34 in r47) and time no clock. No stage
+       after the ECO reads its verdicts, so ``make`` writes the GDS and hand-off views of a tree over a cap, and
+       only ``check-clocks`` (3.5 ns, 0.6 ns and 0.5 ns at every corner) and the sign-off command's clocks group
+       (150 ps at tt) in ``make signoff`` fail it. In r50 the ECO left the tree transition at 0.473 ns, short by
+       0.023 ns of its 0.45 ns target, with the status "repaired", and an ECO trial on r47 with targets of 3.40
+       and 0.40 ns ended short by 0.045 ns on the latest sink. The ECO has no step for the tree transition, and it
+       changes nothing (status "none") whenever the latest sink, the skew and the register pins are within their
+       targets, whatever the transition, so a tree at r43's 0.520 ns would pass through it unchanged.
+     - minor
+     - Not fixed, since ``make signoff`` fails every tree over a cap on the final database. A check of the ECO's
+       figures against the caps at the end of the repair stage would stop the flow some hours earlier.
+     - r50's clock ECO, the clock ECO trials on r47. Open in the flow
+   * - T21
+     - The clock ECO judges hold on the rc max extraction at both fast corners, and sign-off times them on rc min.
+       On r47's final database at ff_n40C_1v95 the worst hold slack is 0.046 ns on rc max and 0.050 ns on
+       sign-off's rc min, but endpoint by endpoint rc max reads from 0.019 ns less to 0.056 ns more slack (0.006 ns
+       more on average). Of the 42 register-to-register endpoints under 0.1 ns it reads up to 0.054 ns more
+       (``u_frame_in.access_wdata[13]`` 0.105 against 0.075 ns, ``u_regs.staging[6]`` 0.073 against 0.052 ns). The
+       ECO buffers only data pins under 0.0 ns on rc max, so an endpoint that its changes leave at a few tens of
+       picoseconds can fail at sign-off. ff_n40C_1v95_aged was not timed.
+     - minor
+     - Not fixed. The flow extracts rc max only. A hold target of 0.06 ns in the ECO, or an rc min extraction for
+       its fast corners, would cover the difference.
+     - r47 (measured). Sign-off hold of r50: open
+   * - T22
+     - Narrow cells between trunk nets. A cell between two trunk nets now goes from clkbuf_4 straight to
+       clkdlybuf4s15_1. On r47's placement the tree stage of this commit (r49) balances to 2.793 to 3.128 ns,
+       0.335 ns of skew, against 2.822 to 3.128 ns and 0.307 ns for commit a888864 (r48), from the same built tree
+       and with 38 delay cells against 40. It leaves no clkbuf_1 or clkbuf_2 between two clock nets that feed only
+       buffers, where r48 had 25 at the tree stage and 53 at the end of the global route stage, and r47 77 there.
+       The rule rests on pin spacing, yet a clkbuf_4's A and X pins stand 0.235 um apart at their nearest edges,
+       closer than a clkbuf_1's (0.59 um), and only the 1.65 um run of its X pin leaves room for two via stacks.
+       Taken by the nearest pin, 80 of r47's 105 trunk-pass markers sit at a clkbuf_1 or clkbuf_2 between trunk
+       nets (the commit counts 99), and 17 at a clkbuf_4 that is not between two trunk nets, which the rule does
+       not touch.
+     - minor
+     - Not fixed. The cost of 0.028 ns of skew at the tree stage, and whether markers remain at clkbuf_4 cells,
+       show only on r49's global route and trunk pass.
+     - r49 (tree stage), r48, r47. r49's global route and trunk pass: open
