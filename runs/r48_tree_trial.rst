@@ -30,7 +30,7 @@ Global route, balanced             3.072-3.373    2.956-3.256
 End of the global route stage      3.015-3.370    2.941-3.271
 Skew at the end                    0.355          0.330
 Tree transition at the end         0.458          0.449
-Register pins at the end           0.234          0.210
+Register pins at the end           0.264          0.210
 Delay cells                        393            260
 =================================  =============  =============
 
