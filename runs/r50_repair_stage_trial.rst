@@ -49,6 +49,14 @@ the layer's 0.3 um, which three routes of the net alone did not close. In the pa
 met ``clk_core_branch_4_4_out`` and a signal on met2 and met3 around (1597, 515) um. This is r47's tree, with
 clkbuf_1 cells between trunk nets; the class has not been traced further.
 
+A fourth pass on the stopped database, with a scratch change that also took the wire off the signal named in
+the net's signal-class marker (``u_state.stt1_capture[18]``, on met2 at the tap net's pin), cleared the
+self-spacing marker but left two met3 markers between ``clk_core_tap_4_1_out`` and the output nets of two of its
+branches, ``clk_core_branch_4_4`` and ``clk_core_branch_4_1``. Both are clkbuf_4 cells two rows apart, 2.3 um
+apart in x, with a diode beside the first. A clkbuf_4's A and X pins stand 0.235 um apart, closer than a
+clkbuf_1's, so it is a narrow cell too when it stands between two trunk nets; the rule of commit f22f648 leaves
+it out. The scratch change was not kept.
+
 What r50 shows: the supply markers of r47's shorts are cleared by the strap move, and the stage no longer ends
 with a marker that it has not read. What it does not show: a repair stage that ends with 0 markers, and sign-off's
 routing, DRC and LVS groups on its output.
