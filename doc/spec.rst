@@ -509,10 +509,22 @@ difference between the flow's extraction and sign-off's.
 
 The trunk nets are routed first and alone, with the router's layers set to met3 and met4 and their guides
 below met3 moved up. Every other net is routed afterwards with the trunks held as fixed metal, grown by the
-rule's spacing over the layer's so that signals stay 0.6 um from trunk metal. A trunk net that the trunk pass
-leaves with a router marker loses its wire and is routed with the signals, on guides moved up to met3. The repair
-after routing adds antenna diodes to clock nets and no buffer, and routes a trunk net that it changes alone on met3
-and met4.
+rule's spacing over the layer's so that signals stay 0.6 um from trunk metal. The repair after routing adds
+antenna diodes to clock nets and no buffer, and routes a trunk net that it changes alone on met3 and met4.
+
+Each trunk route reads its markers. A marker against a routed signal wire is left to the signal route, which
+moves the signal. Any other marker on a trunk net (against a supply, another trunk, a pin or the net itself)
+sends the net to another trunk-alone route in a new session, with the other trunks held, up to three times, and
+markers still left stop the flow. No trunk net is routed with the signals. Where a marker is against VDD or VSS,
+the cell of the nearest trunk pin first moves along its row until that pin clears the met4 strap by 1.2 um,
+since the met3 pads of the power via stacks leave no room for a trunk via stack beside them (run r47's two
+sign-off shorts).
+
+A cell between two trunk nets carries two trunk via stacks at its pins. The A and X pins of a clkbuf_1 or
+clkbuf_2 stand under 1 um apart, and in run r47 94 of the trunk pass's 105 markers sat at a clkbuf_1 between
+two trunk nets. Such a cell therefore passes over those masters when it is weakened or made stronger (clkbuf_4
+to clkdlybuf4s15_1), and the delay cell before a leaf buffer is a clkdlybuf4s15_1. A clkbuf_4's pins are
+closer still at one end (0.235 um), and run r50 ended on markers at two clkbuf_4 branches.
 
 Branches and taps are held inside the band, 10 um from the macro rows, where the SRAMs' port-0 pins crowd the
 channels' tracks and trunks took long detours on the global route (run r37). A leaf cell stands at the centre of
