@@ -410,13 +410,29 @@ proc insert_delays {window {rule 0}} {
         }
     }
     {*}$::balance_estimate
-    if {[latest_sink] > $latest + 0.005} {
+
+    # A delay cell comes out only when the latest sink lies below it. Taking
+    # out cells also changes the estimate of their branch nets: in run r49,
+    # with 31 cells out, the latest sink moved 0.003 ns, and taking out all
+    # 375 others did not bring it back but left 0.498 ns of skew.
+    for {set round 0} {$round < 8 && [latest_sink] > $latest + 0.005} {incr round} {
+        set now [latest_sink]
+        set late {}
         foreach cell $kept {
+            if {[latest_below $cell] > $now - 0.0005} {
+                lappend late $cell
+            }
+        }
+        if {![llength $late]} {
+            puts [format "balance: the latest sink moved to %.3f ns, below none of the delay cells" $now]
+            break
+        }
+        foreach cell $late {
             remove_delay $cell
+            set kept [lsearch -all -inline -not -exact $kept $cell]
         }
         {*}$::balance_estimate
-        puts "balance: [llength $kept] delay cells moved the latest sink and were taken out"
-        set kept {}
+        puts "balance: [llength $late] delay cells above the latest sink taken out"
     }
     if {$rule} {
         foreach cell $kept {
