@@ -50,8 +50,12 @@ sign-off's parasitics at ss it gives 3.022 to 3.452 ns, 0.429 ns of skew and 0.4
 at 152.5 ps at tt and on two trunk shorts to VDD that the repair stage's trunk routes left. Trial r48
 (`runs/r48_tree_trial.rst`) built the present tree on r47's placement: its global route stage ends at 2.941 to
 3.271 ns, 0.330 ns of skew and 0.449 ns of transition, within the new gate. Run r49, one `make signoff
-FLOW_TRIAL=1 SIGNOFF_ARGS=--record` of commit f22f648 from a fresh clone, is the test of the whole trial flow.
-Release 1.4 stays the signed-off release.
+FLOW_TRIAL=1 SIGNOFF_ARGS=--record` of commit f22f648 from a fresh clone (`runs/r49_one_make.rst`), stopped at
+that gate on the skew (0.498 ns against 0.436 ns): with the narrow cells kept out, the balancing's batch rule
+took out all 375 delay cells of the global route stage. Run r50 (`runs/r50_repair_stage_trial.rst`) ran the
+repair stage of the same commit on r47's route: the strap move cleared both places of r47's shorts, and the stage
+stopped on one marker left after three passes, next to two clkbuf_4 branches. Release 1.4 stays the signed-off
+release.
 
 ## Exit criteria
 
@@ -84,7 +88,7 @@ Release 1.4 stays the signed-off release.
 | Utilization | 45% at the start | 51.2% routed | r21 |
 | Coverage | 90% lines and branches | 99.7% lines, 99.4% branches | r21 |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | r21 |
-| CI time | 20 minutes | 856 s in a fresh clone with an empty HOME, at low priority beside run r47 (632 s alone at commit 3e23910) | commit a674f83 |
+| CI time | 20 minutes | 1079 s in a fresh clone with an empty HOME, at low priority beside runs r49 and r56 (632 s alone at commit 3e23910) | commit 12fe1f5 |
 
 ## RTL freeze
 
@@ -198,7 +202,9 @@ The pending list (`signoff/pending`) holds each known miss with its figure.
   the repair stage's trunk routes left markers that nothing read. 94 of its trunk pass's 105 markers sat at a
   clkbuf_1 between two trunk nets, and routing the marker nets again alone did not clear them (trials r51 and
   r52, `runs/r51_trunk_marker_trials.rst`). The flow now keeps those cells out of the balancing, lowers the leaf
-  limit and moves cells off the power straps; run r49 tests it.
+  limit and moves cells off the power straps. Run r49 stopped at the gate before the trunk pass, and r50 ended
+  its repair stage on one marker beside two clkbuf_4 branches, whose pins are closer still; no tree of the
+  present plan has reached the detailed route.
 - The clock ECO has no step that mends the tree transition (0.473 ns on r47's route against its own 0.45 ns,
   reported as short), and it checks hold on the flow's rc max extraction to 0 ns, with no margin for sign-off's
   parasitics at the fast corners.
