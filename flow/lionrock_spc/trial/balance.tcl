@@ -434,9 +434,15 @@ proc insert_delays {window {rule 0}} {
         {*}$::balance_estimate
         puts "balance: [llength $late] delay cells above the latest sink taken out"
     }
+    # A branch net whose only clock gate now sits behind a delay cell feeds
+    # buffers alone and becomes a trunk net too.
     if {$rule} {
         foreach cell $kept {
             assign_trunk_rule [[$cell findITerm X] getNet]
+            set input_net [[$cell findITerm A] getNet]
+            if {[$input_net getNonDefaultRule] eq "NULL"} {
+                assign_trunk_rule $input_net
+            }
         }
     }
     puts "balance: [llength $kept] delay cells before leaf cells, clock gates and sinks more than $window ns ahead, $removed taken out"
