@@ -420,8 +420,9 @@ global route had not finished, so no tree of this commit has been routed in deta
        of ``route_detail.tcl`` also prints its markers and goes on, and the repair stage routes only what it
        changes, so a signal marker against held trunk metal there would reach sign-off (r47 had none).
      - minor
-     - Not fixed, because no trial has made such a net and ``check-trunks`` in ``make signoff`` finds one. The rule
-       would also have to go to the delay cell's input net when that net feeds only buffers.
+     - The delay cell's input net now takes the rule too when it feeds only buffers after the insertion. No
+       trial has run that change. The signal route's own markers at the end of ``route_detail.tcl`` are still
+       only printed.
      - r47 (count of branch nets), r50 (the stop). Open
    * - T18
      - Register clock pins at tt behind the weakest leaf drivers. On r47's sign-off SPEFs the tt over ss
