@@ -129,6 +129,12 @@ foreach marker [lrange [trunk::read_markers 10_droute] 0 9] {
     puts "route: marker [lrange $marker 1 end]"
 }
 
+# The repair stage routes again only the nets that it changes, so a marker
+# left here would reach sign-off.
+if {$left} {
+    error "route: the signal route left $left markers, listed in 10_droute_markers.txt"
+}
+
 # CHECKS
 set antenna_count [check_antennas -report_file $report_dir/10_droute_antennas.txt]
 puts "route: $antenna_count nets break the antenna rule"
