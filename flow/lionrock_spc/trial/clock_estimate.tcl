@@ -1,3 +1,26 @@
+# A session at the slow, fast and fresh fast corners, the SRAM views at each,
+# on the given database.
+proc open_corner_session {database} {
+    global thread_count tech_lef cell_lef sram_lefs sram_libs slow_lib fast_lib kit_lib_dir
+    set_thread_count $thread_count
+    read_lef $tech_lef
+    read_lef $cell_lef
+    foreach lef $sram_lefs {
+        read_lef $lef
+    }
+    define_corners slow fast fresh
+    read_liberty -corner slow $slow_lib
+    read_liberty -corner fast $fast_lib
+    read_liberty -corner fresh $kit_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
+    foreach lib $sram_libs {
+        foreach corner {slow fast fresh} {
+            read_liberty -corner $corner $lib
+        }
+    }
+    read_db $database
+    flow::apply_dont_use
+}
+
 # CLOCK WIRE ESTIMATE
 # Trunk wire of the clock_trunk rule (met3 and met4 at 0.6 um, 0.6 um apart)
 # as sign-off's extraction gives it at ss in run r22, fitted per um over its

@@ -33,24 +33,8 @@ set input $::env(ECO_INPUT)
 # SESSION
 # The flow's two corners and the fresh fast corner, for the hold check. The
 # flow extracts rc max only, so every corner reads the same parasitics.
-set fresh_lib $kit_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
-set_thread_count $thread_count
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $sram_lefs {
-    read_lef $lef
-}
-define_corners slow fast fresh
-read_liberty -corner slow $slow_lib
-read_liberty -corner fast $fast_lib
-read_liberty -corner fresh $fresh_lib
-foreach lib $sram_libs {
-    foreach corner {slow fast fresh} {
-        read_liberty -corner $corner $lib
-    }
-}
-read_db $build_dir/$input.odb
-flow::apply_dont_use
+source $flow_dir/lionrock_spc/trial/clock_estimate.tcl
+open_corner_session $build_dir/$input.odb
 set ::clock_tree_built 1
 flow::read_constraints $func_sdc
 set_propagated_clock [all_clocks]
@@ -60,7 +44,6 @@ set block [ord::get_db_block]
 foreach corner {slow fast fresh} {
     read_spef -corner $corner $build_dir/$input.spef
 }
-source $flow_dir/lionrock_spc/trial/clock_estimate.tcl
 
 # TARGETS
 # The caps of 3.5 ns and 0.6 ns less 0.03 ns for the routes of the changed

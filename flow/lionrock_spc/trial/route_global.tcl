@@ -3,30 +3,13 @@ source $flow_dir/lib.tcl
 
 # VIEWS
 # Hold is repaired at the fresh fast corner as well as the aged one.
-set fresh_lib $kit_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
-set_thread_count $thread_count
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $sram_lefs {
-    read_lef $lef
-}
-define_corners slow fast fresh
-read_liberty -corner slow $slow_lib
-read_liberty -corner fast $fast_lib
-read_liberty -corner fresh $fresh_lib
-foreach lib $sram_libs {
-    foreach corner {slow fast fresh} {
-        read_liberty -corner $corner $lib
-    }
-}
-read_db $build_dir/8_cts.odb
-flow::apply_dont_use
+source $flow_dir/lionrock_spc/trial/clock_estimate.tcl
+open_corner_session $build_dir/8_cts.odb
 
 set ::clock_tree_built 1
 flow::read_constraints $func_sdc
 set_propagated_clock [all_clocks]
 flow::set_wire_estimates
-source $flow_dir/lionrock_spc/trial/clock_estimate.tcl
 set_wire_rc -clock -resistance $trunk_resistance -capacitance $trunk_capacitance
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
