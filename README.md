@@ -208,8 +208,8 @@ The pending list (`signoff/pending`) holds each known miss with its figure.
 - The clock ECO has no step that mends the tree transition (0.473 ns on r47's route against its own 0.45 ns,
   reported as short), and it checks hold on the flow's rc max extraction to 0 ns, with no margin for sign-off's
   parasitics at the fast corners.
-- The three-corner session setup of the tree stage, the global route stage and the clock ECO is written out in
-  each of them (the `duplicates` listing shows the pairs).
+- The trial flow's three-corner session (`open_corner_session`) repeats the session setup of the release tree
+  stage and global route stage, until the trial flow replaces them (the `duplicates` listing shows the pairs).
 - The trial scripts repeat much of the release scripts they replace (the `duplicates` listing shows the pairs),
   until one of them replaces the other.
 - The release flow's net names depend on the folder of the checkout: Yosys names two inlined function results
