@@ -415,11 +415,13 @@ proc insert_delays {window {rule 0}} {
     # out cells also changes the estimate of their branch nets: in run r49,
     # with 31 cells out, the latest sink moved 0.003 ns, and taking out all
     # 375 others did not bring it back but left 0.498 ns of skew.
+    # Each round takes out every cell with a sink past the limit: one cell a
+    # round, as in trial r56, left the latest sink 0.054 ns late after eight.
     for {set round 0} {$round < 8 && [latest_sink] > $latest + 0.005} {incr round} {
         set now [latest_sink]
         set late {}
         foreach cell $kept {
-            if {[latest_below $cell] > $now - 0.0005} {
+            if {[latest_below $cell] > $latest + 0.005} {
                 lappend late $cell
             }
         }
@@ -433,6 +435,10 @@ proc insert_delays {window {rule 0}} {
         }
         {*}$::balance_estimate
         puts "balance: [llength $late] delay cells above the latest sink taken out"
+    }
+    if {[latest_sink] > $latest + 0.005} {
+        puts [format "balance: the latest sink stays at %.3f ns with the delay cells, against %.3f ns before them" \
+            [latest_sink] $latest]
     }
     # A branch net whose only clock gate now sits behind a delay cell feeds
     # buffers alone and becomes a trunk net too.
