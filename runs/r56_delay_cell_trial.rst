@@ -23,7 +23,10 @@ Tree transition, balanced          0.449          0.429          0.429
 Delay cells                        260            38             405
 =================================  =============  =============  =============
 
-So the skew comes back within the gate's 0.436 ns, and the latest sink goes over its 3.358 ns. 82 of the 405
+At the end of the stage (4,588 s), after the repair and its incremental route, the tree spans 2.942 to 3.431
+ns, 0.489 ns of skew, with 0.435 ns of transition, and the same on the saved guides. So the balanced skew comes
+back within the gate's 0.436 ns, the latest sink goes over its 3.358 ns, and by the end of the stage the skew
+misses too: the latest sink moved 0.029 ns later and the earliest 0.030 ns earlier after the balancing. 82 of the 405
 delay cells are clkdlybuf4s15_1, before leaf buffers on trunk nets, whose delay is larger than a clkbuf_1's,
 and their sinks pass the latest one by one. The change after r56 takes out every
 delay cell with a sink past the limit in each round; it has not been run.

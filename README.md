@@ -54,7 +54,8 @@ FLOW_TRIAL=1 SIGNOFF_ARGS=--record` of commit f22f648 from a fresh clone (`runs/
 that gate on the skew (0.498 ns against 0.436 ns): with the narrow cells kept out, the balancing's batch rule
 took out all 375 delay cells of the global route stage. With that rule changed, trial r56
 (`runs/r56_delay_cell_trial.rst`) kept 405 delay cells and balanced the skew to 0.430 ns, but its latest sink
-rose to 3.402 ns, over the gate's 3.358 ns, because the rounds took the late delay cells out one at a time. Run r50 (`runs/r50_repair_stage_trial.rst`) ran the
+rose to 3.402 ns, over the gate's 3.358 ns, because the rounds took the late delay cells out one at a time, and
+the stage ended at 2.942 to 3.431 ns with 0.489 ns of skew. Run r50 (`runs/r50_repair_stage_trial.rst`) ran the
 repair stage of the same commit on r47's route: the strap move cleared both places of r47's shorts, and the stage
 stopped on one marker left after three passes, next to two clkbuf_4 branches. Release 1.4 stays the signed-off
 release.
