@@ -25,13 +25,32 @@ dict for {master next} $weaker {
 }
 
 # NARROW CELLS
-# The A and X pins of a clkbuf_1 or clkbuf_2 stand under 1 um apart, too close
-# for two via stacks at the trunk rule's spacing. In run r47, 99 of the trunk
-# pass's 105 markers sat at such a cell between two trunk nets, and routing
-# those nets again alone did not clear them (105 markers, then 120, 117 and
-# 115). A cell between two trunk nets therefore passes over these masters,
-# from clkbuf_4 straight to clkdlybuf4s15_1, whose pins are 2.7 um apart.
-set narrow_masters {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2}
+# The A and X pins of a clkbuf_1 or clkbuf_2 stand under 1 um apart, and a
+# clkbuf_4's 0.235 um apart at one end, too close for two via stacks at the
+# trunk rule's spacing. In run r47, 99 of the trunk pass's 105 markers sat at
+# a clkbuf_1 between two trunk nets, and routing those nets again alone did
+# not clear them (105 markers, then 120, 117 and 115). In trial r50 the one
+# marker that three passes left sat between two clkbuf_4 branches.
+#
+# A tree cell between two trunk nets therefore stays at clkbuf_8 or
+# stronger, with no delay master either: a delay cell driving a trunk net is
+# the slowest stage of the tree and the one that grows most from the
+# placement estimate to the global route. In run r49, whose rule walked such
+# cells from clkbuf_4 straight to clkdlybuf4s15_1 (31 cells), the latest sink
+# rose 0.238 ns from the tree stage to the global route, against 0.176 ns in
+# trial r48. A delay cell before a leaf buffer stands between two trunk nets
+# as well, on a stub of a few microns; it is a clkdlybuf4s15_1 (pins 2.7 um
+# apart) and walks down the delay masters.
+set narrow_masters {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4}
+set weakest_trunk_driver sky130_fd_sc_hd__clkbuf_8
+
+proc is_delay_cell {inst} {
+    return [regexp {^clk_(core|lite)_(sink_)?delay_} [$inst getName]]
+}
+
+proc is_delay_master {master} {
+    return [string match sky130_fd_sc_hd__clkdlybuf4s* $master]
+}
 
 proc feeds_buffers {net} {
     set loads 0
@@ -178,6 +197,9 @@ set balance_done [dict create]
 proc next_weaker {inst master} {
     set next [dict get $::weaker $master]
     set narrow [between_trunks $inst]
+    if {$narrow && ![is_delay_cell $inst] && ($next in $::narrow_masters || [is_delay_master $next])} {
+        return ""
+    }
     while {[dict exists $::balance_skip "[$inst getName] $next"] || ($narrow && $next in $::narrow_masters)} {
         if {![dict exists $::weaker $next]} {
             return ""
@@ -185,6 +207,32 @@ proc next_weaker {inst master} {
         set next [dict get $::weaker $next]
     }
     return $next
+}
+
+# Delay cells can make a net feed buffers alone after the tree cell that
+# drives it was weakened: a branch net whose clock gates all go behind delay
+# cells becomes a trunk net. In run r49 the latest path ran through a clkbuf_2
+# branch and a clkbuf_1 delay cell, both between two trunk nets by the end of
+# the stage. Once the delay cells are in, every cell between two trunk nets
+# takes the narrow rule again: a tree cell goes up to clkbuf_8, a delay cell on
+# a narrow master to clkdlybuf4s15_1. The lite clock's matching cells, which
+# no balancing touches, are left as the tree stage built them. Returns the
+# number of cells changed.
+proc widen_narrow {} {
+    set changed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^clk_(core|lite)_(branch|tap|column|centre|delay|sink_delay)_} [$inst getName]]} continue
+        set master [[$inst getMaster] getName]
+        if {!($master in $::narrow_masters || [is_delay_master $master]) || ![between_trunks $inst]} continue
+        if {[is_delay_cell $inst]} {
+            if {$master ni $::narrow_masters} continue
+            replace_cell [$inst getName] sky130_fd_sc_hd__clkdlybuf4s15_1
+        } else {
+            replace_cell [$inst getName] $::weakest_trunk_driver
+        }
+        incr changed
+    }
+    return $changed
 }
 
 proc balance_clock_tree {stages} {
@@ -387,6 +435,7 @@ proc insert_delays {window {rule 0}} {
             [[$iterm getInst] getLocation]]
     }
     global_connect
+    puts "balance: [widen_narrow] cells between two trunk nets take the narrow rule again"
     {*}$::balance_estimate
     set kept {}
     set removed 0

@@ -360,9 +360,10 @@ puts [exec cat $report_dir/8_cts_built_insertion.txt]
 # CLOCK MATCH
 # clk_lite reaches far fewer sinks than clk_core, so its stages are lighter.
 # Buffers between its pin and its input buffer bring its mean insertion
-# delay up to that of clk_core.
+# delay up to that of clk_core. They stand between two trunk nets, so they
+# are clkbuf_8, the weakest drive there (narrow cells, in the balancing).
 set match_tolerance 0.1
-set delay_cell sky130_fd_sc_hd__clkbuf_4
+set delay_cell sky130_fd_sc_hd__clkbuf_8
 for {set step 0} {$step < 8} {incr step} {
     set core_mean [lindex [flow::clock_insertion clk_core] 0]
     set lite_mean [lindex [flow::clock_insertion clk_lite] 0]
