@@ -522,9 +522,16 @@ sign-off shorts).
 
 A cell between two trunk nets carries two trunk via stacks at its pins. The A and X pins of a clkbuf_1 or
 clkbuf_2 stand under 1 um apart, and in run r47 94 of the trunk pass's 105 markers sat at a clkbuf_1 between
-two trunk nets. Such a cell therefore passes over those masters when it is weakened or made stronger (clkbuf_4
-to clkdlybuf4s15_1), and the delay cell before a leaf buffer is a clkdlybuf4s15_1. A clkbuf_4's pins are
-closer still at one end (0.235 um), and run r50 ended on markers at two clkbuf_4 branches.
+two trunk nets. A clkbuf_4's pins are closer still at one end (0.235 um), and run r50 ended on markers at two
+clkbuf_4 branches. A tree cell between two trunk nets (branch, tap, column, centre, and the lite clock's
+matching cells) is therefore never weaker than a clkbuf_8, and never a delay cell: a delay cell driving a trunk
+net is the tree's slowest stage and the one that grows most from the placement estimate to the global route
+(in run r49, whose rule let 31 such cells become clkdlybuf4s15_1, the latest sink rose 0.238 ns between the
+two, against 0.176 ns in trial r48). The delay cell before a leaf buffer stands between two trunk nets too, on a
+stub of a few microns; it is a clkdlybuf4s15_1, whose pins stand 2.7 um apart, and walks down the delay cells.
+Once the delay cells are in, a net whose clock gates all went behind them feeds buffers alone, so every cell
+between two trunk nets takes the rule again (a tree cell up to clkbuf_8, a clkbuf_1 delay cell to
+clkdlybuf4s15_1).
 
 Branches and taps are held inside the band, 10 um from the macro rows, where the SRAMs' port-0 pins crowd the
 channels' tracks and trunks took long detours on the global route (run r37). A leaf cell stands at the centre of
