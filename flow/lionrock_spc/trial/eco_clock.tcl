@@ -57,7 +57,11 @@ set latest_target 3.47
 set skew_target 0.57
 set balance_slew_limit 0.45
 set balance_leaf_slew_limit 0.225
-set hold_target 0.0
+# The flow extracts rc max alone, and sign-off times the fast corners on rc
+# min: on run r47's final database at ff_n40C_1v95, endpoint by endpoint, rc
+# max read from 0.019 ns less to 0.056 ns more hold slack than sign-off's rc
+# min. Hold behind the ECO's changes is therefore mended up to 0.06 ns.
+set hold_target 0.06
 set balance_estimate {}
 source $flow_dir/lionrock_spc/trial/balance.tcl
 set balance_window $skew_target
