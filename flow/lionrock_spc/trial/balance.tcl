@@ -39,8 +39,12 @@ dict for {master next} $weaker {
 # cells from clkbuf_4 straight to clkdlybuf4s15_1 (31 cells), the latest sink
 # rose 0.238 ns from the tree stage to the global route, against 0.176 ns in
 # trial r48. A delay cell before a leaf buffer stands between two trunk nets
-# as well, on a stub of a few microns; it is a clkdlybuf4s15_1 (pins 2.7 um
-# apart) and walks down the delay masters.
+# as well, on a stub of a few microns. It starts as a clkbuf_8, the smallest
+# delay with its pins 1 um apart, and is weakened from there straight to
+# clkdlybuf4s15_1 (pins 2.7 um apart) and down the delay masters: in trial
+# r58, whose delay cells there started at clkdlybuf4s15_1 (about 0.37 ns at
+# ss), 26 of them made their sinks the latest and were taken out again, and
+# their leaves stayed early.
 set narrow_masters {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4}
 set weakest_trunk_driver sky130_fd_sc_hd__clkbuf_8
 
@@ -215,8 +219,8 @@ proc next_weaker {inst master} {
 # branch and a clkbuf_1 delay cell, both between two trunk nets by the end of
 # the stage. Once the delay cells are in, every cell between two trunk nets
 # takes the narrow rule again: a tree cell goes up to clkbuf_8, a delay cell on
-# a narrow master to clkdlybuf4s15_1. The lite clock's matching cells, which
-# no balancing touches, are left as the tree stage built them. Returns the
+# a narrow master too. The lite clock's matching cells, which no balancing
+# touches, are clkbuf_8 from the tree stage. Returns the
 # number of cells changed.
 proc widen_narrow {} {
     set changed 0
@@ -224,12 +228,8 @@ proc widen_narrow {} {
         if {![regexp {^clk_(core|lite)_(branch|tap|column|centre|delay|sink_delay)_} [$inst getName]]} continue
         set master [[$inst getMaster] getName]
         if {!($master in $::narrow_masters || [is_delay_master $master]) || ![between_trunks $inst]} continue
-        if {[is_delay_cell $inst]} {
-            if {$master ni $::narrow_masters} continue
-            replace_cell [$inst getName] sky130_fd_sc_hd__clkdlybuf4s15_1
-        } else {
-            replace_cell [$inst getName] $::weakest_trunk_driver
-        }
+        if {[is_delay_cell $inst] && $master ni $::narrow_masters} continue
+        replace_cell [$inst getName] $::weakest_trunk_driver
         incr changed
     }
     return $changed
@@ -312,7 +312,7 @@ proc balance_clock_tree {stages} {
 # transition limit or that makes a sink the latest is taken out again, and
 # balance_clock_tree then weakens the rest down the delay cells
 # (clkdlybuf4s15_1 to clkdlybuf4s50_1) under the same rules as the tree.
-# Before a leaf buffer on a trunk net the cell is a clkdlybuf4s15_1, since a
+# Before a leaf buffer on a trunk net the cell is a clkbuf_8, since a
 # clkbuf_1 there stands between two trunk nets (narrow cells, above).
 set delay_master sky130_fd_sc_hd__clkbuf_1
 
@@ -371,7 +371,7 @@ proc insert_delays {window {rule 0}} {
     set db [ord::get_db]
     set block [ord::get_db_block]
     set master [$db findMaster $::delay_master]
-    set trunk_delay_master [$db findMaster sky130_fd_sc_hd__clkdlybuf4s15_1]
+    set trunk_delay_master [$db findMaster $::weakest_trunk_driver]
     set latest [latest_sink]
     set candidates {}
     foreach inst [$block getInsts] {
@@ -502,6 +502,29 @@ proc insert_delays {window {rule 0}} {
     }
     puts "balance: [llength $kept] delay cells before leaf cells, clock gates and sinks more than $window ns ahead, $removed taken out"
     return $kept
+}
+
+# The register clock pin with the worst transition, with the cell that
+# drives it, for the log.
+proc worst_sink_slew {} {
+    set worst 0.0
+    set worst_pin ""
+    foreach clock {clk_core clk_lite} {
+        foreach sink [flow::clock_sinks $clock] {
+            set pin [lindex $sink 0]
+            set slew [get_property $pin slew_max]
+            if {$slew > $worst} {
+                set worst $slew
+                set worst_pin $pin
+            }
+        }
+    }
+    if {$worst_pin eq ""} {
+        return "no register clock pin"
+    }
+    set driver [[[sta::sta_to_db_pin $worst_pin] getNet] getFirstOutput]
+    set driver_text [expr {$driver eq "NULL" ? "no driver" : "[[$driver getInst] getName] ([[[$driver getInst] getMaster] getName])"}]
+    return [format "%.3f ns at %s, driven by %s" $worst [get_full_name $worst_pin] $driver_text]
 }
 
 # Count and masters of the delay cells, for the reports.

@@ -176,8 +176,15 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 global_route -start_incremental
 balance_on_route
-insert_delays $delay_window 1
-balance_clock_tree {delay leaf}
+puts "balance: worst register clock pin [worst_sink_slew]"
+# A second round of delay cells takes the leaves left early by the first:
+# those whose delay cell was taken out, and those behind a tree cell that
+# the narrow rule made stronger.
+for {set round 0} {$round < 2} {incr round} {
+    insert_delays $delay_window 1
+    balance_clock_tree {delay leaf}
+    puts "balance: worst register clock pin [worst_sink_slew]"
+}
 set moved 0
 foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
@@ -198,7 +205,12 @@ puts [exec cat $report_dir/9_groute_routed_insertion.txt $report_dir/9_groute_ba
 signal_estimate
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/9_groute_congestion_balanced.rpt
+# An incremental route that stops (GRT-0183 in trial r58) leaves the balanced
+# tree in a database of its own, for the record, and the stage fails.
+if {[catch {global_route -end_incremental -congestion_report_file $report_dir/9_groute_congestion_balanced.rpt} message]} {
+    write_db $build_dir/9_groute_balanced_failed.odb
+    error "route: the incremental route after the balancing stopped: $message"
+}
 
 # REPAIR AFTER THE BALANCING
 # The delay cells and weaker drives make some captures later, and the
