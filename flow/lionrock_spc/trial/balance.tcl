@@ -235,6 +235,22 @@ proc widen_narrow {} {
     return $changed
 }
 
+# The clock cells that a cell drives keep their own pins under their limits:
+# a weaker branch passes a slower edge to its leaves, and in trial r59 an SRAM
+# clock pin behind a clkbuf_1 leaf read 0.296 ns after the balancing, against
+# the leaf limit of 0.20 ns, though no swap of the leaf itself had broken it.
+proc driven_slew_ok {inst} {
+    foreach iterm [[[clock_output $inst] getNet] getITerms] {
+        set load [$iterm getInst]
+        if {[$iterm isOutputSignal] || [clock_output $load] eq ""} continue
+        if {![regexp {clkbuf|clkdlybuf|sdlclkp|buf_} [[$load getMaster] getName]]} continue
+        if {[load_slew $load] > [slew_limit $load]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 proc balance_clock_tree {stages} {
     set ::balance_fall_time [sta::time_sta_ui [[sta::find_clock clk_core] time fall]]
     set stage_cells [dict create]
@@ -272,7 +288,7 @@ proc balance_clock_tree {stages} {
             set restored 0
             foreach {inst master before} $changed {
                 set after [latest_below $inst]
-                if {[load_slew $inst] > [slew_limit $inst] || $after > $latest} {
+                if {[load_slew $inst] > [slew_limit $inst] || ![driven_slew_ok $inst] || $after > $latest} {
                     dict set ::balance_done [$inst getName] 1
                     replace_cell [$inst getName] $master
                     incr restored
@@ -443,15 +459,7 @@ proc insert_delays {window {rule 0}} {
         # The slower edge into a leaf also slows the leaf's own output, whose
         # register pins must stay under their limit: in run r39 an SRAM clock
         # pin behind a delay cell and a weakened leaf reached 0.252 ns.
-        set driven_slew_ok 1
-        foreach iterm [[[$cell findITerm X] getNet] getITerms] {
-            set load [$iterm getInst]
-            if {[$iterm isOutputSignal] || [clock_output $load] eq ""} continue
-            if {[load_slew $load] > [slew_limit $load]} {
-                set driven_slew_ok 0
-            }
-        }
-        if {!$driven_slew_ok || [load_slew $cell] > [slew_limit $cell] || [latest_below $cell] > $latest} {
+        if {![driven_slew_ok $cell] || [load_slew $cell] > [slew_limit $cell] || [latest_below $cell] > $latest} {
             remove_delay $cell
             incr removed
         } else {

@@ -125,17 +125,21 @@ proc balance_on_route {} {
     }
 
     # A weakened cell whose pins now see more than the transition limit on
-    # the global route's wires takes back its stronger drive first.
-    set restored 0
-    foreach inst $trunk_cells {
-        set next [next_stronger $inst [[$inst getMaster] getName]]
-        if {$next ne "" && [load_slew $inst] > [slew_limit $inst]} {
-            replace_cell [$inst getName] $next
-            incr restored
+    # the global route's wires takes back its stronger drive first, a step at
+    # a time, up to three steps.
+    for {set step 0} {$step < 3} {incr step} {
+        set restored 0
+        foreach inst $trunk_cells {
+            set next [next_stronger $inst [[$inst getMaster] getName]]
+            if {$next ne "" && [load_slew $inst] > [slew_limit $inst]} {
+                replace_cell [$inst getName] $next
+                incr restored
+            }
         }
+        estimate_parasitics -global_routing
+        puts "balance: $restored clock cells over the transition limit take a stronger drive"
+        if {!$restored} break
     }
-    estimate_parasitics -global_routing
-    puts "balance: $restored clock cells over the transition limit take a stronger drive"
 
     for {set pass 0} {$pass < 4} {incr pass} {
         set latest [latest_sink]
