@@ -37,7 +37,7 @@ FLOW_TRIAL ?= 0
 TRIAL := $(filter 1,$(FLOW_TRIAL))
 stage_script = $(if $(TRIAL),$(firstword $(wildcard $(FLOW)/trial/$(1)) $(FLOW)/$(1)),$(FLOW)/$(1))
 TRIAL_CLOCK := $(if $(TRIAL),$(FLOW)/trial/clock_estimate.tcl)
-TRIAL_ROUTE := $(if $(TRIAL),$(FLOW)/trial/route_trunks.tcl $(FLOW)/trial/trunk_markers.tcl $(FLOW)/trial/eco_trunks.tcl $(FLOW)/trial/eco_lib.tcl $(FLOW)/trial/wire_shapes.tcl)
+TRIAL_ROUTE := $(if $(TRIAL),$(FLOW)/trial/route_trunks.tcl $(FLOW)/trial/trunk_markers.tcl $(FLOW)/trial/eco_trunks.tcl $(FLOW)/trial/eco_lib.tcl $(FLOW)/trial/wire_shapes.tcl $(FLOW)/trial/eco_route.tcl)
 TRIAL_ECO := $(if $(TRIAL),$(FLOW)/trial/eco_clock.tcl $(FLOW)/trial/balance.tcl $(FLOW)/trial/clock_estimate.tcl)
 
 AGED_LIBS := $(BUILD)/lib/sky130_fd_sc_hd__ss_100C_1v60_aged.lib $(BUILD)/lib/sky130_fd_sc_hd__ff_n40C_1v95_aged.lib

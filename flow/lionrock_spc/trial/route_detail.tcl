@@ -129,13 +129,56 @@ foreach marker [lrange [trunk::read_markers 10_droute] 0 9] {
     puts "route: marker [lrange $marker 1 end]"
 }
 
-# The repair stage routes again only the nets that it changes, so a marker
-# left here would reach sign-off.
-if {$left} {
-    error "route: the signal route left $left markers, listed in 10_droute_markers.txt"
-}
-
 # CHECKS
 set antenna_count [check_antennas -report_file $report_dir/10_droute_antennas.txt]
 puts "route: $antenna_count nets break the antenna rule"
-flow::save_stage 10_droute
+if {!$left} {
+    flow::save_stage 10_droute
+} else {
+    # SIGNAL MARKERS
+    # The repair stage routes again only the nets that it changes, so a marker
+    # left here would reach sign-off. The signal nets named in the markers lose
+    # their wires and are routed again once, with every trunk held, in a session
+    # of their own, since a second route in one session stopped with DRT-0053 in
+    # run r18. Any marker left after it stops the stage. In trial r60 the four
+    # markers sat at an SRAM's read data pin on met3. The antenna report above
+    # is read before that route.
+    set again {}
+    foreach marker [trunk::read_markers 10_droute] {
+        foreach name [lindex $marker 5] {
+            set net [$block findNet $name]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getNonDefaultRule] ne "NULL" || $name in $again} continue
+            lappend again $name
+        }
+    }
+    if {![llength $again]} {
+        error "route: the signal route left $left markers on no signal net, listed in 10_droute_markers.txt"
+    }
+    foreach name $again {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        puts "route: $name is routed again"
+    }
+    flow::save_stage 10_droute_signal
+    set ::env(ECO_STAGE) 10_droute_signal
+    set ::env(ECO_PASS) droute
+    set ::env(ECO_MARKER_ROUND) 1
+    set ::env(SESSION_STATUS) $build_dir/10_droute_signal.status
+    file delete $::env(SESSION_STATUS)
+    exec openroad -no_init -exit $flow_dir/lionrock_spc/trial/eco_route.tcl >@ stdout 2>@ stderr
+    set channel [open $::env(SESSION_STATUS) r]
+    set status [string trim [read $channel]]
+    close $channel
+    if {$status ne "routed"} {
+        error "route: the route of the marker nets wrote the status '$status'"
+    }
+    set markers [trunk::read_report $report_dir/11_eco_droute_drc_1.rpt]
+    puts "route: the route of [llength $again] marker nets left [llength $markers] markers"
+    if {[llength $markers]} {
+        error "route: [llength $markers] markers left after the marker nets were routed again, in 11_eco_droute_drc_1.rpt"
+    }
+    file rename -force $build_dir/11_eco_routed_droute.odb $build_dir/10_droute.odb
+    puts "flow: saved 10_droute.odb"
+}
