@@ -58,7 +58,7 @@ rose to 3.402 ns, over the gate's 3.358 ns, because the rounds took the late del
 the stage ended at 2.942 to 3.431 ns with 0.489 ns of skew. Run r50 (`runs/r50_repair_stage_trial.rst`) ran the
 repair stage of the same commit on r47's route: the strap move cleared both places of r47's shorts, and the stage
 stopped on one marker left after three passes, next to two clkbuf_4 branches. Release 1.4 stays the signed-off
-release.
+release. Run r57, a second one make (commit ac96173, `runs/r57_one_make.rst`), stopped at the gate on the latest sink (3.375 ns against 3.358 ns) with the skew (0.406 ns) and transition within it. Trials r58 to r61 (`runs/r58_narrow_rule_trial.rst`, `runs/r59_global_route_trials.rst`, `runs/r60_detailed_route_trial.rst`) keep tree cells between trunk nets at clkbuf_8: the balanced global route reads 2.950 to 3.250 ns with 0.300 ns of skew (r61), but its incremental route stops with GRT-0183 on `clk_core_branch_5_156_out`, and on r57's route the trunk pass left 0 markers while the signal route left markers at an SRAM pin crossed by an input-stage trunk. None of these reached sign-off.
 
 ## Exit criteria
 
