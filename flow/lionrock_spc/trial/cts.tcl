@@ -215,6 +215,84 @@ proc band_row_clamp {y} {
     return [expr {max($band_ly / double($dbu) + 10.0, min($band_uy / double($dbu) - 10.0, $y))}]
 }
 
+# A branch whose leaf cells include one beyond a macro row, over a macro,
+# stands at the mouth of the nearest gap between that row's macros. The
+# SRAMs block met1 to met4, so such a trunk runs around the macro in any
+# case, and from a branch straight below the leaf its net crossed the macro
+# in the tree stage's estimate only: in trial r61 the branch at (1886.0,
+# 1471.5) um under the SRAM u_check.u_lim0 fed one leaf at (1886.0, 1909.4)
+# um above it, 438 um apart on placement and about 900 um on the global
+# route, and the incremental route after the balancing stopped on that net
+# with GRT-0183 (heap underflow in the 3D maze route, which searches a
+# window around the net's pins that held no way round the macro). 36 leaf
+# cells of r61's tree stood so. From the gap, the net's pins span its
+# route. Branches at one gap stand in a grid four wide, 15 um by 8 um
+# apart, as at the spine (fan_out).
+set macro_rows [dict create north {} south {}]
+foreach inst [flow::macros] {
+    set box [$inst getBBox]
+    dict lappend macro_rows [expr {[$box yMax] < $core_cy ? "south" : "north"}] \
+        [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+              [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+set gap_min_width 20.0
+set gap_use [dict create]
+
+proc gap_location {group at} {
+    global macro_rows band_ly band_uy dbu core gap_min_width gap_use
+    set row ""
+    foreach item $group {
+        lassign $item x y
+        foreach side {north south} {
+            foreach box [dict get $macro_rows $side] {
+                lassign $box x1 y1 x2 y2
+                if {$x >= $x1 && $x <= $x2 && (($side eq "north" && $y > $y2) || ($side eq "south" && $y < $y1))} {
+                    set row $side
+                }
+            }
+        }
+    }
+    if {$row eq ""} {
+        return $at
+    }
+    # The free stretches of the row between the core's sides
+    set free {}
+    set from [expr {[$core xMin] / double($dbu)}]
+    foreach box [lsort -real -index 0 [dict get $macro_rows $row]] {
+        lassign $box x1 y1 x2 y2
+        if {$x1 - $from >= $gap_min_width} {
+            lappend free [list $from $x1]
+        }
+        set from [expr {max($from, $x2)}]
+    }
+    set core_rx [expr {[$core xMax] / double($dbu)}]
+    if {$core_rx - $from >= $gap_min_width} {
+        lappend free [list $from $core_rx]
+    }
+    if {![llength $free]} {
+        error "cts: no gap of $gap_min_width um in the $row macro row"
+    }
+    lassign $at x y
+    set best ""
+    foreach stretch $free {
+        lassign $stretch lx ux
+        set distance [expr {$x < $lx ? $lx - $x : ($x > $ux ? $x - $ux : 0.0)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance [expr {($lx + $ux) / 2.0}]]
+        }
+    }
+    set gap_x [lindex $best 1]
+    set key "$row $gap_x"
+    set index [expr {[dict exists $gap_use $key] ? [dict get $gap_use $key] : 0}]
+    dict set gap_use $key [expr {$index + 1}]
+    set step [expr {$row eq "north" ? -8.0 : 8.0}]
+    set new_x [expr {$gap_x + 15.0 * ($index % 4 - 1.5)}]
+    set new_y [expr {[band_row_clamp $y] + $step * ($index / 4)}]
+    puts [format "cts: branch for leaves beyond the %s row moves from (%.1f, %.1f) to the gap at (%.1f, %.1f) um" \
+        $row $x $y $new_x $new_y]
+    return [list $new_x $new_y]
+}
+
 # One clock cell of the given master for each group of loads, at its centre
 # or around a fixed location; returns {x y input_pin} of each cell. Cells
 # at one location stand in a grid four wide, 15 um by 8 um apart, so each
@@ -229,6 +307,9 @@ proc fan_out {master prefix groups {location ""} {pull 0.0}} {
             set at [centre $group]
             if {[regexp {_(branch|tap)_} $prefix]} {
                 set at [list [lindex $at 0] [band_row_clamp [lindex $at 1]]]
+            }
+            if {[regexp {_branch_} $prefix]} {
+                set at [gap_location $group $at]
             }
         } elseif {$pull > 0.0} {
             lassign [centre $group] group_x group_y

@@ -101,9 +101,11 @@ puts "eco: $lifted trunk guides lifted to met3"
 set pass $::env(ECO_PASS)
 set stage $::env(ECO_TRUNK_STAGE)
 set report $report_dir/${stage}_drc.rpt
+set pin_blockages [trunk::reserve_macro_pins]
 set_routing_layers -signal $clock_layers -clock $clock_layers
 detailed_route -output_drc $report -verbose 1 -droute_end_iter 12
 set_routing_layers -signal $signal_layers -clock $clock_layers
+trunk::release_macro_pins $pin_blockages
 
 # RELEASE
 set restored 0

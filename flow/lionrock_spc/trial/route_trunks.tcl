@@ -178,9 +178,11 @@ puts "route: $lifted trunk guides lifted to met3"
 # and the cell pins on li1 are reached by via stacks. The trunks alone
 # settle within a dozen iterations, and the last few markers then only move
 # around for the rest of the default 64.
+set pin_blockages [trunk::reserve_macro_pins]
 set_routing_layers -signal $clock_layers -clock $clock_layers
 detailed_route -output_drc $report_dir/10_droute_trunks_drc.rpt -verbose 1 -droute_end_iter 12
 set_routing_layers -signal $signal_layers -clock $clock_layers
+trunk::release_macro_pins $pin_blockages
 
 # GUIDES BACK
 dict for {net guides} $kept_guides {

@@ -286,3 +286,61 @@ proc trunk::route_again {stage} {
     }
     return $input
 }
+
+# MACRO PIN ACCESS
+# A trunk routed alone does not see where the signal route will reach the
+# macro pins. In trial r60 the input-stage trunk clk_core_input_5_out ran on
+# met3 along the bottom edge of the SRAM u_check.u_lim0, across the met4 read
+# pin of u_check.lim0_rdata[8]: the signal route left four met3 markers there
+# against the held trunk, and the net's route again shorted it on met4. For
+# each trunk-alone route, met3 and met4 are blocked in front of every macro
+# pin of a net: pin_side um past the pin on each side and pin_depth um out
+# from the macro's edge, within the placement halo of 5 um, where no cell
+# pin waits for a trunk. The blockages go before the database is saved.
+set trunk::pin_side 1.0
+set trunk::pin_depth 3.0
+
+proc trunk::reserve_macro_pins {} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set dbu [$block getDbUnitsPerMicron]
+    set side [expr {round($trunk::pin_side * $dbu)}]
+    set depth [expr {round($trunk::pin_depth * $dbu)}]
+    set layers [list [$tech findLayer met3] [$tech findLayer met4]]
+    set made {}
+    set pins 0
+    foreach inst [flow::macros] {
+        set box [$inst getBBox]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            set pin [$iterm getBBox]
+            # The edge that the pin lies on
+            set gaps [list \
+                [expr {[$pin yMin] - [$box yMin]}] bottom \
+                [expr {[$box yMax] - [$pin yMax]}] top \
+                [expr {[$pin xMin] - [$box xMin]}] left \
+                [expr {[$box xMax] - [$pin xMax]}] right]
+            set edge [lindex [lsort -integer -stride 2 -index 0 $gaps] 1]
+            switch $edge {
+                bottom {set rect [list [expr {[$pin xMin] - $side}] [expr {[$box yMin] - $depth}] [expr {[$pin xMax] + $side}] [$box yMin]]}
+                top {set rect [list [expr {[$pin xMin] - $side}] [$box yMax] [expr {[$pin xMax] + $side}] [expr {[$box yMax] + $depth}]]}
+                left {set rect [list [expr {[$box xMin] - $depth}] [expr {[$pin yMin] - $side}] [$box xMin] [expr {[$pin yMax] + $side}]]}
+                right {set rect [list [$box xMax] [expr {[$pin yMin] - $side}] [expr {[$box xMax] + $depth}] [expr {[$pin yMax] + $side}]]}
+            }
+            foreach layer $layers {
+                lappend made [odb::dbObstruction_create $block $layer {*}$rect]
+            }
+            incr pins
+        }
+    }
+    puts "trunks: met3 and met4 blocked in front of $pins macro pins for the trunk route"
+    return $made
+}
+
+proc trunk::release_macro_pins {obstructions} {
+    foreach obstruction $obstructions {
+        odb::dbObstruction_destroy $obstruction
+    }
+    puts "trunks: [llength $obstructions] blockages in front of the macro pins removed"
+}
