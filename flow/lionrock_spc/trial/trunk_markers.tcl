@@ -230,6 +230,79 @@ proc trunk::clear_straps {stage} {
     return $nets
 }
 
+# SIGNALS AT THE MARKERS
+# In the repair stage the signal wires stay where the first route put them,
+# around cells that the clock ECO then widened or moved. In trial r63 three
+# clkbuf_8 cells between two trunk nets kept a met3 short between their own
+# input and output trunks through three passes: every met3 and met4 track
+# within a few microns of the cell held a signal, so the output trunk could
+# only leave across the input's via stack. Before a trunk-alone route again,
+# each signal net with met3 or met4 metal within signal_reach um of a
+# trunk-class marker loses its wire, and the signal route that follows the
+# trunk route routes it again. Returns the names of those nets.
+set trunk::signal_reach 5.0
+
+proc trunk::clear_signals {stage} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set reach [expr {round($trunk::signal_reach * $dbu)}]
+    set windows {}
+    foreach marker [trunk::read_markers $stage] {
+        if {[lindex $marker 0] ne "trunk"} continue
+        lassign [lmap value [lindex $marker 3] {expr {round($value * $dbu)}}] x1 y1 x2 y2
+        lappend windows [list [expr {$x1 - $reach}] [expr {$y1 - $reach}] [expr {$x2 + $reach}] [expr {$y2 + $reach}]]
+    }
+    if {![llength $windows]} {
+        return {}
+    }
+    set cleared {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getNonDefaultRule] ne "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set near 0
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            foreach window $windows {
+                lassign $window x1 y1 x2 y2
+                if {[$box xMin] <= $x2 && [$box xMax] >= $x1 && [$box yMin] <= $y2 && [$box yMax] >= $y1} {
+                    set near 1
+                    break
+                }
+            }
+            if {$near} break
+        }
+        if {!$near} continue
+        set hit 0
+        foreach shape [wire::shapes $wire] {
+            if {[lindex $shape 0] eq "via"} {
+                lassign $shape kind via x y
+                if {[[$via getTopLayer] getName] ni {met3 met4} && [[$via getBottomLayer] getName] ni {met3 met4}} continue
+                set box [list $x $y $x $y]
+            } else {
+                lassign $shape kind layer x_min y_min x_max y_max
+                if {[$layer getName] ni {met3 met4}} continue
+                set box [list $x_min $y_min $x_max $y_max]
+            }
+            lassign $box bx1 by1 bx2 by2
+            foreach window $windows {
+                lassign $window x1 y1 x2 y2
+                if {$bx1 <= $x2 && $bx2 >= $x1 && $by1 <= $y2 && $by2 >= $y1} {
+                    set hit 1
+                    break
+                }
+            }
+            if {$hit} break
+        }
+        if {$hit} {
+            odb::dbWire_destroy $wire
+            lappend cleared [$net getName]
+        }
+    }
+    puts "trunks: [llength $cleared] signal nets within $trunk::signal_reach um of [llength $windows] trunk markers lose their wires"
+    return $cleared
+}
+
 # AGAIN
 # Each trunk net named in a trunk-class marker of STAGE loses its wire and
 # is routed alone once more, on met3 and met4, in a new openroad session
