@@ -251,6 +251,12 @@ proc driven_slew_ok {inst} {
     return 1
 }
 
+# A weakened cell or a delay cell keeps its subtree this far under the
+# latest sink. The stage that balances on the global route sets it, since
+# the incremental route and the repair after the balancing moved sinks that
+# stood right at the latest up by 0.020 to 0.054 ns (runs r57 and r62).
+set balance_latest_margin 0.0
+
 proc balance_clock_tree {stages} {
     set ::balance_fall_time [sta::time_sta_ui [[sta::find_clock clk_core] time fall]]
     set stage_cells [dict create]
@@ -288,7 +294,7 @@ proc balance_clock_tree {stages} {
             set restored 0
             foreach {inst master before} $changed {
                 set after [latest_below $inst]
-                if {[load_slew $inst] > [slew_limit $inst] || ![driven_slew_ok $inst] || $after > $latest} {
+                if {[load_slew $inst] > [slew_limit $inst] || ![driven_slew_ok $inst] || $after > $latest - $::balance_latest_margin} {
                     dict set ::balance_done [$inst getName] 1
                     replace_cell [$inst getName] $master
                     incr restored
@@ -459,7 +465,7 @@ proc insert_delays {window {rule 0}} {
         # The slower edge into a leaf also slows the leaf's own output, whose
         # register pins must stay under their limit: in run r39 an SRAM clock
         # pin behind a delay cell and a weakened leaf reached 0.252 ns.
-        if {![driven_slew_ok $cell] || [load_slew $cell] > [slew_limit $cell] || [latest_below $cell] > $latest} {
+        if {![driven_slew_ok $cell] || [load_slew $cell] > [slew_limit $cell] || [latest_below $cell] > $latest - $::balance_latest_margin} {
             remove_delay $cell
             incr removed
         } else {

@@ -237,6 +237,7 @@ foreach inst [flow::macros] {
 }
 set gap_min_width 20.0
 set gap_use [dict create]
+set gap_branches [dict create]
 
 proc gap_location {group at} {
     global macro_rows band_ly band_uy dbu core gap_min_width gap_use
@@ -309,7 +310,11 @@ proc fan_out {master prefix groups {location ""} {pull 0.0}} {
                 set at [list [lindex $at 0] [band_row_clamp [lindex $at 1]]]
             }
             if {[regexp {_branch_} $prefix]} {
-                set at [gap_location $group $at]
+                set moved [gap_location $group $at]
+                if {$moved ne $at} {
+                    dict set ::gap_branches ${prefix}_$index 1
+                }
+                set at $moved
             }
         } elseif {$pull > 0.0} {
             lassign [centre $group] group_x group_y
@@ -357,12 +362,28 @@ foreach clock {clk_core clk_lite} offset {-40.0 40.0} input_depth {8.0 32.0} {
             set x [expr {$x + $outer_column_shift * ($band_cx - $x)}]
         }
         set branches [fan_out $trunk_cell ${clock}_branch_$region [bisect $items $branch_size $branch_span]]
-        set taps [fan_out $trunk_cell ${clock}_tap_$region [bisect $branches $tap_size $tap_span]]
-        set buffers [fan_out $column_cell ${clock}_column_$region [bisect $taps $column_size $column_span] \
+
+        # A branch at a gap drives a trunk of 500 to 800 um round the macro
+        # to its leaves, about 0.2 ns slower than a branch in the band, and
+        # in run r62 such a leaf was the latest sink of the tree stage
+        # (3.198 ns), to which the balancing then slowed every other path.
+        # The column buffer drives it directly, a tap stage earlier, and the
+        # balancing delays it like any other early path.
+        set near {}
+        set far {}
+        foreach item $branches {
+            if {[dict exists $gap_branches [[[lindex $item 2] getInst] getName]]} {
+                lappend far $item
+            } else {
+                lappend near $item
+            }
+        }
+        set taps [expr {[llength $near] ? [fan_out $trunk_cell ${clock}_tap_$region [bisect $near $tap_size $tap_span]] : {}}]
+        set buffers [fan_out $column_cell ${clock}_column_$region [bisect [concat $taps $far] $column_size $column_span] \
             [list $x [expr {$band_cy - 6.0}]] $column_pull]
         dict lappend by_column $column {*}$buffers
-        puts [format "cts: %s region %d has %d leaf cells, %d branches, %d taps, %d column buffers" $clock $region \
-            [llength $items] [llength $branches] [llength $taps] [llength $buffers]]
+        puts [format "cts: %s region %d has %d leaf cells, %d branches (%d at gaps), %d taps, %d column buffers" $clock \
+            $region [llength $items] [llength $branches] [llength $far] [llength $taps] [llength $buffers]]
     }
 
     # Stage 2, the spine. The buffers of the inner columns stand at the

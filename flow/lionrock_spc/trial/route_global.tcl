@@ -107,6 +107,7 @@ set balance_leaf_slew_limit 0.20
 set balance_estimate {estimate_parasitics -global_routing}
 set delay_window 0.30
 source $flow_dir/lionrock_spc/trial/balance.tcl
+set balance_latest_margin 0.03
 
 trunk_estimate
 set balance_fall_time [sta::time_sta_ui [[sta::find_clock clk_core] time fall]]
@@ -126,8 +127,11 @@ proc balance_on_route {} {
 
     # A weakened cell whose pins now see more than the transition limit on
     # the global route's wires takes back its stronger drive first, a step at
-    # a time, up to three steps.
-    for {set step 0} {$step < 3} {incr step} {
+    # a time, until it is within the limit or has no stronger master. After
+    # three steps the SRAM clock pin of u_frame_in.u_ft stayed at 0.249 ns
+    # behind a leaf taken from clkdlybuf4s25_1 to clkbuf_1 (run r62), so it
+    # could take no delay cell and stood 0.2 ns ahead of every other sink.
+    for {set step 0} {$step < 8} {incr step} {
         set restored 0
         foreach inst $trunk_cells {
             set next [next_stronger $inst [[$inst getMaster] getName]]
