@@ -520,6 +520,13 @@ the cell of the nearest trunk pin first moves along its row until that pin clear
 since the met3 pads of the power via stacks leave no room for a trunk via stack beside them (run r47's two
 sign-off shorts).
 
+A trunk routed alone does not see where a signal will reach a macro pin. In trial r60 an input-stage trunk ran
+on met3 along an SRAM's edge across a met4 read pin, and the signal's route shorted it on met4. Every trunk-alone
+route therefore blocks met3 and met4 in front of each macro pin, 3 um out from the macro's edge and 1 um to each
+side of the pin, inside the placement halo of 5 um, and removes the blockages before the database is written.
+The signal route's own markers send their nets to one more route in a session of their own, with the trunks
+held, and markers left after it stop the flow.
+
 A cell between two trunk nets carries two trunk via stacks at its pins. The A and X pins of a clkbuf_1 or
 clkbuf_2 stand under 1 um apart, and in run r47 94 of the trunk pass's 105 markers sat at a clkbuf_1 between
 two trunk nets. A clkbuf_4's pins are closer still at one end (0.235 um), and run r50 ended on markers at two
@@ -528,18 +535,42 @@ matching cells) is therefore never weaker than a clkbuf_8, and never a delay cel
 net is the tree's slowest stage and the one that grows most from the placement estimate to the global route
 (in run r49, whose rule let 31 such cells become clkdlybuf4s15_1, the latest sink rose 0.238 ns between the
 two, against 0.176 ns in trial r48). The delay cell before a leaf buffer stands between two trunk nets too, on a
-stub of a few microns; it is a clkdlybuf4s15_1, whose pins stand 2.7 um apart, and walks down the delay cells.
-Once the delay cells are in, a net whose clock gates all went behind them feeds buffers alone, so every cell
-between two trunk nets takes the rule again (a tree cell up to clkbuf_8, a clkbuf_1 delay cell to
-clkdlybuf4s15_1).
+stub of a few microns. It starts as a clkbuf_8 and is weakened from there straight to clkdlybuf4s15_1, whose pins
+stand 2.7 um apart, and down the delay cells. Started at clkdlybuf4s15_1 (about 0.37 ns at ss), 26 such cells
+made their sinks the latest in trial r58 and were taken out again. Once the delay cells are in, a net whose
+clock gates all went behind them feeds buffers alone, so every cell between two trunk nets takes the rule again
+(a clkbuf_1, clkbuf_2 or clkbuf_4 goes up to clkbuf_8).
+
+A swap is taken back when a clock cell that the swapped cell drives then sees more than its own transition
+limit, which in trial r59 left SRAM clock pins at 0.296 ns behind a leaf weakened to clkbuf_1. On the global
+route, a weakened cell over its limit takes stronger steps before the balancing starts, until it is within the
+limit. Three steps at most left an SRAM clock pin at 0.249 ns in run r62, 0.2 ns ahead of every other sink,
+since a sink over its limit takes no delay cell.
+
+The incremental route and the repair after the balancing move the sinks by a few tens of picoseconds (0.020 to
+0.054 ns in runs r57 and r62), and a sink that the balancing left right at the latest then becomes it. On the
+global route a weakened cell or a delay cell therefore keeps its subtree 0.03 ns under the latest sink.
 
 Branches and taps are held inside the band, 10 um from the macro rows, where the SRAMs' port-0 pins crowd the
 channels' tracks and trunks took long detours on the global route (run r37). A leaf cell stands at the centre of
 its sinks, so the net from a band branch to a leaf in a channel is a trunk of 470 to 630 um through it.
 
+The SRAMs block met1 to met4, so a trunk to a leaf in the channel beyond a macro runs round the macro. A branch
+with such a leaf stands at the mouth of the nearest gap of at least 20 um in that macro row, and branches at one
+gap stand in a grid four wide, 15 um by 8 um apart. From a branch straight below the leaf the net's pins did not
+span its route: in trial r61 the branch at (1886.0, 1471.5) um under ``u_check.u_lim0`` fed one leaf at (1886.0,
+1909.4) um, 438 um away on placement and about 900 um on the global route, and the incremental route after the
+balancing stopped on that net with GRT-0183 (a heap underflow in the router's 3D maze search, which keeps to a
+window around the pins). 36 leaves of r61's tree stood beyond a macro. The trunk from a gap to such a leaf runs
+500 to 800 um, and in run r62 one of them gave the tree stage's latest sink (3.198 ns, 0.46 ns on the branch's
+trunk), to which the balancing slowed every other path. A branch at a gap therefore hangs from its column
+buffer, a tap stage earlier, and is balanced like any other early path.
+
 Weaker drives alone left 0.54 ns or more between the earliest and the latest sink (runs r33 to r38). After the
 drives, each leaf cell or clock gate whose sinks are all more than 0.30 ns ahead of the latest one gets a
-clkbuf_1 before its clock input, which the balancing then weakens down the delay cells like any other cell.
+clkbuf_1 before its clock input, which the balancing then weakens down the delay cells like any other cell. The
+global route stage inserts delay cells in two rounds, so that leaves whose first delay cell came out again, or
+that a stronger cell under the narrow rule made early, get a second one.
 The lockup latch opens on the falling edge, which the tree passes about 0.4 ns faster than the rising one, so it
 sits far ahead of the flops on its leaf. It gets a clkdlybuf4s15_1 of its own, which is never weakened, since a
 weaker one takes the hold at its D pin below zero at ff_n40C_1v95_aged in the shift mode. A delay cell must keep
