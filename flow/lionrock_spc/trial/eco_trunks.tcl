@@ -21,6 +21,7 @@ set tech [ord::get_db_tech]
 # named in a trunk-class marker of the stage that it reads.
 if {[info exists ::env(TRUNK_MARKERS)]} {
     trunk::clear_signals $::env(TRUNK_MARKERS)
+    trunk::clear_signals $::env(TRUNK_MARKERS) trunk
     foreach name [concat [trunk::marker_nets $::env(TRUNK_MARKERS)] [trunk::clear_straps $::env(TRUNK_MARKERS)]] {
         set net [$block findNet $name]
         if {$net eq "NULL"} {

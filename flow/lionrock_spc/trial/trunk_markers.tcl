@@ -142,9 +142,11 @@ proc trunk::describe {marker} {
 # pads where the met1 rails meet the met4 straps, and routing the nets again
 # does not move the pin. The cell of the trunk pin nearest such a marker
 # moves along its row until its trunk pins stand clear of the strap, with
-# every other cell locked, and each net on the moved cell loses its wire.
+# the other clock cells locked, and each net on a cell that moved loses its
+# wire.
 # Returns the names of those nets.
 set trunk::strap_clearance 1.2
+set trunk::strap_room 15.0
 
 proc trunk::clear_straps {stage} {
     set block [ord::get_db_block]
@@ -161,6 +163,7 @@ proc trunk::clear_straps {stage} {
         }
     }
     set moved {}
+    set targets {}
     foreach marker [trunk::read_markers $stage] {
         lassign $marker class type layer box trunks others
         if {$class ne "trunk" || ![llength [lsearch -all -inline -regexp $others {^(VDD|VSS)$}]]} continue
@@ -198,6 +201,7 @@ proc trunk::clear_straps {stage} {
         set shift [expr {$right <= $left ? $right : -$left}]
         set shift [expr {$shift > 0 ? ($shift + $step - 1) / $step * $step : -((-$shift + $step - 1) / $step * $step)}]
         lassign [$inst getLocation] x y
+        lappend targets [$inst getName] [list $x $y]
         $inst setLocation [expr {$x + $shift}] $y
         puts [format "trunks: %s moves %.2f um off the %s strap at x %.2f um" [$inst getName] \
             [expr {$shift / double($dbu)}] [join [lsearch -all -inline -regexp $others {^(VDD|VSS)$}] ,] [expr {$sx1 / double($dbu)}]]
@@ -207,9 +211,35 @@ proc trunk::clear_straps {stage} {
         return {}
     }
 
+    # Cells that are not clock cells may make room within strap_room um of a
+    # moved cell. With every other cell locked, the legalizer put
+    # clk_core_column_1_6 back on its old site in each of three passes (run
+    # r62's trunk pass, trial r64).
+    set room [expr {round($trunk::strap_room * $dbu)}]
+    set boxes {}
+    foreach name $moved {
+        set box [[$block findInst $name] getBBox]
+        lappend boxes [list [expr {[$box xMin] - $room}] [expr {[$box yMin] - $room}] \
+            [expr {[$box xMax] + $room}] [expr {[$box yMax] + $room}]]
+    }
     set locked {}
+    set free {}
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $moved} {
+        if {[$inst getPlacementStatus] ne "PLACED" || [$inst getName] in $moved} continue
+        set near 0
+        if {![regexp {^clk_(core|lite)_} [$inst getName]] && ![string match *sdlclkp* [[$inst getMaster] getName]]} {
+            set box [$inst getBBox]
+            foreach window $boxes {
+                lassign $window x1 y1 x2 y2
+                if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
+                    set near 1
+                    break
+                }
+            }
+        }
+        if {$near} {
+            lappend free $inst [$inst getLocation]
+        } else {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
@@ -218,8 +248,20 @@ proc trunk::clear_straps {stage} {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
+    foreach {name start} $targets {
+        lassign $start x y
+        lassign [[$block findInst $name] getLocation] new_x new_y
+        puts [format "trunks: %s stands %.2f um from its place before the move" $name [expr {($new_x - $x) / double($dbu)}]]
+    }
+    set shifted $moved
+    foreach {inst start} $free {
+        if {[$inst getLocation] ne $start} {
+            lappend shifted [$inst getName]
+        }
+    }
+    puts "trunks: [expr {[llength $shifted] - [llength $moved]}] cells beside the moved ones made room"
     set nets {}
-    foreach name $moved {
+    foreach name $shifted {
         foreach iterm [[$block findInst $name] getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && ![$net isSpecial] && [$net getName] ni $nets} {
@@ -239,10 +281,14 @@ proc trunk::clear_straps {stage} {
 # only leave across the input's via stack. Before a trunk-alone route again,
 # each signal net with met3 or met4 metal within signal_reach um of a
 # trunk-class marker loses its wire, and the signal route that follows the
-# trunk route routes it again. Returns the names of those nets.
+# trunk route routes it again. In a pass of the trunk pass, where no signal
+# is routed yet, the trunk nets near the markers lose their wires instead
+# (kind trunk): in run r62's trunk pass a clkbuf_8 between two trunk nets
+# kept a met3 short between them through three passes with its neighbours
+# held. Returns the names of those nets.
 set trunk::signal_reach 5.0
 
-proc trunk::clear_signals {stage} {
+proc trunk::clear_signals {stage {kind signal}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set reach [expr {round($trunk::signal_reach * $dbu)}]
@@ -257,7 +303,8 @@ proc trunk::clear_signals {stage} {
     }
     set cleared {}
     foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getNonDefaultRule] ne "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {($kind eq "trunk") != ([$net getNonDefaultRule] ne "NULL")} continue
         set wire [$net getWire]
         if {$wire eq "NULL"} continue
         set near 0
@@ -299,7 +346,7 @@ proc trunk::clear_signals {stage} {
             lappend cleared [$net getName]
         }
     }
-    puts "trunks: [llength $cleared] signal nets within $trunk::signal_reach um of [llength $windows] trunk markers lose their wires"
+    puts "trunks: [llength $cleared] $kind nets within $trunk::signal_reach um of [llength $windows] trunk markers lose their wires"
     return $cleared
 }
 
