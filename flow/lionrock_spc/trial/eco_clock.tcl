@@ -747,6 +747,22 @@ set lines [list \
     {*}$hold_lines \
     "hold endpoints under $hold_target ns [dict size $missed], buffers [llength $hold_cells], left $hold_left"]
 eco::write_report $before $after $lines
+
+# A target that was met before the ECO and is short after it stops the
+# stage, since nothing after the ECO times the tree again before sign-off.
+# In trial r63 the narrow rule of a newer commit took 156 cells of an older
+# tree to clkbuf_8 here, and the skew went from 0.494 ns, within its target,
+# to 0.782 ns, over the cap, with the status "repaired".
+set broken {}
+foreach {label limit key} [list "latest sink" $latest_target max skew $skew_target skew \
+        "tree transition" $balance_slew_limit tree_slew "register clock pins" $balance_leaf_slew_limit pin_slew] {
+    if {[dict get $before $key] <= $limit + 0.0005 && [dict get $after $key] > $limit + 0.0005} {
+        lappend broken [format "%s %.3f to %.3f ns against %.3f ns" $label [dict get $before $key] [dict get $after $key] $limit]
+    }
+}
+if {[llength $broken]} {
+    error "eco: the clock ECO broke targets that were met: [join $broken {; }]"
+}
 if {$status eq "none"} {
     eco::status none
     exit 0

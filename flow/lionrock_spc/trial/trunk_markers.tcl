@@ -414,9 +414,12 @@ proc trunk::route_again {stage} {
 # pin of u_check.lim0_rdata[8]: the signal route left four met3 markers there
 # against the held trunk, and the net's route again shorted it on met4. For
 # each trunk-alone route, met3 and met4 are blocked in front of every macro
-# pin of a net: pin_side um past the pin on each side and pin_depth um out
-# from the macro's edge, within the placement halo of 5 um, where no cell
-# pin waits for a trunk. The blockages go before the database is saved.
+# pin of a net that has no wire yet: pin_side um past the pin on each side
+# and pin_depth um out from the macro's edge, within the placement halo of
+# 5 um, where no cell pin waits for a trunk. In the repair stage the routed
+# signals hold their own access, and blockages over them gave the router
+# 4,402 markers that it could not clear (trial r63). The blockages go before
+# the database is saved.
 set trunk::pin_side 1.0
 set trunk::pin_depth 3.0
 
@@ -433,7 +436,7 @@ proc trunk::reserve_macro_pins {} {
         set box [$inst getBBox]
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
             set pin [$iterm getBBox]
             # The edge that the pin lies on
             set gaps [list \
