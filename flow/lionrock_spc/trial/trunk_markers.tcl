@@ -323,11 +323,11 @@ proc trunk::clear_signals {stage {kind signal}} {
         set hit 0
         foreach shape [wire::shapes $wire] {
             if {[lindex $shape 0] eq "via"} {
-                lassign $shape kind via x y
+                lassign $shape shape_kind via x y
                 if {[[$via getTopLayer] getName] ni {met3 met4} && [[$via getBottomLayer] getName] ni {met3 met4}} continue
                 set box [list $x $y $x $y]
             } else {
-                lassign $shape kind layer x_min y_min x_max y_max
+                lassign $shape shape_kind layer x_min y_min x_max y_max
                 if {[$layer getName] ni {met3 met4}} continue
                 set box [list $x_min $y_min $x_max $y_max]
             }
