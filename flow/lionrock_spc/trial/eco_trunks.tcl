@@ -22,7 +22,8 @@ set tech [ord::get_db_tech]
 if {[info exists ::env(TRUNK_MARKERS)]} {
     trunk::clear_signals $::env(TRUNK_MARKERS)
     trunk::clear_signals $::env(TRUNK_MARKERS) trunk
-    foreach name [concat [trunk::marker_nets $::env(TRUNK_MARKERS)] [trunk::clear_straps $::env(TRUNK_MARKERS)]] {
+    set cells [concat [trunk::clear_straps $::env(TRUNK_MARKERS)] [trunk::flip_cells $::env(TRUNK_MARKERS)]]
+    foreach name [concat [trunk::marker_nets $::env(TRUNK_MARKERS)] $cells] {
         set net [$block findNet $name]
         if {$net eq "NULL"} {
             error "trunks: marker net $name is no net of the block"

@@ -272,6 +272,43 @@ proc trunk::clear_straps {stage} {
     return $nets
 }
 
+# CELLS BETWEEN TWO TRUNKS
+# A marker between the input and the output trunk of one cell can be a
+# short across the input's via stack where both trunks leave the cell on the
+# side of its input pin, which no route of the two nets clears:
+# clk_core_branch_1_59 (a clkbuf_8) kept one through three passes in run
+# r62's trunk pass. The cell is mirrored in its row, which puts its output
+# pin on the other side, and both nets lose their wires. Returns the names
+# of those nets.
+proc trunk::flip_cells {stage} {
+    set block [ord::get_db_block]
+    set mirror {R0 MY MY R0 MX R180 R180 MX}
+    set flipped {}
+    set nets {}
+    foreach marker [trunk::read_markers $stage] {
+        lassign $marker class type layer box trunks others
+        if {$class ne "trunk" || [llength $trunks] != 2} continue
+        lassign $trunks first second
+        foreach {input output} [list $first $second $second $first] {
+            set driver [[$block findNet $output] getFirstOutput]
+            if {$driver eq "NULL"} continue
+            set inst [$driver getInst]
+            set pin [$inst findITerm A]
+            if {$pin eq "NULL" || [$pin getNet] eq "NULL" || [[$pin getNet] getName] ne $input} continue
+            if {[$inst getName] in $flipped} continue
+            set orient [$inst getOrient]
+            if {![dict exists $mirror $orient]} continue
+            lassign [$inst getLocation] x y
+            $inst setOrient [dict get $mirror $orient]
+            $inst setLocation $x $y
+            puts "trunks: [$inst getName] is mirrored from $orient to [dict get $mirror $orient] for $input and $output"
+            lappend flipped [$inst getName]
+            lappend nets $input $output
+        }
+    }
+    return [lsort -unique $nets]
+}
+
 # SIGNALS AT THE MARKERS
 # In the repair stage the signal wires stay where the first route put them,
 # around cells that the clock ECO then widened or moved. In trial r63 three
