@@ -236,11 +236,12 @@ foreach inst [flow::macros] {
               [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
 }
 set gap_min_width 20.0
+set gap_capacity 6
 set gap_use [dict create]
 set gap_branches [dict create]
 
 proc gap_location {group at} {
-    global macro_rows band_ly band_uy dbu core gap_min_width gap_use
+    global macro_rows band_ly band_uy dbu core gap_min_width gap_use gap_capacity
     set row ""
     foreach item $group {
         lassign $item x y
@@ -273,16 +274,28 @@ proc gap_location {group at} {
     if {![llength $free]} {
         error "cts: no gap of $gap_min_width um in the $row macro row"
     }
+    # The nearest gap with room. With 11 branch trunks in the middle north
+    # gap, where the input nets enter too, the global router gave up the rule
+    # on eight of them and the diodes' incremental route stopped with GRT-0232
+    # (trial r65).
     lassign $at x y
-    set best ""
+    set choices {}
     foreach stretch $free {
         lassign $stretch lx ux
         set distance [expr {$x < $lx ? $lx - $x : ($x > $ux ? $x - $ux : 0.0)}]
-        if {$best eq "" || $distance < [lindex $best 0]} {
-            set best [list $distance [expr {($lx + $ux) / 2.0}]]
+        lappend choices [list $distance [expr {($lx + $ux) / 2.0}]]
+    }
+    set gap_x ""
+    foreach choice [lsort -real -index 0 $choices] {
+        set key "$row [lindex $choice 1]"
+        if {![dict exists $gap_use $key] || [dict get $gap_use $key] < $gap_capacity} {
+            set gap_x [lindex $choice 1]
+            break
         }
     }
-    set gap_x [lindex $best 1]
+    if {$gap_x eq ""} {
+        error "cts: every gap of the $row macro row holds $gap_capacity branches"
+    }
     set key "$row $gap_x"
     set index [expr {[dict exists $gap_use $key] ? [dict get $gap_use $key] : 0}]
     dict set gap_use $key [expr {$index + 1}]
