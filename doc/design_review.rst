@@ -420,10 +420,11 @@ global route had not finished, so no tree of this commit has been routed in deta
        of ``route_detail.tcl`` also prints its markers and goes on, and the repair stage routes only what it
        changes, so a signal marker against held trunk metal there would reach sign-off (r47 had none).
      - minor
-     - The delay cell's input net now takes the rule too when it feeds only buffers after the insertion. No
-       trial has run that change. The signal route's own markers at the end of ``route_detail.tcl`` are still
-       only printed.
-     - r47 (count of branch nets), r50 (the stop). Open
+     - The delay cell's input net now takes the rule too when it feeds only buffers after the insertion. From
+       88a45b4 the signal route's markers send their nets to one more route in a session of their own, and
+       markers left stop the stage (r60). From d091086 the trunk-alone routes keep clear of the macro pins, and on
+       r57's global route the trunk pass and the signal route left no marker (r63).
+     - r47 (count of branch nets), r50 (the stop), r60 and r63 (detailed route)
    * - T18
      - Register clock pins at tt behind the weakest leaf drivers. On r47's sign-off SPEFs the tt over ss
        transition of the 11,070 register clock pins lies between 0.532 and 0.652, and over the 489 pins above
@@ -486,9 +487,10 @@ global route had not finished, so no tree of this commit has been routed in deta
        ECO buffers only data pins under 0.0 ns on rc max, so an endpoint that its changes leave at a few tens of
        picoseconds can fail at sign-off. ff_n40C_1v95_aged was not timed.
      - minor
-     - Not fixed. The flow extracts rc max only. A hold target of 0.06 ns in the ECO, or an rc min extraction for
-       its fast corners, would cover the difference.
-     - r47 (measured). Sign-off hold of r50: open
+     - Changed in 55aac6c: the clock ECO mends hold behind its changes up to 0.06 ns on rc max at both fast
+       corners. In trial r63 it buffered 10 endpoints and ended at 0.063 and 0.062 ns. Registers away from its
+       changes are not timed, and the flow still extracts rc max only.
+     - r47 (measured), r63 (clock ECO). Sign-off hold of a run with the target: open
    * - T22
      - Narrow cells between trunk nets. A cell between two trunk nets now goes from clkbuf_4 straight to
        clkdlybuf4s15_1. On r47's placement the tree stage of this commit (r49) balances to 2.793 to 3.128 ns,
@@ -501,6 +503,221 @@ global route had not finished, so no tree of this commit has been routed in deta
        nets (the commit counts 99), and 17 at a clkbuf_4 that is not between two trunk nets, which the rule does
        not touch.
      - minor
-     - Not fixed. The cost of 0.028 ns of skew at the tree stage, and whether markers remain at clkbuf_4 cells,
-       show only on r49's global route and trunk pass.
-     - r49 (tree stage), r48, r47. r49's global route and trunk pass: open
+     - Changed in 0f6c6ce: clkbuf_4 joins the narrow masters, so a cell between two trunk nets is a clkbuf_8 or
+       stronger and never a delay master, and from 280c56f the delay cell before a leaf buffer starts at clkbuf_8.
+       On r49's placement the latest sink on the global route fell from 3.345 ns (r57) to 3.250 ns (r58, r61). The
+       trunk pass on r57's tree, where clkbuf_4 still stood between trunk nets, left no marker (r60, r63). Between
+       two trunk nets a clkbuf_8 can still hold a short across its input's via stack (r62's trunk pass and r63's
+       repair stage), which d77fc09 and fd60214 clear by routing the near trunks and signals again and by
+       mirroring the cell (trial r64).
+     - r49 (tree stage), r48, r47, r58, r61 (global route), r60, r63, r64 (trunk routes)
+
+Clock tree and route changes after r57
+--------------------------------------
+
+The trial flow's commits after ac96173 (0f6c6ce, 55aac6c, 280c56f, 75dd361, 88a45b4, d091086) were reviewed
+independently of that work, against the requirements, the specification's tree for the trunk rule with its
+calibration and gate, and the scripts. Measurements were made in OpenROAD at one or two threads on copies of these
+databases: r61's tree stage (``8_cts.odb``) and balanced database (``9_groute_balanced_failed.odb``), r60's trunk
+pass and second signal route (``10_droute_trunks.odb``, ``11_eco_routed_droute.odb``), r50's routed clock ECO with
+its rc max extraction (``11_eco_routed_clock``), and the trunk pass of trial r63 (d091086 on r57's global route,
+gate waived for the trial). The logs of r57 to r61, of r63 and of run r62 (one make of d091086) were read to their
+ends. r62 stopped at the gate after its global route stage, and r63 stopped in the trunk passes after its clock
+ECO, so no tree of these commits has been routed in detail under the gap rule or signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T23
+     - A trunk-alone route with a supply marker, and the new macro pin blockages. A marker that names a trunk net
+       and VDD or VSS sorts as a trunk marker. The next pass of ``trunk::route_again`` takes the wire off the
+       marker's trunk nets, moves the cell of the nearest trunk pin off the met4 strap (``trunk::clear_straps``, as
+       in T16) and routes the trunk nets alone again, up to three passes, then stops. ``trunk::reserve_macro_pins``
+       is called after that move, so the legalizer never sees the blockages, and the hard halo of 5 um keeps every
+       cell out of them. On r63's trunk pass it blocked met3 and met4 in front of 1,097 macro pins (968 pin shapes
+       on met4, 129 on met3) with 2,194 obstructions, at most 4.4 um of any macro edge in one run. No trunk pin
+       lies in a blockage. The nearest is ``clk_core_leaf_174/A``, 3.46 um from the blockage of ``u_frame_in.u_ft``
+       clk0. 10 blockages overlap met4 supply shapes and 26 more stand within 1.2 um of one, metal that a trunk
+       avoids in any case. On r57's global route, r60's trunk pass (no blockages) put 17 met3 and met4 shapes of 12
+       trunk nets inside the future blockages: ``clk_core_input_5_out`` (4, the r60 short) and 11 branch nets
+       turning round macro corners. r63's pass with the blockages put none there and left 0 markers, as r60 did
+       (violations 1,622, 253, 189, 13, 3, 3, 0 against 1,581, 249, 224, 9, 2, 2, 0). The 12 nets changed by -3.9
+       to +36.1 um and all trunk wire by +160 um (128,843 to 129,003 um). r63's signal route then left 0 markers,
+       where r60's left four at ``u_check.lim0_rdata[8]``. So no supply marker and no pin without access was seen.
+       A trunk marker against a blockage names no net, so it sorts as a trunk marker that the strap move does not
+       touch, and three passes against the same blockage end in the stop. In the repair stage ``eco_trunks.tcl``
+       puts the same obstructions over signal wires that are already routed (on r60's second signal route 2,840
+       met3 and met4 shapes of 928 of the 1,097 macro pin nets lie inside them). In r63's first trunk route after
+       the clock ECO (218 trunk nets) the router ended its 12 iterations at about 4,800 violations, and the report
+       held 4,402 markers between a signal net and an obstruction, which sort as "on no trunk" and are only
+       counted, beside 341 for the signal route and 35 for a trunk route (r50's same route on r47's tree: 12
+       markers, 2 and 10). The real markers are thus buried in the count, and the router spends its iterations on
+       shorts it cannot clear. Whether it changed any signal wire there was not checked. The first pass after it
+       moved four branch cells off supply straps (``clk_core_branch_5_16`` 3.22 um, ``clk_core_branch_4_12`` 3.68
+       um, ``clk_core_branch_3_50`` 2.76 um, ``clk_core_branch_1_90`` 1.84 um), the first strap moves seen with the
+       blockages in place. The passes went from 35 trunk markers (29 nets) to 8, and 8 markers between trunk nets
+       (``clk_core_branch_3_36_out`` against ``clk_core_tap_3_9_out``, ``clk_lite_column_5_1_out`` against
+       ``clk_lite_centre_1_out``, ``clk_core_branch_5_17_out`` against ``clk_core_tap_5_5_out``) stopped the stage
+       after three, with the 4,402 blockage markers in every pass. None of the 8 is at a macro pin.
+     - minor
+     - Changed in 38325b1: in the repair stage a macro pin whose net is routed gets no blockage, so the
+       router sees no marker that it cannot clear. In d77fc09 the cells beside a cell moved off a strap may make
+       room for it, after the legalizer put r62's ``clk_core_column_1_6`` back on its site in every pass (trial
+       r64). A trunk marker against a blockage has not been seen.
+     - r60 and r63 trunk passes (counted on ``10_droute_trunks.odb``), r60's ``11_eco_routed_droute.odb``, r63's
+       first repair stage trunk route (``11_eco_clock_trunks_drc.rpt``). A repair stage on a tree built under the
+       narrow rule: open
+   * - T24
+     - A given-back net after 88a45b4, and a signal marker against a held trunk. No trunk net reaches the signal
+       route. ``route_detail.tcl`` routes again only nets without a non-default rule, and its second route runs
+       ``eco_route.tcl`` with ``ECO_MARKER_ROUND=1``, which holds every net on a rule as a special net and gives
+       none back. In the repair stage a held trunk named in a round-0 marker loses its wire and is routed alone by
+       ``eco_trunks.tcl``, and markers left after round 1 stop the stage. The trunk pass gives the rule back to
+       every clock net that feeds only buffers, and the clock ECO's delay cells give it to their input nets when
+       those feed only buffers. No clock net that feeds only buffers lacks the rule on r63's trunk pass or on r61's
+       balanced database, and no net on the rule has another load. In the first signal route the trunks are
+       obstructions, so a marker against one names only the signal net and an unnamed obstruction. It is counted as
+       "on no trunk" (r60 printed "4 markers, 0 of them on trunk nets" for four markers against
+       ``clk_core_input_5_out``). Its signal net is routed again once and the stage stops if the marker stays, as
+       in r60 (two met4 markers left). Nothing in ``route_detail.tcl`` maps such a marker back to its trunk and
+       routes the trunk again. d091086 keeps trunks away from macro pins only, so the same stop can come from a
+       trunk that crowds a standard cell pin or another signal's only access. A marker between a macro pin and a
+       held trunk with no signal net named stops the stage at once ("on no signal net"). The antenna report of
+       ``10_droute`` is read before the second route.
+     - minor
+     - Not fixed. The pin blockages of d091086 keep the one case seen away (r63's signal route: 0 markers, r60:
+       4). A signal marker against another held trunk still stops the stage unnamed.
+     - r60 (``10_droute.log``, second route). r63's signal route, with d091086's blockages in its trunk pass, left
+       0 markers, so the second route did not run there
+   * - T25
+     - The register pin limit at tt on the smallest leaf. On r61's balanced database the stage itself printed 0.200
+       ns at ``u_sequencer.queue_desc[2][0]$_DFFE_PP_/CLK`` behind the clkbuf_4 leaf ``clk_core_leaf_185``, exactly
+       at the leaf limit. The saved database gives a later session no global route, so it was timed here on the
+       placement estimate with the trunk RC, at ss_100C_1v60_aged and at tt_025C_1v80 on the same wires. The worst
+       pin is then 0.204 ns behind the sdlclkp_1 gate ``u_cross.slot[31].bank[1].u_commit_gate.u_cell_split3``. No
+       clkbuf_1 leaf drives a register pin any more (r59's SRAM pins behind clkbuf_1 now sit behind clkbuf_2), and
+       the worst SRAM clock pin is ``u_check.u_lim1.u_macro/clk1`` at 0.125 ns. Over the 216 pins above 0.18 ns at
+       ss the tt over ss ratio is 0.622 to 0.655 (mean 0.636). Over the pins above 0.15 ns it is at most 0.658
+       behind clkbuf_2 leaves, 0.646 behind clkbuf_4 leaves and 0.642 behind sdlclkp_1 gates. These ratios use the
+       ss wire RC at tt too, so they are likely to read high against sign-off's, where T18 found 0.641 at most.
+       0.20 ns at ss gives 124 to 132 ps at tt. With the estimate up to 0.036 ns light (T18) a pin reaches 0.236 ns
+       at sign-off, which is 150 to 155 ps at 0.635 to 0.658. As in T18, 150 ps at tt rests on the clock ECO's pin
+       repair at 0.225 ns (144 ps at 0.641, 148 ps at 0.658). The narrow rule and the clkbuf_8 delay cells do not
+       change that. r62 shows the smallest leaf back over the limit, as in r59. Its tree stage ended at 0.222 ns,
+       and its global route stage at 0.252 ns at ``u_frame_in.u_ft.u_macro/clk1`` behind the clkbuf_1 leaf
+       ``clk_core_leaf_173``, after the three stronger steps of 75dd361, which did not take that leaf up. That is
+       158 to 162 ps at tt at T18's 0.628 to 0.641. The same pin is r62's earliest sink (2.793 ns), with no delay
+       cell before its leaf. Why the leaf stayed at clkbuf_1 was not traced.
+     - minor
+     - Changed in 329f045: on the global route a cell over its limit takes stronger steps until it is within
+       it, so r62's leaf of ``u_frame_in.u_ft`` would leave clkbuf_1. 150 ps at tt still rests on the clock ECO's
+       pin repair at 0.225 ns.
+     - r61 (``9_groute.log`` and its balanced database, timed at ss and tt on the placement estimate), r62
+       (``9_groute.log``, ``9_groute_saved_clock.txt``). Sign-off at tt of a tree of these commits: open
+   * - T26
+     - The gate on r40's and r57's figures, and the drift after the balancing. The gate is 3.358 ns, 0.436 ns and
+       0.451 ns. r40 (3.370, 0.355, 0.458 ns) misses the latest sink by 0.012 ns and the transition by 0.007 ns.
+       r57 ends at 3.375 ns (clk_lite), 0.406 ns and 0.435 ns and misses the latest sink by 0.017 ns. Its balanced
+       tree read 2.972 to 3.348 ns, and the repair and incremental route after the balancing moved the latest sink
+       of clk_core by +0.020 ns and of clk_lite by +0.054 ns. In r40 the latest sink moved by 0.003 ns and the
+       earliest by 0.058 ns. Nothing in the global route stage aims below the gate. The balancing works up to the
+       latest sink that the strengthening leaves, and only its transition limit keeps a margin (0.43 against 0.451
+       ns). r57's latest stood 0.010 ns under the gate before the drift. r61's balanced tree (2.950 to 3.250 ns,
+       0.300 ns, 0.415 ns, clk_lite 2.969 to 3.121 ns) has 0.108 ns there, which comes from the narrow rule's lower
+       latest sink on the global route (3.250 against 3.345 ns), not from a target. With r57's drift it would end
+       near 3.304 ns and 0.36 ns, inside the gate by 0.054 and 0.079 ns, but over the gate that T19 derived from
+       the route alone (3.301 ns) by 0.003 ns. Any later rise of the latest sink on the global route falls on that
+       margin alone, and r62 shows one: its global route reads 2.812 to 3.453 ns before any change (r61: 2.687 to
+       3.337 ns), 172 cells take back drive for the transition limit (r61: 63), and the strengthening leaves the
+       latest sink at 3.386 ns, 0.028 ns over the gate before the balancing. Its balanced tree read 2.792 to 3.390
+       ns (skew 0.598 ns) and the drift of +0.034 ns took the end of the stage to 2.793 to 3.424 ns, 0.630 ns of
+       skew and 0.429 ns of transition, so r62 stopped at the gate on the latest sink (by 0.066 ns) and the skew
+       (by 0.194 ns). Its latest sink, ``u_sequencer.queue_index[2][3]``, sits behind the clkbuf_1 delay cell
+       ``clk_core_delay_898`` (0.304 ns) before ``clk_core_leaf_203``, so the latest path runs through a delay
+       cell, as r57's did. Its earliest is the SRAM pin of T25.
+     - serious
+     - Changed in 329f045: on the global route a weakened cell or delay cell keeps its subtree 0.03 ns under the
+       latest sink, and a branch at a gap hangs from its column buffer, which put the tree stage of trial r65 at
+       2.628 to 3.133 ns (r62: 2.745 to 3.206 ns). Whether the global route stage then meets the gate shows in
+       trial r66.
+     - r40, r57 (record), r61 (``9_groute.log``), r62 (``9_groute.log``, ``9_groute_saved_clock.txt``, the gate)
+   * - T27
+     - A clock ECO that misses a target after 55aac6c. The report is unchanged: ``11_eco_clock.txt`` and the log
+       give "met" or "short by" per target, a table of hold per fast corner, and "hold endpoints under 0.06 ns N,
+       buffers M, left K". The status says only whether the database changed, ``eco.tcl`` prints it and goes on,
+       and neither a short target nor a hold endpoint left stops the flow (T20). The count left does not tell
+       endpoints between 0 and 0.06 ns from those under zero. r63 shows a worse case than T20's. Its tree is r57's,
+       built before 0f6c6ce, and the ECO's ``insert_delays`` inserted no delay cell but ran ``widen_narrow`` all
+       the same, which took 156 cells between two trunk nets to clkbuf_8. The balancing after it cannot weaken them
+       again, so the ECO took the skew from 0.494 to 0.782 ns (short by 0.212 ns, over the 0.6 ns cap) and left the
+       tree transition at 0.467 ns (short by 0.017 ns), changed 218 of the 469 trunk nets, wrote "repaired", and
+       the stage went on into the trunk routes, which stopped after three passes on 8 markers between trunk nets
+       (T23). No step of the ECO is taken back when it makes a target worse. In a run whose tree was built under
+       the narrow rule the global route stage has already widened those cells, so this depends on the tree, but the
+       stop is missing either way. The hold target costs little. In r63, behind 188 changed cells, hold fell from
+       0.071 and 0.069 ns to 0.039 and 0.038 ns, 10 endpoints (9 of them scan inputs) took a buf_1, and hold ended
+       at 0.063 and 0.062 ns with none left. With the old target of 0.0 ns none would have been added. On r50's
+       routed clock ECO (its own rc max extraction) the whole design has 8 endpoints under 0.06 ns at each fast
+       corner (worst 0.005 ns aged, 0.000 ns fresh), all D pins of ``u_axil.addr_q`` with 10.8 to 11.0 ns of setup
+       slack at ss, and behind r50's 31 changed cells the worst hold was 0.065 and 0.070 ns. The ECO mends only
+       registers behind its changes, so ``u_axil.addr_q[11]`` stays at 0.000 ns on rc max at ff_n40C_1v95, where
+       sign-off's rc min can read up to 0.019 ns less (T21). ``eco::mend_hold`` stops at a master that takes setup
+       at ss below 0.0 ns on the same extraction, so the hold side keeps 0.06 ns for the difference between
+       extractions and the setup side keeps none.
+     - serious
+     - Changed in 38325b1: the clock ECO stops when a target that was met before it is short after it. A
+       target already short before the ECO is still reported and passed on to ``make signoff``.
+     - r63 (clock ECO log), r50 (clock ECO log, and hold timed on ``11_eco_routed_clock`` at both fast corners). A
+       clock ECO on a tree built under the narrow rule: open
+   * - T28
+     - d091086's gap rule. On r61's tree stage 24 branches feed 36 leaves that stand beyond a macro row over a
+       macro. r62's tree stage moved 22 of them, 11 into the middle north gap (x 1308.7 to 1434.3 um, where the
+       clock ports enter at x 1397.6 um) in three rows at y 1471.8, 1463.8 and 1455.8 um. Put at r62's places on
+       r61's tree, with the taps where r61 put them and no new balancing, the 22 moves take the branch to far leaf
+       placement estimate from 10,014 to 14,169 um in all and the tap to branch nets from 1,244 to 4,648 um. The
+       tree stage's latest sink then rises from 3.131 to 3.230 ns (skew 0.504 to 0.603 ns), 86 sinks pass the old
+       latest, the largest rise is 0.256 ns (``u_frame_in.access_rdata[7]``), and the worst moved branch net reads
+       0.381 ns at its leaf pins (``clk_core_branch_1_96``). r62's own built tree, with its taps placed after the
+       moves, reads 2.507 to 3.206 ns against 2.507 to 3.128 ns for r58's on the same placement, and its tree stage
+       ends at 2.733 to 3.198 ns (skew 0.465 ns) against r58's 2.628 to 3.131 ns (0.504 ns). The built tree's 0.078
+       ns is the rule's alone, since 280c56f and 75dd361 change only the balancing, and the balancing spends the
+       later latest sink on a smaller skew. On the routes it changes less. In r57's global route and r63's trunk
+       pass all 11 already ran through the middle north gap, which carried 22 trunk nets with the input nets among
+       them, so there the route trades branch net for tap net. The one leaf of a moved group that is not beyond a
+       row (``clk_core_leaf_180``, in the gap) stays about as far (447 um before). The rule reads the leaves' build
+       places, and the legalizer decides later which side of a macro a leaf ends on. ``clk_core_leaf_0`` and
+       ``clk_core_leaf_174`` are built at their SRAM's clk0 pin, inside the macro's outline at (20.77, 129.63) and
+       (49.67, 1897.77) um, and legalized to y 78.9 and 1904.0 um, beyond the row. Their branches were therefore
+       not moved, and r57's routes reached them round the west end of the SRAMs through the 20 um between core and
+       die (``clk_core_branch_0_0_out`` 445.7 um, ``clk_core_branch_1_84_out`` 509.2 um). ``gap_location`` counts
+       only stretches inside the core, so had they been moved they would have gone 490 to 700 um east (tap net 8 to
+       697 um), and on the estimate ``u_sequencer.u_desc1.u_macro/clk0`` would have become 0.50 ns later (3.427
+       ns). r62's global route stage finished, its incremental route after the balancing included, with no
+       GRT-0183, so on that run the move cleared it. On r62's global route the latest sink after the strengthening
+       is 3.386 ns against r61's 3.250 ns (T26), and the initial global route gave up the trunk rule on two of the
+       moved nets (GRT-0273 on ``clk_core_branch_3_59_out`` and ``clk_core_branch_5_112_out``, both sent to the
+       middle north gap). r62's tree stage also differs from r61's by 280c56f and 75dd361, so the 0.136 ns is not
+       the gap rule's alone. Its first round inserted 649 delay cells (r61: 305), and the stage ended with 912.
+     - minor
+     - Changed in e390c11: a gap takes at most six branches, after trial r65's eleven in the middle north gap
+       lost the trunk rule on eight nets and stopped the diodes' incremental route with GRT-0232. The leaves built
+       inside a macro's outline are not handled.
+     - r61 (``8_cts.odb``, moves timed on its placement estimate), r62 (tree stage and global route stage logs),
+       r57 and r63 (trunk routes). A route of the moved branches in detail: open
+   * - T29
+     - The specification lags behind the flow. It still gives the delay cell before a leaf buffer as a
+       clkdlybuf4s15_1 and a narrow delay cell taking the rule again as clkdlybuf4s15_1, where ``balance.tcl``
+       starts the first at clkbuf_8 (280c56f) and ``widen_narrow`` makes the second a clkbuf_8. It does not
+       describe the second round of delay cells, the up to three stronger steps of 75dd361, the second route of the
+       signal route's marker nets, the branch at the gap for leaves beyond a macro row, or the met3 and met4
+       blockages in front of the macro pins. In r61 the second round of delay cells inserted none.
+     - minor
+     - Fixed in d02543c and the commits after it: the tree plan gives the clkbuf_8 delay cells, the second round,
+       the stronger steps, the gap rule, the pin blockages and the signal route's second route.
+     - The specification's tree for the trunk rule against the commits. No run
