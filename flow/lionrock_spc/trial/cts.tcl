@@ -243,6 +243,7 @@ set gap_branches [dict create]
 proc gap_location {group at} {
     global macro_rows band_ly band_uy dbu core gap_min_width gap_use gap_capacity
     set row ""
+    set over {}
     foreach item $group {
         lassign $item x y
         foreach side {north south} {
@@ -250,6 +251,7 @@ proc gap_location {group at} {
                 lassign $box x1 y1 x2 y2
                 if {$x >= $x1 && $x <= $x2 && (($side eq "north" && $y > $y2) || ($side eq "south" && $y < $y1))} {
                     set row $side
+                    lappend over $box
                 }
             }
         }
@@ -274,27 +276,38 @@ proc gap_location {group at} {
     if {![llength $free]} {
         error "cts: no gap of $gap_min_width um in the $row macro row"
     }
-    # The nearest gap with room. With 11 branch trunks in the middle north
-    # gap, where the input nets enter too, the global router gave up the rule
-    # on eight of them and the diodes' incremental route stopped with GRT-0232
-    # (trial r65).
+    # The nearer of the gaps beside the macros that the leaves stand over,
+    # unless it already holds gap_capacity branches. With 11 branch trunks in
+    # the middle north gap, where the input nets enter too, the global router
+    # gave up the rule on eight of them and the diodes' incremental route
+    # stopped with GRT-0232 (trial r65). A full gap sends a branch only to the
+    # other side of its macro: sent on to any gap with room, two branches of
+    # trial r66 went 1.4 mm west and their leaves' input reached 0.568 ns.
     lassign $at x y
     set choices {}
     foreach stretch $free {
         lassign $stretch lx ux
+        set beside 0
+        foreach box $over {
+            if {abs($ux - [lindex $box 0]) < 0.01 || abs($lx - [lindex $box 2]) < 0.01} {
+                set beside 1
+            }
+        }
+        if {!$beside} continue
         set distance [expr {$x < $lx ? $lx - $x : ($x > $ux ? $x - $ux : 0.0)}]
         lappend choices [list $distance [expr {($lx + $ux) / 2.0}]]
     }
-    set gap_x ""
-    foreach choice [lsort -real -index 0 $choices] {
+    if {![llength $choices]} {
+        error "cts: no gap of $gap_min_width um beside the macros over the leaves at ($x, $y) um"
+    }
+    set choices [lsort -real -index 0 $choices]
+    set gap_x [lindex $choices 0 1]
+    foreach choice $choices {
         set key "$row [lindex $choice 1]"
         if {![dict exists $gap_use $key] || [dict get $gap_use $key] < $gap_capacity} {
             set gap_x [lindex $choice 1]
             break
         }
-    }
-    if {$gap_x eq ""} {
-        error "cts: every gap of the $row macro row holds $gap_capacity branches"
     }
     set key "$row $gap_x"
     set index [expr {[dict exists $gap_use $key] ? [dict get $gap_use $key] : 0}]
