@@ -705,9 +705,10 @@ ECO, so no tree of these commits has been routed in detail under the gap rule or
        middle north gap). r62's tree stage also differs from r61's by 280c56f and 75dd361, so the 0.136 ns is not
        the gap rule's alone. Its first round inserted 649 delay cells (r61: 305), and the stage ended with 912.
      - minor
-     - Changed in e390c11: a gap takes at most six branches, after trial r65's eleven in the middle north gap
-       lost the trunk rule on eight nets and stopped the diodes' incremental route with GRT-0232. The leaves built
-       inside a macro's outline are not handled.
+     - Changed in e390c11 and 72c6dcd: a gap takes at most six branches, after trial r65's eleven in the middle
+       north gap lost the trunk rule on eight nets and stopped the diodes' incremental route with GRT-0232, and a
+       full gap sends a branch only to the gap on the other side of its macro (trial r66 sent two 1.4 mm west).
+       The leaves built inside a macro's outline are not handled.
      - r61 (``8_cts.odb``, moves timed on its placement estimate), r62 (tree stage and global route stage logs),
        r57 and r63 (trunk routes). A route of the moved branches in detail: open
    * - T29
