@@ -505,7 +505,9 @@ Limit of the clock ECO on the routed extraction                0.225 ns
 =============================================================  ============
 
 Over all 11,052 register pins the ratio lies between 0.53 and 0.65. The ECO's limit keeps 0.011 ns for the
-difference between the flow's extraction and sign-off's.
+difference between the flow's extraction and sign-off's. The clock ECO mends hold behind its changes to 0.06 ns on
+the rc max extraction at both fast corners, since rc max read up to 0.054 ns more hold slack than sign-off's rc
+min on run r47's endpoints. It stops the stage when it leaves short a target that was met before it.
 
 The trunk nets are routed first and alone, with the router's layers set to met3 and met4 and their guides
 below met3 moved up. Every other net is routed afterwards with the trunks held as fixed metal, grown by the
@@ -525,7 +527,16 @@ on met3 along an SRAM's edge across a met4 read pin, and the signal's route shor
 route therefore blocks met3 and met4 in front of each macro pin, 3 um out from the macro's edge and 1 um to each
 side of the pin, inside the placement halo of 5 um, and removes the blockages before the database is written.
 The signal route's own markers send their nets to one more route in a session of their own, with the trunks
-held, and markers left after it stop the flow.
+held, and markers left after it stop the flow. In the repair stage the signals already hold their pins' access,
+so only pins whose nets have no wire are blocked there.
+
+Before a trunk net is routed again for a marker, the other nets near the marker lose their wires too: every
+trunk net within 5 um is routed again with it, and every signal net with met3 or met4 metal within 5 um goes to
+the signal route that follows. Around cells that the clock ECO had widened, the signals of the first route left
+the output trunks of three clkbuf_8 cells no track but across their input's via stack (trial r63). A cell whose
+own input and output trunks meet in a marker is mirrored in its row, which puts its output pin on the far side.
+A cell moved off a strap may push the non-clock cells within 15 um aside, since with all of them locked the
+legalizer put the cell back on its old site (trial r64).
 
 A cell between two trunk nets carries two trunk via stacks at its pins. The A and X pins of a clkbuf_1 or
 clkbuf_2 stand under 1 um apart, and in run r47 94 of the trunk pass's 105 markers sat at a clkbuf_1 between
@@ -561,7 +572,10 @@ gap stand in a grid four wide, 15 um by 8 um apart. From a branch straight below
 span its route: in trial r61 the branch at (1886.0, 1471.5) um under ``u_check.u_lim0`` fed one leaf at (1886.0,
 1909.4) um, 438 um away on placement and about 900 um on the global route, and the incremental route after the
 balancing stopped on that net with GRT-0183 (a heap underflow in the router's 3D maze search, which keeps to a
-window around the pins). 36 leaves of r61's tree stood beyond a macro. The trunk from a gap to such a leaf runs
+window around the pins). 36 leaves of r61's tree stood beyond a macro. A gap takes at most six branches; a full
+gap sends a branch to the gap on the other side of the macro that its leaves stand over. With eleven branch
+trunks in the middle north gap beside the input nets, the global router gave up the rule on eight of them (trial
+r65). The trunk from a gap to such a leaf runs
 500 to 800 um, and in run r62 one of them gave the tree stage's latest sink (3.198 ns, 0.46 ns on the branch's
 trunk), to which the balancing slowed every other path. A branch at a gap therefore hangs from its column
 buffer, a tap stage earlier, and is balanced like any other early path.
