@@ -52,7 +52,58 @@ after the trunk route routes them again. The repair stage was run again from the
 
 The 4,394 markers "on no trunk" are signal wires under the macro pin blockages, which this commit still laid
 in the repair stage; 38325b1 lays them only where the pin's net has no wire. The repair rounds that follow route
-their changed trunks the same way (round 0: 6 trunk markers, 0 after one pass).
+their changed trunks the same way (round 0: 6 trunk markers, 0 after one pass; rounds 1 and 2: 1 and 3, 0
+after one and two passes), and every signal route of the stage ended with 0 markers. The last round left two
+nets over the antenna rule to the reports.
+
+.. image:: r63_layout.png
+   :alt: final layout of trial r63
+
+The final database went through the sign-off command's layout and timing groups (``signoff run --only
+routing,antenna,drc,lvs,parasitics,slack,clocks,electrical`` with its own ``--out``), ``check-trunks`` and
+``check-clocks``. The other groups did not run. This is the first tree of the trunk rule since r47 with DRC,
+LVS, routing and slack clean, and the first database of the project on which ``check-trunks`` passes::
+
+    PASS  routing      6 of 6 items passed
+    PASS  lvs          11 of 11 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  slack        56 of 56 items passed
+    PASS  clocks       20 of 20 items passed
+    PASS  electrical   25 of 25 items passed
+    PASS  parasitics   4 of 4 items passed
+    FAIL  antenna      2 nets break an antenna rule: net24776 on met2 at sram_input_527229/A (ratio 1222.37,
+                       at most 400.00), clk_core_branch_3_58_out on met3 at clk_core_leaf_261/A (ratio 537.80)
+    trunks: 469 trunk nets and 4463 leaf nets in final.odb
+    check-trunks: PASS every trunk net on met3 and met4 at double width
+    clocks: ss_100C_1v60_aged func clk_core: skew 0.795 ns over 0.6 ns
+    check-clocks: FAIL 4 clock targets missed in final.odb
+
+=======================================  ===========  ===========  ===========
+Figure                                   r21          r47          r63
+=======================================  ===========  ===========  ===========
+Setup at ss_100C_1v60_aged (func)        +0.061 ns    +0.640 ns    +0.723 ns
+Hold at ff_n40C_1v95                     +0.042 ns    +0.050 ns    +0.044 ns
+Hold at ff_n40C_1v95_aged                +0.045 ns    \-           +0.056 ns
+Hold at tt_025C_1v80                     +0.125 ns    \-           +0.129 ns
+Insertion at ss (check-clocks)           3.441 ns     3.452 ns     2.624 to 3.420 ns
+Skew at ss (check-clocks)                0.542 ns     0.429 ns     0.795 ns
+Register clock pin transition at tt      97 ps        152.5 ps     138 ps
+Trunk faults (check-trunks)              2,709        85           0
+=======================================  ===========  ===========  ===========
+
+What r63 shows and what it does not:
+
+- Item by item, the trunk route rules now hold on a whole die: no trunk net was given back, every trunk marker of
+  the trunk pass and of the repair stage's trunk routes was cleared by a trunk-alone route, and the final
+  database has every one of the 469 trunk nets on met3 and met4 at double width.
+- The skew is the clock ECO's: the routed tree read 0.494 ns before it and 0.782 ns after its narrow rule widened
+  156 cells of a tree built before that rule. A run of one commit has no such cells; 38325b1 stops the stage
+  when it happens.
+- The antenna miss is two nets that the repair stage's last round left to the reports; the round limit, not a
+  rule, ended the repair.
+- The tree is r57's, which missed the gate on its global route, and the run mixes commits (d091086 up to the
+  detailed route, 6a97114 after it). It is a trial, not a release candidate. Power, the function groups and the
+  record did not run.
 
 r64: r62's global route
 -----------------------
