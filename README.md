@@ -58,7 +58,20 @@ rose to 3.402 ns, over the gate's 3.358 ns, because the rounds took the late del
 the stage ended at 2.942 to 3.431 ns with 0.489 ns of skew. Run r50 (`runs/r50_repair_stage_trial.rst`) ran the
 repair stage of the same commit on r47's route: the strap move cleared both places of r47's shorts, and the stage
 stopped on one marker left after three passes, next to two clkbuf_4 branches. Release 1.4 stays the signed-off
-release. Run r57, a second one make (commit ac96173, `runs/r57_one_make.rst`), stopped at the gate on the latest sink (3.375 ns against 3.358 ns) with the skew (0.406 ns) and transition within it. Trials r58 to r61 (`runs/r58_narrow_rule_trial.rst`, `runs/r59_global_route_trials.rst`, `runs/r60_detailed_route_trial.rst`) keep tree cells between trunk nets at clkbuf_8: the balanced global route reads 2.950 to 3.250 ns with 0.300 ns of skew (r61), but its incremental route stops with GRT-0183 on `clk_core_branch_5_156_out`, and on r57's route the trunk pass left 0 markers while the signal route left markers at an SRAM pin crossed by an input-stage trunk. None of these reached sign-off.
+release. Run r57, a second one make (commit ac96173, `runs/r57_one_make.rst`), stopped at the gate on the latest sink
+(3.375 ns against 3.358 ns). Trials r58 to r61 kept the tree cells between trunk nets at clkbuf_8 and balanced
+the global route to 2.950 to 3.250 ns with 0.300 ns of skew (r61), but stopped with GRT-0183 on a branch net
+that crossed an SRAM. Run r62, a third one make (commit d091086, `runs/r62_one_make.rst`), moves such branches
+to the gaps between the macros and ran its global route stage through, but stopped at the gate on the latest
+sink (3.424 ns) and the skew (0.630 ns, 0.2 ns of it one SRAM clock pin). Trials r63 and r64
+(`runs/r63_route_and_repair_trials.rst`) took r57's and r62's global routes past the gate with it waived: with
+the trunks kept clear of the macro pins, the trunk pass and the signal route left no marker on either, and with
+the signals near a trunk marker routed again, r63's repair stage cleared its trunk markers. r63's final database
+is the first of the project on which `check-trunks` passes (469 trunk nets, no fault), and it passes the sign-off
+command's routing, DRC, LVS, slack (setup +0.723 ns at ss, hold +0.044 ns) and clocks groups, but fails antenna on
+two nets and `check-clocks` on 0.795 ns of skew, which the clock ECO caused by widening 156 cells of r57's older
+tree. r64 stopped in its repair stage on a router error (DRT-1231). Trials r65 to r67 rebuild the tree with the
+branches at the gaps driven from the column buffers.
 
 ## Exit criteria
 
@@ -200,6 +213,13 @@ The pending list (`signoff/pending`) holds each known miss with its figure.
   band, and in r48 the worst pin is such a leaf's input behind a branch weakened up to the balancing's limit.
   The balancing of leaves and gates also makes the tree stage slow (about 15 minutes at eight threads, 35 at six
   beside other jobs).
+- The trial flow's trunk rule holds on r63's final database (`runs/r63_route_and_repair_trials.rst`), a trial on
+  run r57's global route with r57's gate miss waived, which is not one make: antenna fails on two nets that the
+  repair stage's last round left, and `check-clocks` on the clock ECO's skew. The one makes r49, r57 and r62
+  stopped at the gate, r62 on a latest sink of 3.424 ns and a skew of 0.630 ns, because its branches at the gaps
+  between the macros became the tree stage's latest paths and one SRAM clock pin stayed over its limit and early.
+  Review rows T23 to T29 list what remains open in these changes, T26 (the gate and the drift) and T27 (a clock
+  ECO that breaks a target) as serious.
 - Run r47, the trial flow's tree at sign-off, fails on three counts: six flops of `u_cross.rule[4]` at
   152.5 ps at tt behind gates weakened to sdlclkp_1, and two trunk shorts to VDD and one met3 spacing fault where
   the repair stage's trunk routes left markers that nothing read. 94 of its trunk pass's 105 markers sat at a
