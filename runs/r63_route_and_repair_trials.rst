@@ -159,3 +159,27 @@ the next nearest gap with room (r66). That sent two branches for leaves over ``u
 the gap at x 540 um, and r66's tree stage balanced to 2.815 to 3.438 ns (0.623 ns), with 0.568 ns at the input of
 ``clk_core_leaf_522``. r66 was stopped at the start of its global route stage. Commit 72c6dcd sends a branch from
 a full gap only to the gap on the other side of the macro that its leaves stand over (r67).
+
+r67 (commit 72c6dcd, eight threads) is the first tree of the trial flow since r48 to meet the gate's skew and
+transition at the end of the global route stage with no GRT-0183 and no stop, and it misses the latest sink:
+
+=================================  =============  =============  =============
+Figure (ns)                        r61            r62            r67
+=================================  =============  =============  =============
+Tree stage, balanced               2.628-3.131    2.745-3.206    2.628-3.140
+Global route, after strengthening  3.250          3.386          3.354
+Balanced                           2.950-3.250    2.792-3.390    3.054-3.354
+End of the stage                   \-             2.793-3.424    3.002-3.411
+Skew at the end                    \-             0.630          0.409
+Tree transition at the end         \-             0.429          0.436
+Worst register clock pin           0.200          0.249          0.200
+Delay cells                        360            912            482
+=================================  =============  =============  =============
+
+Against the gate of 3.358, 0.436 and 0.451 ns it misses the latest sink by 0.053 ns, on ten sinks. The SRAM pin
+that made r62's skew now takes its stronger leaf and a delay cell. The latest sink at the end,
+``u_cross.rule[13].x_index[1]``, sits behind the delay cell ``clk_core_delay_142`` (clkdlybuf4s15_1, 0.49 ns)
+before a clock gate: the balancing left it 0.03 ns under the latest, and the repair and incremental route after
+the balancing moved it up by 0.057 ns, more than the margin. Setup at ss on the global route is +0.42 ns and
+hold +0.10 ns at both fast corners; two nets lost the trunk rule in the first global route (GRT-0273), where r65
+lost eight.

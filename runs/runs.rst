@@ -72,7 +72,7 @@ r63    r63_route_and_repair_trials.rst  repair stage    \-      \-     \-      \
 r64    r63_route_and_repair_trials.rst  repair stage    \-      \-     \-      \-         \-     \-
 r65    r63_route_and_repair_trials.rst  global route    \-      \-     \-      \-         \-     \-
 r66    r63_route_and_repair_trials.rst  clock tree      \-      \-     \-      \-         \-     \-
-r67    r63_route_and_repair_trials.rst  global route    \-      \-     \-      \-         \-     \-
+r67    r63_route_and_repair_trials.rst  global route    +0.42   0      +0.10   0          \-     \-
 =====  ===============================  ==============  ======  =====  ======  =========  =====  ==========
 
 r02's slack is from ideal clocks at detailed placement; its hold figure is at the slow corner only. r04's and
@@ -119,4 +119,5 @@ r49    3.349   0.498  0.435       misses skew by 0.062                     3.431
 r57    3.375   0.406  0.435       misses latest sink by 0.017              3.457, 0.480, 0.459
 r62    3.424   0.630  0.429       misses latest sink by 0.066 and skew     3.506, 0.704, 0.453
                                   by 0.194
+r67    3.411   0.409  0.436       misses latest sink by 0.053              3.493, 0.483, 0.460
 =====  ======  =====  ==========  =======================================  ======================

@@ -71,7 +71,9 @@ is the first of the project on which `check-trunks` passes (469 trunk nets, no f
 command's routing, DRC, LVS, slack (setup +0.723 ns at ss, hold +0.044 ns) and clocks groups, but fails antenna on
 two nets and `check-clocks` on 0.795 ns of skew, which the clock ECO caused by widening 156 cells of r57's older
 tree. r64 stopped in its repair stage on a router error (DRT-1231). Trials r65 to r67 rebuild the tree with the
-branches at the gaps driven from the column buffers.
+branches at the gaps driven from the column buffers: r67's global route stage ends at 3.002 to 3.411 ns, 0.409 ns
+of skew and 0.436 ns of transition, within the gate but for the latest sink (0.053 ns over 3.358 ns, behind a
+delay cell that the drift after the balancing moved up by 0.057 ns).
 
 ## Exit criteria
 
