@@ -644,8 +644,10 @@ ECO, so no tree of these commits has been routed in detail under the gap rule or
      - serious
      - Changed in 329f045: on the global route a weakened cell or delay cell keeps its subtree 0.03 ns under the
        latest sink, and a branch at a gap hangs from its column buffer, which put the tree stage of trial r65 at
-       2.628 to 3.133 ns (r62: 2.745 to 3.206 ns). Whether the global route stage then meets the gate shows in
-       trial r66.
+       2.628 to 3.133 ns (r62: 2.745 to 3.206 ns). Trial r67 ends its global route stage at 3.002 to 3.411 ns,
+       0.409 ns of skew and 0.436 ns of transition: the skew and transition meet the gate, and the latest sink
+       misses it by 0.053 ns behind a delay cell that moved up by 0.057 ns, more than the margin of 0.03 ns.
+       Not fixed.
      - r40, r57 (record), r61 (``9_groute.log``), r62 (``9_groute.log``, ``9_groute_saved_clock.txt``, the gate)
    * - T27
      - A clock ECO that misses a target after 55aac6c. The report is unchanged: ``11_eco_clock.txt`` and the log
