@@ -183,3 +183,16 @@ before a clock gate: the balancing left it 0.03 ns under the latest, and the rep
 the balancing moved it up by 0.057 ns, more than the margin. Setup at ss on the global route is +0.42 ns and
 hold +0.10 ns at both fast corners; two nets lost the trunk rule in the first global route (GRT-0273), where r65
 lost eight.
+
+The trunk pass of the same commit then ran on r67's global route with the latest sink waived for the trial. Of
+its 626 trunk nets one kept a marker through three passes, and the stage stopped::
+
+    route: the trunk pass left 1 markers on trunk nets
+    trunks: clk_core_tap_7_17 moves -1.84 um off the VSS strap at x 2896.28 um
+    trunks: clk_core_tap_7_17 stands 0.00 um from its place before the move
+    trunks: 0 cells beside the moved ones made room
+    trunks: left clk_core_column_7_5_out met3 Metal Spacing at (2896.2900, 1468.9650) against VSS
+
+The legalizer again put the moved cell back, this time with no non-clock cell within 15 um to make room, 10 um
+below the north macro row. The strap move needs a place that it checks before it commits, not only a shift.
+The detailed route did not run.

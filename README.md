@@ -73,7 +73,8 @@ two nets and `check-clocks` on 0.795 ns of skew, which the clock ECO caused by w
 tree. r64 stopped in its repair stage on a router error (DRT-1231). Trials r65 to r67 rebuild the tree with the
 branches at the gaps driven from the column buffers: r67's global route stage ends at 3.002 to 3.411 ns, 0.409 ns
 of skew and 0.436 ns of transition, within the gate but for the latest sink (0.053 ns over 3.358 ns, behind a
-delay cell that the drift after the balancing moved up by 0.057 ns).
+delay cell that the drift after the balancing moved up by 0.057 ns); its trunk pass, with that miss waived for the
+trial, stopped on one marker against a VSS strap whose tap cell the strap move could not shift.
 
 ## Exit criteria
 
