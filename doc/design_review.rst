@@ -569,7 +569,9 @@ ECO, so no tree of these commits has been routed in detail under the gap rule or
      - Changed in 38325b1: in the repair stage a macro pin whose net is routed gets no blockage, so the
        router sees no marker that it cannot clear. In d77fc09 the cells beside a cell moved off a strap may make
        room for it, after the legalizer put r62's ``clk_core_column_1_6`` back on its site in every pass (trial
-       r64). A trunk marker against a blockage has not been seen.
+       r64). In trial r67 a moved tap with no non-clock cell beside it went back to its site again, and its marker
+       against VSS stopped the trunk pass, so the move is not fixed. A trunk marker against a blockage has not
+       been seen.
      - r60 and r63 trunk passes (counted on ``10_droute_trunks.odb``), r60's ``11_eco_routed_droute.odb``, r63's
        first repair stage trunk route (``11_eco_clock_trunks_drc.rpt``). A repair stage on a tree built under the
        narrow rule: open
