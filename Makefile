@@ -70,7 +70,7 @@ $(eval $(call content_hash,scan_stitch,$(FLOW)/scan_stitch.tcl $(FLOW_LIBRARY) c
 $(eval $(call content_hash,place_detail,$(FLOW)/place_detail.tcl $(FLOW_LIBRARY) constraints/func.sdc,$(HASH_DIR)/scan_stitch.hash))
 $(eval $(call content_hash,cts,$(call stage_script,cts.tcl) $(call stage_script,balance.tcl) $(TRIAL_CLOCK) $(FLOW_LIBRARY) constraints/func.sdc,$(HASH_DIR)/place_detail.hash))
 $(eval $(call content_hash,route_global,$(call stage_script,route_global.tcl) $(call stage_script,balance.tcl) $(TRIAL_CLOCK) $(if $(TRIAL),$(FLOW)/trial/calibrate.tcl) $(FLOW_LIBRARY) constraints/func.sdc,$(HASH_DIR)/cts.hash))
-$(eval $(call content_hash,route_detail,$(call stage_script,route_detail.tcl) $(TRIAL_ROUTE) $(FLOW_LIBRARY),$(HASH_DIR)/route_global.hash))
+$(eval $(call content_hash,route_detail,$(call stage_script,route_detail.tcl) $(TRIAL_ROUTE) $(TRIAL_CLOCK) $(FLOW_LIBRARY),$(HASH_DIR)/route_global.hash))
 $(eval $(call content_hash,eco,$(foreach script,eco.tcl eco_lib.tcl eco_repair.tcl eco_route.tcl,$(call stage_script,$(script))) $(TRIAL_ECO) $(FLOW)/extract.tcl $(FLOW)/cuts.tcl $(TRIAL_ROUTE) $(FLOW_LIBRARY) constraints/func.sdc,$(HASH_DIR)/route_detail.hash))
 $(eval $(call content_hash,finish,$(FLOW)/finish.tcl $(FLOW_LIBRARY) constraints/func.sdc,$(HASH_DIR)/eco.hash))
 $(eval $(call content_hash,gds,scripts/stream_gds.py,$(HASH_DIR)/finish.hash))

@@ -21,6 +21,16 @@ proc open_corner_session {database} {
     flow::apply_dont_use
 }
 
+# TREE GATE
+# The detailed route starts only on a tree that meets the gate on the global
+# route, with the trunk wire's RC: each cap (3.5 ns, 0.6 ns, 0.5 ns) less the
+# larger difference by which the estimate read light against sign-off on the
+# two trees routed to the rule (0.082, 0.074 and 0.024 ns, runs r22 and
+# r47), less a margin for the routes (specification, "Calibration and gate").
+# The trunk pass checks it, and the global route stage corrects its latest
+# sink to it.
+set tree_gate {latest 3.358 skew 0.436 slew 0.451}
+
 # CLOCK WIRE ESTIMATE
 # Trunk wire of the clock_trunk rule (met3 and met4 at 0.6 um, 0.6 um apart)
 # as sign-off's extraction gives it at ss in run r22, fitted per um over its

@@ -220,6 +220,116 @@ if {[catch {global_route -end_incremental -congestion_report_file $report_dir/9_
     error "route: the incremental route after the balancing stopped: $message"
 }
 
+# LATEST SINK ON THE ROUTE
+# The balancing times its delay cells and swaps before their nets are routed.
+# In trial r67 it ended at 3.352 ns, and the incremental route after it took
+# the latest sink to 3.411 ns, behind clk_core_delay_142 (clkdlybuf4s15_1)
+# before a clock gate, against the gate's 3.358 ns; no delay cell had moved
+# more than 3.2 um on average, so the drift is in the new nets' wires, which
+# the 0.03 ns margin of the balancing did not cover. The tree is therefore
+# timed again on the routed nets, and each sink later than the gate's latest
+# sink less latest_margin takes the stronger master of the nearest cell above
+# it that has one: a delay cell gets faster, a weakened cell its drive back.
+# A step that makes the latest sink later, or that brings down neither the
+# latest sink nor the number of late sinks, is taken back, and the swaps are
+# routed incrementally. On r67's global route the correction took clk_core
+# from 3.411 to 3.337 ns in three steps of 11, 5 and 2 cells; clk_lite's
+# latest sinks, at 3.353 ns, have no stronger master above them.
+set latest_margin 0.02
+set latest_target [expr {[dict get $tree_gate latest] - $latest_margin}]
+
+proc tree_cell {inst} {
+    return [expr {[regexp {^clk_(core|lite)_} [$inst getName]] || [string match *sdlclkp* [[$inst getMaster] getName]]}]
+}
+
+proc late_sinks {target} {
+    set sinks {}
+    foreach clock {clk_core clk_lite} {
+        foreach sink [flow::clock_sinks $clock] {
+            lassign $sink pin edge
+            set time [expr {[get_property $pin arrival_max_$edge] - ($edge eq "fall" ? $::balance_fall_time : 0.0)}]
+            if {$time > $target} {
+                lappend sinks $pin
+            }
+        }
+    }
+    return $sinks
+}
+
+proc correct_latest {target} {
+    set widths [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[tree_cell $inst]} {
+            dict set widths [$inst getName] [list [[$inst getMaster] getWidth] [$inst getPlacementStatus]]
+        }
+    }
+    for {set step 0} {$step < 6} {incr step} {
+        set latest [latest_sink]
+        set late [late_sinks $target]
+        set swaps {}
+        foreach pin $late {
+            set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+            while {$driver ne "NULL" && $driver ne ""} {
+                set inst [$driver getInst]
+                if {![tree_cell $inst]} break
+                set master [[$inst getMaster] getName]
+                set next [next_stronger $inst $master]
+                if {$next ne ""} {
+                    if {![dict exists $swaps $inst]} {
+                        dict set swaps $inst [list $master $next]
+                    }
+                    break
+                }
+                set input [clock_input $inst]
+                if {$input eq "" || [$input getNet] eq "NULL"} break
+                set driver [[$input getNet] getFirstOutput]
+            }
+        }
+        puts [format "route: latest sink %.3f ns, %d sinks over %.3f ns, %d cells above them take a stronger master" \
+            $latest [llength $late] $target [dict size $swaps]]
+        if {![dict size $swaps]} break
+        dict for {inst pair} $swaps {
+            puts "route: [$inst getName] [lindex $pair 0] to [lindex $pair 1]"
+            replace_cell [$inst getName] [lindex $pair 1]
+        }
+        estimate_parasitics -global_routing
+        set now [latest_sink]
+        set still [llength [late_sinks $target]]
+        if {$now > $latest + 0.001 || ($now > $latest - 0.002 && $still >= [llength $late])} {
+            dict for {inst pair} $swaps {
+                replace_cell [$inst getName] [lindex $pair 0]
+            }
+            estimate_parasitics -global_routing
+            puts [format "route: the step left the latest sink at %.3f ns and is taken back" $now]
+            break
+        }
+    }
+    set moved 0
+    dict for {name before} $widths {
+        lassign $before width status
+        set inst [[ord::get_db_block] findInst $name]
+        if {[[$inst getMaster] getWidth] > $width} {
+            $inst setPlacementStatus PLACED
+            incr moved
+        } else {
+            $inst setPlacementStatus $status
+        }
+    }
+    return $moved
+}
+
+trunk_estimate
+global_route -start_incremental
+estimate_parasitics -global_routing
+set moved [correct_latest $latest_target]
+puts "route: $moved tree cells wider than before the correction may move"
+flow::report_clock_insertion $report_dir/9_groute_corrected_insertion.txt
+puts [exec cat $report_dir/9_groute_corrected_insertion.txt]
+signal_estimate
+set_placement_padding -masters $tie_cell -left 1 -right 1
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/9_groute_congestion_corrected.rpt
+
 # REPAIR AFTER THE BALANCING
 # The delay cells and weaker drives make some captures later, and the
 # repair before them saw the tree as it was: in run r39 the worst hold path

@@ -3,12 +3,10 @@ source $flow_dir/lib.tcl
 source $flow_dir/lionrock_spc/trial/trunk_markers.tcl
 
 # TREE GATE
-# The detailed route starts only on a tree that meets the gate on the global
-# route, with the trunk wire's RC: each cap (3.5 ns, 0.6 ns, 0.5 ns) less the
-# larger difference by which the estimate read light against sign-off on the
-# two trees routed to the rule (0.082, 0.074 and 0.024 ns, runs r22 and
-# r47), less a margin for the routes (specification, "Calibration and gate").
-set plan {latest 3.358 skew 0.436 slew 0.451}
+# The gate of the tree plan, set beside the clock wire estimate, on the
+# global route stage's reports.
+source $flow_dir/lionrock_spc/trial/clock_estimate.tcl
+set plan $tree_gate
 set misses {}
 set channel [open $report_dir/9_groute_insertion.txt r]
 foreach line [split [read $channel] \n] {

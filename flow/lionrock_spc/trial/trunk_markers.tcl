@@ -148,6 +148,67 @@ proc trunk::describe {marker} {
 set trunk::strap_clearance 1.2
 set trunk::strap_room 15.0
 
+# The smallest shift along the row, right by at least right or left by at
+# least left (database units, whole sites), within room, that puts the cell
+# on no clock cell, no locked or fixed cell and off no row end. Cells that
+# are neither may make room (below). Empty when there is none. In trial r67
+# the shorter way, left, put clk_core_tap_7_17 onto a clock delay cell, and
+# the legalizer put it back; 3.2 um to the right stood free.
+proc trunk::free_shift {inst right left step room} {
+    set block [ord::get_db_block]
+    set box [$inst getBBox]
+    set x1 [$box xMin]
+    set x2 [$box xMax]
+    set y1 [$box yMin]
+    set y2 [$box yMax]
+    set row_x1 ""
+    foreach row [$block getRows] {
+        set rbox [$row getBBox]
+        if {[$rbox yMin] <= $y1 && [$rbox yMax] >= $y2 && [$rbox xMin] <= $x1 && [$rbox xMax] >= $x2} {
+            set row_x1 [$rbox xMin]
+            set row_x2 [$rbox xMax]
+        }
+    }
+    if {$row_x1 eq ""} {
+        return ""
+    }
+    set obstacles {}
+    foreach other [$block getInsts] {
+        if {$other eq $inst} continue
+        set obox [$other getBBox]
+        if {[$obox yMin] >= $y2 || [$obox yMax] <= $y1 || [$obox xMax] <= $x1 - $room - $left ||
+            [$obox xMin] >= $x2 + $room + $right} continue
+        if {[$other getPlacementStatus] in {LOCKED FIRM FIXED COVER} ||
+            [regexp {^clk_(core|lite)_} [$other getName]] || [string match *sdlclkp* [[$other getMaster] getName]]} {
+            lappend obstacles [list [$obox xMin] [$obox xMax]]
+        }
+    }
+    set best ""
+    foreach {start sign} [list $right 1 $left -1] {
+        for {set distance $start} {$distance <= $room} {incr distance $step} {
+            set shift [expr {$sign * $distance}]
+            set nx1 [expr {$x1 + $shift}]
+            set nx2 [expr {$x2 + $shift}]
+            if {$nx1 < $row_x1 || $nx2 > $row_x2} break
+            set clear 1
+            foreach obstacle $obstacles {
+                lassign $obstacle ox1 ox2
+                if {$nx1 < $ox2 && $nx2 > $ox1} {
+                    set clear 0
+                    break
+                }
+            }
+            if {$clear} {
+                if {$best eq "" || abs($shift) < abs($best)} {
+                    set best $shift
+                }
+                break
+            }
+        }
+    }
+    return $best
+}
+
 proc trunk::clear_straps {stage} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -198,13 +259,20 @@ proc trunk::clear_straps {stage} {
         set left [expr {[$pin xMax] - ($sx1 - $clearance)}]
         set site [[lindex [$block getRows] 0] getSite]
         set step [$site getWidth]
-        set shift [expr {$right <= $left ? $right : -$left}]
-        set shift [expr {$shift > 0 ? ($shift + $step - 1) / $step * $step : -((-$shift + $step - 1) / $step * $step)}]
+        set right [expr {($right + $step - 1) / $step * $step}]
+        set left [expr {($left + $step - 1) / $step * $step}]
+        set shift [trunk::free_shift $inst $right $left $step [expr {round($trunk::strap_room * $dbu)}]]
+        set strap_names [join [lsearch -all -inline -regexp $others {^(VDD|VSS)$}] ,]
+        if {$shift eq ""} {
+            puts [format "trunks: %s finds no free site within %.1f um to clear the %s strap at x %.2f um" \
+                [$inst getName] $trunk::strap_room $strap_names [expr {$sx1 / double($dbu)}]]
+            continue
+        }
         lassign [$inst getLocation] x y
-        lappend targets [$inst getName] [list $x $y]
+        lappend targets [$inst getName] [list $x $y] [expr {$x + $shift}]
         $inst setLocation [expr {$x + $shift}] $y
         puts [format "trunks: %s moves %.2f um off the %s strap at x %.2f um" [$inst getName] \
-            [expr {$shift / double($dbu)}] [join [lsearch -all -inline -regexp $others {^(VDD|VSS)$}] ,] [expr {$sx1 / double($dbu)}]]
+            [expr {$shift / double($dbu)}] $strap_names [expr {$sx1 / double($dbu)}]]
         lappend moved [$inst getName]
     }
     if {![llength $moved]} {
@@ -248,10 +316,14 @@ proc trunk::clear_straps {stage} {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
-    foreach {name start} $targets {
+    foreach {name start target_x} $targets {
         lassign $start x y
         lassign [[$block findInst $name] getLocation] new_x new_y
         puts [format "trunks: %s stands %.2f um from its place before the move" $name [expr {($new_x - $x) / double($dbu)}]]
+        if {$new_x != $target_x || $new_y != $y} {
+            puts [format "trunks: %s left its target at x %.2f um: the legalizer put it at (%.2f, %.2f) um" $name \
+                [expr {$target_x / double($dbu)}] [expr {$new_x / double($dbu)}] [expr {$new_y / double($dbu)}]]
+        }
     }
     set shifted $moved
     foreach {inst start} $free {
