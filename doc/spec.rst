@@ -528,7 +528,14 @@ route therefore blocks met3 and met4 in front of each macro pin, 3 um out from t
 side of the pin, inside the placement halo of 5 um, and removes the blockages before the database is written.
 The signal route's own markers send their nets to one more route in a session of their own, with the trunks
 held, and markers left after it stop the flow. In the repair stage the signals already hold their pins' access,
-so only pins whose nets have no wire are blocked there.
+so only pins whose nets have no wire are blocked there. A marker of the signal route against a held trunk, which
+the router reports as an unnamed obstruction, is printed with the name of the held trunk whose metal it touches.
+
+In the repair stage the signals are routed when a trunk is routed alone, and the router stops (DRT-1231) when
+one of its routing windows takes in a pin of a routed net whose access points all lie outside the window. In
+trial r64 that was a flop's RESET_B pin running 0.055 um over a line of the 6.9 um routing grid beside a VSS via
+stack. A trunk route that stops so names the pin, and the next session holds the pin's net as fixed metal, as
+the other trunks, until the trunk route is done; at most four sessions are tried.
 
 Before a trunk net is routed again for a marker, the other nets near the marker lose their wires too: every
 trunk net within 5 um is routed again with it, and every signal net with met3 or met4 metal within 5 um goes to
@@ -536,7 +543,10 @@ the signal route that follows. Around cells that the clock ECO had widened, the 
 the output trunks of three clkbuf_8 cells no track but across their input's via stack (trial r63). A cell whose
 own input and output trunks meet in a marker is mirrored in its row, which puts its output pin on the far side.
 A cell moved off a strap may push the non-clock cells within 15 um aside, since with all of them locked the
-legalizer put the cell back on its old site (trial r64).
+legalizer put the cell back on its old site (trial r64). The move takes the nearest site either way along the
+row, within those 15 um, where the cell overlaps no clock cell, no locked or fixed cell and no row end; the
+shorter way put ``clk_core_tap_7_17`` onto a delay cell in trial r67, and the legalizer put it back. A cell with
+no such site stays, and a cell that the legalizer does not leave on its new site is reported.
 
 A cell between two trunk nets carries two trunk via stacks at its pins. The A and X pins of a clkbuf_1 or
 clkbuf_2 stand under 1 um apart, and in run r47 94 of the trunk pass's 105 markers sat at a clkbuf_1 between
@@ -561,6 +571,14 @@ since a sink over its limit takes no delay cell.
 The incremental route and the repair after the balancing move the sinks by a few tens of picoseconds (0.020 to
 0.054 ns in runs r57 and r62), and a sink that the balancing left right at the latest then becomes it. On the
 global route a weakened cell or a delay cell therefore keeps its subtree 0.03 ns under the latest sink.
+That margin did not hold in trial r67: the balancing ended at 3.352 ns and its incremental route took the latest
+sink to 3.411 ns, behind a clkdlybuf4s15_1 delay cell before a clock gate, since the balancing times its delay
+cells before their nets are routed. The global route stage therefore times the tree again on the routed nets
+once the balancing's incremental route is done. Each sink later than the gate's latest sink less 0.02 ns gives
+the nearest cell above it that has a stronger master that master (a delay cell becomes faster, a weakened cell
+takes its drive back), in steps of one batch, and a step that makes the latest sink later, or that lowers
+neither the latest sink nor the number of late sinks, is taken back. The swaps are routed incrementally before
+the repair after the balancing, so that hold is repaired on the corrected tree.
 
 Branches and taps are held inside the band, 10 um from the macro rows, where the SRAMs' port-0 pins crowd the
 channels' tracks and trunks took long detours on the global route (run r37). A leaf cell stands at the centre of

@@ -53,7 +53,13 @@ proc eco::session {script} {
 proc eco::route_trunks {stage output} {
     set ::env(ECO_STAGE) $stage
     set ::env(ECO_TRUNK_STAGE) $output
-    set status [eco::session eco_trunks.tcl]
+    for {set try 1} {1} {incr try} {
+        set status [eco::session eco_trunks.tcl]
+        if {$status ne "no_access"} break
+        if {$try == $trunk::access_tries} {
+            error "eco: the trunk route of $stage found a pin without access in each of $try sessions"
+        }
+    }
     if {$status eq "none"} {
         return $stage
     }
@@ -80,7 +86,7 @@ proc eco::check_route {pass round} {
 
 # The intermediate databases of an earlier run are removed, so that a
 # stale one is never read.
-foreach path [glob -nocomplain $build_dir/11_eco*.odb $build_dir/11_eco*.spef $build_dir/11_eco.status] {
+foreach path [glob -nocomplain $build_dir/11_eco*.odb $build_dir/11_eco*.spef $build_dir/11_eco.status $build_dir/trunk_hold_pins.txt] {
     file delete $path
 }
 

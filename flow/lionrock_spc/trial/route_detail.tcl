@@ -119,12 +119,45 @@ puts "route: [expr {[llength $held] / 2}] trunk nets held"
 # stalled and more iterations only move the same markers around.
 detailed_route -output_drc $report_dir/10_droute_drc.rpt -verbose 1 -droute_end_iter 16
 
+# A held trunk is an unnamed obstruction to the router, so a marker against
+# it names no trunk (four markers against clk_core_input_5_out in trial r60
+# read "obstruction:"). Before the release, each held obstruction is kept
+# with its net's name, and every marker against an obstruction is printed
+# with the held trunks whose obstructions it touches on its layer.
+set held_boxes {}
+foreach {net kept} $held {
+    foreach obstruction [lindex $kept 2] {
+        set box [$obstruction getBBox]
+        lappend held_boxes [list [$net getName] [[$box getTechLayer] getName] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
 foreach {net kept} $held {
     route::release_net $net $kept
 }
 set counts [trunk::write_markers $report_dir/10_droute_drc.rpt 10_droute]
 set left [llength [trunk::read_markers 10_droute]]
 puts "route: the signal route left $left markers, [dict get $counts trunk] of them on trunk nets"
+set dbu [$block getDbUnitsPerMicron]
+set against_held {}
+foreach marker [trunk::read_markers 10_droute] {
+    lassign $marker class type layer box trunks others
+    set named {}
+    if {[lsearch -exact $others obstruction:] >= 0} {
+        lassign [lmap value $box {expr {round($value * $dbu)}}] x1 y1 x2 y2
+        foreach held_box $held_boxes {
+            lassign $held_box name held_layer hx1 hy1 hx2 hy2
+            if {$held_layer eq $layer && $hx1 <= $x2 && $hx2 >= $x1 && $hy1 <= $y2 && $hy2 >= $y1 && $name ni $named} {
+                lappend named $name
+            }
+        }
+        set what [expr {[llength $named] ? "the held trunk [join $named ,]" : "an obstruction of no held trunk"}]
+        lappend against_held "$type on $layer at ([lindex $box 0], [lindex $box 1]) against $what"
+    }
+}
+foreach line $against_held {
+    puts "route: marker $line"
+}
 foreach marker [lrange [trunk::read_markers 10_droute] 0 9] {
     puts "route: marker [lrange $marker 1 end]"
 }
@@ -152,7 +185,7 @@ if {!$left} {
         }
     }
     if {![llength $again]} {
-        error "route: the signal route left $left markers on no signal net, listed in 10_droute_markers.txt"
+        error "route: the signal route left $left markers on no signal net, listed in 10_droute_markers.txt[expr {[llength $against_held] ? "; [join $against_held {; }]" : ""}]"
     }
     foreach name $again {
         set net [$block findNet $name]
@@ -177,7 +210,7 @@ if {!$left} {
     set markers [trunk::read_report $report_dir/11_eco_droute_drc_1.rpt]
     puts "route: the route of [llength $again] marker nets left [llength $markers] markers"
     if {[llength $markers]} {
-        error "route: [llength $markers] markers left after the marker nets were routed again, in 11_eco_droute_drc_1.rpt"
+        error "route: [llength $markers] markers left after the marker nets were routed again, in 11_eco_droute_drc_1.rpt[expr {[llength $against_held] ? "; before that route: [join $against_held {; }]" : ""}]"
     }
     file rename -force $build_dir/11_eco_routed_droute.odb $build_dir/10_droute.odb
     puts "flow: saved 10_droute.odb"

@@ -7,6 +7,7 @@ source $flow_dir/lionrock_spc/trial/trunk_markers.tcl
 # global route stage's reports.
 source $flow_dir/lionrock_spc/trial/clock_estimate.tcl
 set plan $tree_gate
+file delete $build_dir/trunk_hold_pins.txt
 set misses {}
 set channel [open $report_dir/9_groute_insertion.txt r]
 foreach line [split [read $channel] \n] {

@@ -467,6 +467,10 @@ proc trunk::clear_signals {stage {kind signal}} {
 # still left then stop the flow. Returns the stage of the last pass.
 set trunk::passes 3
 
+# Sessions of one trunk route that may each stop on a pin without access
+# (DRT-1231) and hold its net for the next.
+set trunk::access_tries 4
+
 proc trunk::route_again {stage} {
     global build_dir report_dir flow_dir
     set input $stage
@@ -479,16 +483,22 @@ proc trunk::route_again {stage} {
         set status_file $build_dir/$output.status
         file delete $build_dir/$output.odb $status_file
         puts "trunks: pass $pass routes [llength $nets] nets of $input again"
-        exec env ECO_STAGE=$input ECO_TRUNK_STAGE=$output ECO_PASS=$output TRUNK_MARKERS=$input \
-            SESSION_STATUS=$status_file \
-            openroad -no_init -exit $flow_dir/lionrock_spc/trial/eco_trunks.tcl >@ stdout 2>@ stderr
-        if {![file exists $status_file]} {
-            error "trunks: pass $pass wrote no status"
+        for {set try 1} {1} {incr try} {
+            exec env ECO_STAGE=$input ECO_TRUNK_STAGE=$output ECO_PASS=$output TRUNK_MARKERS=$input \
+                SESSION_STATUS=$status_file \
+                openroad -no_init -exit $flow_dir/lionrock_spc/trial/eco_trunks.tcl >@ stdout 2>@ stderr
+            if {![file exists $status_file]} {
+                error "trunks: pass $pass wrote no status"
+            }
+            set channel [open $status_file r]
+            set status [string trim [read $channel]]
+            close $channel
+            file delete $status_file
+            if {$status ne "no_access"} break
+            if {$try == $trunk::access_tries} {
+                error "trunks: pass $pass found a pin without access in each of $try sessions"
+            }
         }
-        set channel [open $status_file r]
-        set status [string trim [read $channel]]
-        close $channel
-        file delete $status_file
         if {$status ne "routed"} {
             error "trunks: pass $pass wrote the status '$status'"
         }
