@@ -34,18 +34,27 @@ proc eco::script {name} {
 }
 
 # Runs one session and returns the status that it wrote.
+# A session that stops on a pin without access (status no_access, see
+# eco::route_or_hold) runs again, at most trunk::access_tries times.
 proc eco::session {script} {
     global build_dir flow_dir
     set status_file $build_dir/11_eco.status
-    file delete $status_file
-    exec openroad -no_init -exit [eco::script $script] >@ stdout 2>@ stderr
-    if {![file exists $status_file]} {
-        error "eco: $script wrote no status"
+    for {set try 1} {1} {incr try} {
+        file delete $status_file
+        exec openroad -no_init -exit [eco::script $script] >@ stdout 2>@ stderr
+        if {![file exists $status_file]} {
+            error "eco: $script wrote no status"
+        }
+        set channel [open $status_file r]
+        set status [string trim [read $channel]]
+        close $channel
+        if {$status ne "no_access"} {
+            return $status
+        }
+        if {$try == $trunk::access_tries} {
+            error "eco: $script found a pin without access in each of $try sessions"
+        }
     }
-    set channel [open $status_file r]
-    set status [string trim [read $channel]]
-    close $channel
-    return $status
 }
 
 # Routes the trunk nets without a wire in STAGE, and again those with a
@@ -53,13 +62,7 @@ proc eco::session {script} {
 proc eco::route_trunks {stage output} {
     set ::env(ECO_STAGE) $stage
     set ::env(ECO_TRUNK_STAGE) $output
-    for {set try 1} {1} {incr try} {
-        set status [eco::session eco_trunks.tcl]
-        if {$status ne "no_access"} break
-        if {$try == $trunk::access_tries} {
-            error "eco: the trunk route of $stage found a pin without access in each of $try sessions"
-        }
-    }
+    set status [eco::session eco_trunks.tcl]
     if {$status eq "none"} {
         return $stage
     }

@@ -131,3 +131,67 @@ proc eco::marker_nets {report} {
     }
     return [list [llength $markers] $nets]
 }
+
+# PINS WITHOUT ACCESS
+# The router stops with DRT-1231 when a routing window of an ECO route takes
+# in a pin of a routed net whose access points all lie outside the window. In
+# trial r64 the repair stage's trunk route stopped on the RESET_B pin of
+# u_cross.rule[11].field_bank[0].bits[8], which runs 0.055 um over the line
+# of the 6.9 um routing grid at x 2028.6 um, beside a VSS via stack, and in
+# trial r71 the signal route after it stopped on the same pin once the trunk
+# route held its net. The full signal route had routed that net. A session
+# that stops so (eco::route_or_hold) names the pin in trunk_hold_pins.txt and
+# writes the status no_access, and the driver runs it again (eco::session);
+# each later trunk or signal route of the stage holds the net of every pin
+# named there as fixed metal, as the trunks, while the net has a wire.
+proc eco::hold_access_nets {skip} {
+    global build_dir
+    set block [ord::get_db_block]
+    set held {}
+    set path $build_dir/trunk_hold_pins.txt
+    if {![file exists $path]} {
+        return $held
+    }
+    set channel [open $path r]
+    set lines [split [string trim [read $channel]] \n]
+    close $channel
+    foreach line $lines {
+        set slash [string last / $line]
+        set inst [$block findInst [string range $line 0 [expr {$slash - 1}]]]
+        set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $line [expr {$slash + 1}] end]]}]
+        if {$iterm eq "NULL"} {
+            error "eco: the pin $line to hold is no pin of the block"
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || $net in $skip} continue
+        if {[$net getWire] eq "NULL"} {
+            puts "eco: signal net [$net getName] of the pin $line has no wire and is routed"
+            continue
+        }
+        lappend held $net [eco::hold_net $net]
+        puts "eco: signal net [$net getName] of the pin $line held for the route"
+    }
+    return $held
+}
+
+# Runs the route COMMAND with its log in LOG. When it stops with DRT-1231,
+# the pin goes to trunk_hold_pins.txt, the session writes the status
+# no_access and ends; any other error stands.
+proc eco::route_or_hold {log command} {
+    global build_dir
+    if {![catch {tee -file $log $command} message]} {
+        return
+    }
+    set channel [open $log r]
+    set text [read $channel]
+    close $channel
+    if {$message ne "DRT-1231" || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text match pin]} {
+        error $message
+    }
+    set channel [open $build_dir/trunk_hold_pins.txt a]
+    puts $channel $pin
+    close $channel
+    puts "eco: the pin $pin has no access point in a routing window; its net is held in the next session"
+    eco::status no_access
+    exit 0
+}

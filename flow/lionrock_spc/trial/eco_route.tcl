@@ -27,6 +27,7 @@ foreach net [$block getNets] {
     lappend held $net [eco::hold_net $net]
 }
 puts "eco: [expr {[llength $held] / 2}] trunk nets held"
+set held [concat $held [eco::hold_access_nets {}]]
 
 # DETAILED ROUTE
 # A marker against a held net's shape can never clear, and each stubborn
@@ -40,7 +41,7 @@ puts "eco: [expr {[llength $held] / 2}] trunk nets held"
 set pass $::env(ECO_PASS)
 set round $::env(ECO_MARKER_ROUND)
 set report $report_dir/11_eco_${pass}_drc_$round.rpt
-detailed_route -output_drc $report -verbose 1 -droute_end_iter 10
+eco::route_or_hold $report_dir/11_eco_${pass}_route_$round.log [list detailed_route -output_drc $report -verbose 1 -droute_end_iter 10]
 lassign [eco::marker_nets $report] markers nets
 puts "eco: route $pass.$round left $markers markers"
 
@@ -54,7 +55,7 @@ foreach {net held_wire} $held {
         incr rerouted
     }
 }
-puts "eco: [expr {[llength $held] / 2}] trunk nets given back, $restored of them rewritten by the router and restored"
+puts "eco: [expr {[llength $held] / 2}] held nets given back, $restored of them rewritten by the router and restored"
 
 # The driver (eco.tcl) runs the route once more in a new session when a
 # held net was given back without its wire. The antenna rule and the

@@ -65,31 +65,8 @@ foreach net [$block getNets] {
 puts "eco: [expr {[llength $held] / 2}] trunk nets held"
 
 # PINS WITHOUT ACCESS
-# The router stops with DRT-1231 when a routing window takes in a pin of a
-# routed net whose access points all lie outside the window. In trial r64 the
-# repair stage's trunk route stopped on the RESET_B pin of
-# u_cross.rule[11].field_bank[0].bits[8], which runs 0.055 um over the line
-# of the 6.9 um routing grid at x 2028.6 um, beside a VSS via stack; the
-# signal route had routed its net. A session that stops so names the pin in
-# trunk_hold_pins.txt and writes the status no_access, and the next session
-# holds the pin's net as fixed metal, as the trunks, until the route is done.
-set hold_file $build_dir/trunk_hold_pins.txt
-if {[file exists $hold_file]} {
-    set channel [open $hold_file r]
-    set lines [split [string trim [read $channel]] \n]
-    close $channel
-    foreach line $lines {
-        set slash [string last / $line]
-        set inst [$block findInst [string range $line 0 [expr {$slash - 1}]]]
-        if {$inst eq "NULL" || [$inst findITerm [string range $line [expr {$slash + 1}] end]] eq "NULL"} {
-            error "eco: the pin $line to hold is no pin of the block"
-        }
-        set net [[$inst findITerm [string range $line [expr {$slash + 1}] end]] getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL" || $net in $changed} continue
-        lappend held $net [eco::hold_net $net]
-        puts "eco: signal net [$net getName] of the pin $line held for the trunk route"
-    }
-}
+# The nets of pins that stopped an earlier session (eco::hold_access_nets).
+set held [concat $held [eco::hold_access_nets $changed]]
 
 set kept_guides [dict create]
 foreach net [$block getNets] {
@@ -133,21 +110,7 @@ set stage $::env(ECO_TRUNK_STAGE)
 set report $report_dir/${stage}_drc.rpt
 set pin_blockages [trunk::reserve_macro_pins]
 set_routing_layers -signal $clock_layers -clock $clock_layers
-set route_log $report_dir/${stage}_route.log
-if {[catch {tee -file $route_log [list detailed_route -output_drc $report -verbose 1 -droute_end_iter 12]} message]} {
-    set channel [open $route_log r]
-    set text [read $channel]
-    close $channel
-    if {$message eq "DRT-1231" && [regexp {DRT-1231\] Pin (\S+) does not have access point} $text match pin]} {
-        set channel [open $hold_file a]
-        puts $channel $pin
-        close $channel
-        puts "eco: the pin $pin has no access point in a routing window; its net is held in the next session"
-        eco::status no_access
-        exit 0
-    }
-    error $message
-}
+eco::route_or_hold $report_dir/${stage}_route.log [list detailed_route -output_drc $report -verbose 1 -droute_end_iter 12]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 trunk::release_macro_pins $pin_blockages
 
