@@ -544,7 +544,8 @@ the output trunks of three clkbuf_8 cells no track but across their input's via 
 own input and output trunks meet in a marker is mirrored in its row, which puts its output pin on the far side.
 A cell moved off a strap may push the non-clock cells within 15 um aside, since with all of them locked the
 legalizer put the cell back on its old site (trial r64). The move takes the nearest site either way along the
-row, within those 15 um, where the cell overlaps no clock cell, no locked or fixed cell and no row end; the
+row, within those 15 um, where the cell overlaps no clock cell, no locked or fixed cell and no row end, and
+where none of its trunk pins stands within 1.2 um of a met4 strap (the straps stand 13.57 um apart); the
 shorter way put ``clk_core_tap_7_17`` onto a delay cell in trial r67, and the legalizer put it back. A cell with
 no such site stays, and a cell that the legalizer does not leave on its new site is reported.
 
@@ -577,7 +578,8 @@ cells before their nets are routed. The global route stage therefore times the t
 once the balancing's incremental route is done. Each sink later than the gate's latest sink less 0.02 ns gives
 the nearest cell above it that has a stronger master that master (a delay cell becomes faster, a weakened cell
 takes its drive back), in steps of one batch, and a step that makes the latest sink later, or that lowers
-neither the latest sink nor the number of late sinks, is taken back. The swaps are routed incrementally before
+neither the latest sink nor the number of late sinks, is taken back. The match buffers at ``clk_lite``'s pin
+are delay by design and are passed by: made stronger in trial r69, two of the three made ``clk_lite`` later. The swaps are routed incrementally before
 the repair after the balancing, so that hold is repaired on the corrected tree.
 
 Branches and taps are held inside the band, 10 um from the macro rows, where the SRAMs' port-0 pins crowd the

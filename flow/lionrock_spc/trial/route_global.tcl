@@ -233,8 +233,11 @@ if {[catch {global_route -end_incremental -congestion_report_file $report_dir/9_
 # A step that makes the latest sink later, or that brings down neither the
 # latest sink nor the number of late sinks, is taken back, and the swaps are
 # routed incrementally. On r67's global route the correction took clk_core
-# from 3.411 to 3.337 ns in three steps of 11, 5 and 2 cells; clk_lite's
-# latest sinks, at 3.353 ns, have no stronger master above them.
+# from 3.411 to 3.337 ns in three steps of 11, 5 and 2 cells. The match
+# buffers at clk_lite's pin are delay by design and are passed by: in trial
+# r69 the correction took all three from clkbuf_8 to clkbuf_16, two of them
+# made clk_lite later (by 0.003 and 0.010 ns), and clk_lite ended the stage
+# at 3.3582 ns, over the gate by 0.0002 ns (review row T31).
 set latest_margin 0.02
 set latest_target [expr {[dict get $tree_gate latest] - $latest_margin}]
 
@@ -274,7 +277,7 @@ proc correct_latest {target} {
                 if {![tree_cell $inst]} break
                 set master [[$inst getMaster] getName]
                 set next [next_stronger $inst $master]
-                if {$next ne ""} {
+                if {$next ne "" && ![string match clk_lite_match_* [$inst getName]]} {
                     if {![dict exists $swaps $inst]} {
                         dict set swaps $inst [list $master $next]
                     }
@@ -295,7 +298,7 @@ proc correct_latest {target} {
         estimate_parasitics -global_routing
         set now [latest_sink]
         set still [llength [late_sinks $target]]
-        if {$now > $latest + 0.001 || ($now > $latest - 0.002 && $still >= [llength $late])} {
+        if {$now > $latest + 0.0001 || ($now > $latest - 0.002 && $still >= [llength $late])} {
             dict for {inst pair} $swaps {
                 replace_cell [$inst getName] [lindex $pair 0]
             }

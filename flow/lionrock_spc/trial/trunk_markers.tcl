@@ -154,13 +154,32 @@ set trunk::strap_room 15.0
 # are neither may make room (below). Empty when there is none. In trial r67
 # the shorter way, left, put clk_core_tap_7_17 onto a clock delay cell, and
 # the legalizer put it back; 3.2 um to the right stood free.
-proc trunk::free_shift {inst right left step room} {
+# A site is taken only where none of the cell's trunk pins stands within
+# the clearance of a met4 strap: the straps alternate 13.57 um apart, so a
+# shift of up to 15 um could land a pin on the next one (review row T33).
+proc trunk::free_shift {inst right left step room {straps {}} {clearance 0}} {
     set block [ord::get_db_block]
     set box [$inst getBBox]
     set x1 [$box xMin]
     set x2 [$box xMax]
     set y1 [$box yMin]
     set y2 [$box yMax]
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set rule [$net getNonDefaultRule]
+        if {$rule eq "NULL" || [$rule getName] ne "clock_trunk"} continue
+        set pin [$iterm getBBox]
+        lappend pins [list [$pin xMin] [$pin xMax]]
+    }
+    set near_straps {}
+    foreach strap $straps {
+        lassign $strap sx1 sx2 sy1 sy2
+        if {$sy1 <= $y1 && $sy2 >= $y2} {
+            lappend near_straps [list [expr {$sx1 - $clearance}] [expr {$sx2 + $clearance}]]
+        }
+    }
     set row_x1 ""
     foreach row [$block getRows] {
         set rbox [$row getBBox]
@@ -196,6 +215,15 @@ proc trunk::free_shift {inst right left step room} {
                 if {$nx1 < $ox2 && $nx2 > $ox1} {
                     set clear 0
                     break
+                }
+            }
+            foreach pin $pins {
+                lassign $pin px1 px2
+                foreach keep $near_straps {
+                    lassign $keep kx1 kx2
+                    if {$px1 + $shift < $kx2 && $px2 + $shift > $kx1} {
+                        set clear 0
+                    }
                 }
             }
             if {$clear} {
@@ -261,7 +289,7 @@ proc trunk::clear_straps {stage} {
         set step [$site getWidth]
         set right [expr {($right + $step - 1) / $step * $step}]
         set left [expr {($left + $step - 1) / $step * $step}]
-        set shift [trunk::free_shift $inst $right $left $step [expr {round($trunk::strap_room * $dbu)}]]
+        set shift [trunk::free_shift $inst $right $left $step [expr {round($trunk::strap_room * $dbu)}] $straps $clearance]
         set strap_names [join [lsearch -all -inline -regexp $others {^(VDD|VSS)$}] ,]
         if {$shift eq ""} {
             puts [format "trunks: %s finds no free site within %.1f um to clear the %s strap at x %.2f um" \
