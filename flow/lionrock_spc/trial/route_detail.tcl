@@ -120,8 +120,8 @@ puts "route: [expr {[llength $held] / 2}] trunk nets held"
 detailed_route -output_drc $report_dir/10_droute_drc.rpt -verbose 1 -droute_end_iter 16
 
 # A held trunk is an unnamed obstruction to the router, so a marker against
-# it names no trunk (four markers against clk_core_input_5_out in trial r60
-# read "obstruction:"). Before the release, each held obstruction is kept
+# it names no trunk (two Short markers against clk_core_input_5_out in trial
+# r60 read "obstruction:"). Before the release, each held obstruction is kept
 # with its net's name, and every marker against an obstruction is printed
 # with the held trunks whose obstructions it touches on its layer.
 set held_boxes {}
