@@ -88,7 +88,9 @@ in the stage's signal routes too, and runs every session of the stage again on t
     eco: route clock.0 left 0 markers
     eco: round 0: 126 nets break the antenna rule, 1 nets have a transition to mend
 
-The clock ECO's trunk and signal routes ran through with the net held, and the repair rounds started.
+The clock ECO's trunk and signal routes ran through with the net held, and the repair rounds started. The run
+was stopped by hand in round 0's trunk route (47 diodes on trunk nets, 456 trunk guides lifted), to leave the
+machine to the one makes r68 and r74; the repair rounds of this route were not seen to their end.
 
 r72 and r73: one makes stopped by hand
 --------------------------------------

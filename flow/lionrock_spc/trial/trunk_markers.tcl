@@ -157,7 +157,10 @@ set trunk::strap_room 15.0
 # A site is taken only where none of the cell's trunk pins stands within
 # the clearance of a met4 strap: the straps alternate 13.57 um apart, so a
 # shift of up to 15 um could land a pin on the next one (review row T33).
-proc trunk::free_shift {inst right left step room {straps {}} {clearance 0}} {
+# The cells already moved in the same pass (MOVED) stand where they were
+# moved to: in run r68's repair stage four antenna diodes of one trunk net
+# were all sent to the same site, and the legalizer put three of them back.
+proc trunk::free_shift {inst right left step room {straps {}} {clearance 0} {moved {}}} {
     set block [ord::get_db_block]
     set box [$inst getBBox]
     set x1 [$box xMin]
@@ -197,7 +200,7 @@ proc trunk::free_shift {inst right left step room {straps {}} {clearance 0}} {
         set obox [$other getBBox]
         if {[$obox yMin] >= $y2 || [$obox yMax] <= $y1 || [$obox xMax] <= $x1 - $room - $left ||
             [$obox xMin] >= $x2 + $room + $right} continue
-        if {[$other getPlacementStatus] in {LOCKED FIRM FIXED COVER} ||
+        if {[$other getPlacementStatus] in {LOCKED FIRM FIXED COVER} || [$other getName] in $moved ||
             [regexp {^clk_(core|lite)_} [$other getName]] || [string match *sdlclkp* [[$other getMaster] getName]]} {
             lappend obstacles [list [$obox xMin] [$obox xMax]]
         }
@@ -289,7 +292,8 @@ proc trunk::clear_straps {stage} {
         set step [$site getWidth]
         set right [expr {($right + $step - 1) / $step * $step}]
         set left [expr {($left + $step - 1) / $step * $step}]
-        set shift [trunk::free_shift $inst $right $left $step [expr {round($trunk::strap_room * $dbu)}] $straps $clearance]
+        set shift [trunk::free_shift $inst $right $left $step [expr {round($trunk::strap_room * $dbu)}] $straps $clearance \
+            $moved]
         set strap_names [join [lsearch -all -inline -regexp $others {^(VDD|VSS)$}] ,]
         if {$shift eq ""} {
             puts [format "trunks: %s finds no free site within %.1f um to clear the %s strap at x %.2f um" \
