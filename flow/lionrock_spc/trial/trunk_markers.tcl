@@ -240,6 +240,49 @@ proc trunk::free_shift {inst right left step room {straps {}} {clearance 0} {mov
     return $best
 }
 
+# DIODE CLUSTERS
+# A trunk net's antenna diodes each take a via stack up to met3 at the
+# trunk rule. In run r68's repair stage the repair rounds had put seven
+# diodes round the input pin of clk_core_leaf_261 on clk_core_branch_3_58_out,
+# three of them side by side in one row 0.92 um apart, and a met3 spacing
+# marker of the net against itself stayed between their stacks through three
+# passes. A marker of a trunk net against itself moves the net's diode
+# nearest to it, if one stands within 5 um, along its row to the nearest
+# free site where its pin stands 1.2 um clear of the net's other pins within
+# 10 um in that row.
+proc trunk::spread_diode {iterm centre_x centre_y clearance moved targets_name} {
+    upvar 1 $targets_name targets
+    set inst [$iterm getInst]
+    if {![string match sky130_fd_sc_hd__diode_* [[$inst getMaster] getName]]} {
+        return
+    }
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set reach [expr {10 * $dbu}]
+    set row [[lindex [$block getRows] 0] getSite]
+    set height [$row getHeight]
+    set keep {}
+    foreach other [[$iterm getNet] getITerms] {
+        if {$other eq $iterm} continue
+        set pin [$other getBBox]
+        if {abs(([$pin xMin] + [$pin xMax]) / 2 - $centre_x) > $reach ||
+            abs(([$pin yMin] + [$pin yMax]) / 2 - $centre_y) > $reach} continue
+        lappend keep [list [$pin xMin] [$pin xMax] [expr {[$pin yMin] - $height}] [expr {[$pin yMax] + $height}]]
+    }
+    set step [$row getWidth]
+    set shift [trunk::free_shift $inst $step $step $step [expr {round($trunk::strap_room * $dbu)}] $keep $clearance $moved]
+    if {$shift eq ""} {
+        puts [format "trunks: %s finds no free site within %.1f um clear of its net's other pins" \
+            [$inst getName] $trunk::strap_room]
+        return
+    }
+    lassign [$inst getLocation] x y
+    lappend targets [$inst getName] [list $x $y] [expr {$x + $shift}]
+    $inst setLocation [expr {$x + $shift}] $y
+    puts [format "trunks: %s moves %.2f um clear of the other pins of %s" [$inst getName] \
+        [expr {$shift / double($dbu)}] [[$iterm getNet] getName]]
+}
+
 proc trunk::clear_straps {stage} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -258,7 +301,8 @@ proc trunk::clear_straps {stage} {
     set targets {}
     foreach marker [trunk::read_markers $stage] {
         lassign $marker class type layer box trunks others
-        if {$class ne "trunk" || ![llength [lsearch -all -inline -regexp $others {^(VDD|VSS)$}]]} continue
+        set supply [llength [lsearch -all -inline -regexp $others {^(VDD|VSS)$}]]
+        if {$class ne "trunk" || (!$supply && [llength $others])} continue
         lassign [lmap value $box {expr {round($value * $dbu)}}] x1 y1 x2 y2
         set centre_x [expr {($x1 + $x2) / 2}]
         set centre_y [expr {($y1 + $y2) / 2}]
@@ -274,7 +318,28 @@ proc trunk::clear_straps {stage} {
                 }
             }
         }
-        if {$nearest eq "" || [[$nearest getInst] getName] in $moved} continue
+        if {$nearest eq "" || ($supply && [[$nearest getInst] getName] in $moved)} continue
+        if {!$supply} {
+            set nearest ""
+            set distance ""
+            foreach name $trunks {
+                foreach iterm [[$block findNet $name] getITerms] {
+                    if {![string match sky130_fd_sc_hd__diode_* [[[$iterm getInst] getMaster] getName]]} continue
+                    set pin [$iterm getBBox]
+                    set d [expr {abs(([$pin xMin] + [$pin xMax]) / 2 - $centre_x) + abs(([$pin yMin] + [$pin yMax]) / 2 - $centre_y)}]
+                    if {$distance eq "" || $d < $distance} {
+                        set distance $d
+                        set nearest $iterm
+                    }
+                }
+            }
+            if {$nearest eq "" || $distance > 5 * $dbu || [[$nearest getInst] getName] in $moved} continue
+            trunk::spread_diode $nearest $centre_x $centre_y $clearance $moved targets
+            if {[llength $targets] / 3 > [llength $moved]} {
+                lappend moved [[$nearest getInst] getName]
+            }
+            continue
+        }
         set strap ""
         foreach candidate $straps {
             lassign $candidate sx1 sx2 sy1 sy2
