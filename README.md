@@ -74,7 +74,20 @@ tree. r64 stopped in its repair stage on a router error (DRT-1231). Trials r65 t
 branches at the gaps driven from the column buffers: r67's global route stage ends at 3.002 to 3.411 ns, 0.409 ns
 of skew and 0.436 ns of transition, within the gate but for the latest sink (0.053 ns over 3.358 ns, behind a
 delay cell that the drift after the balancing moved up by 0.057 ns); its trunk pass, with that miss waived for the
-trial, stopped on one marker against a VSS strap whose tap cell the strap move could not shift.
+trial, stopped on one marker against a VSS strap whose tap cell the strap move could not shift. The global route
+stage now times the tree again on the routed nets after the balancing and gives the nearest cell above each
+sink later than the gate less 0.02 ns its stronger master, and a strap move takes the nearest free site either
+way. Run r68, a fourth one make (commit c54d8e5, `runs/r68_one_make.rst`), is the first tree of one commit past
+the gate without a waiver: 3.002 to 3.358 ns, 0.356 ns of skew and 0.436 ns of transition on the global route
+(clk_lite's latest sink is 3.3582 ns, which the gate reads at three decimals as 3.358 ns). Its trunk pass and
+signal route left no marker, and its clock ECO read the routed tree within every clock cap (2.990 to 3.427 ns,
+0.437 ns of skew, 0.462 ns of transition) and changed nothing; it stopped in the repair stage's second round on a
+trunk marker among seven antenna diodes round one leaf's input. Trials r69 to r71
+(`runs/r69_correction_trials.rst`) show the correction, the free site (r67's trunk pass then ends with 0
+markers) and a hold of the net whose pin stopped r64's repair stage with DRT-1231. Run r74, a fifth one make
+(commit af989ee, seven threads), met the gate at 3.002 to 3.354 ns with the same tree; its record is not
+written yet, and trial r75 runs the repair stage of commit 074a364 (which spreads such diodes) on its detailed
+route.
 
 ## Exit criteria
 
@@ -222,7 +235,13 @@ The pending list (`signoff/pending`) holds each known miss with its figure.
   stopped at the gate, r62 on a latest sink of 3.424 ns and a skew of 0.630 ns, because its branches at the gaps
   between the macros became the tree stage's latest paths and one SRAM clock pin stayed over its limit and early.
   Review rows T23 to T29 list what remains open in these changes, T26 (the gate and the drift) and T27 (a clock
-  ECO that breaks a target) as serious.
+  ECO that breaks a target) as serious. Run r68 (`runs/r68_one_make.rst`) met the gate without a waiver and
+  stopped in the repair stage's second round on a met3 marker of `clk_core_branch_3_58_out` against itself among
+  seven antenna diodes that two rounds placed round its one leaf's input; commit 074a364 moves such a diode clear,
+  and no run has yet taken it to sign-off. The gate reads clk_lite's 3.3582 ns as 3.358 ns (review row T32), and
+  clk_lite's latest sink stays within about 0.004 ns of the gate, since every cell above it is at its strongest
+  master. Review rows T30 to T36 list what remains open in the correction, the strap site and the pin-access
+  hold.
 - Run r47, the trial flow's tree at sign-off, fails on three counts: six flops of `u_cross.rule[4]` at
   152.5 ps at tt behind gates weakened to sdlclkp_1, and two trunk shorts to VDD and one met3 spacing fault where
   the repair stage's trunk routes left markers that nothing read. 94 of its trunk pass's 105 markers sat at a
