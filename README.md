@@ -85,9 +85,14 @@ signal route left no marker, and its clock ECO read the routed tree within every
 trunk marker among seven antenna diodes round one leaf's input. Trials r69 to r71
 (`runs/r69_correction_trials.rst`) show the correction, the free site (r67's trunk pass then ends with 0
 markers) and a hold of the net whose pin stopped r64's repair stage with DRT-1231. Run r74, a fifth one make
-(commit af989ee, seven threads), met the gate at 3.002 to 3.354 ns with the same tree; its record is not
-written yet, and trial r75 runs the repair stage of commit 074a364 (which spreads such diodes) on its detailed
-route.
+(commit af989ee, seven threads, `runs/r74_one_make.rst`), met the gate at 3.002 to 3.354 ns with the same tree
+and stopped on the same trunk marker. Trial r75 (`runs/r75_repair_stage_trial.rst`) ran the repair stage of
+commit 074a364, which moves such a diode clear of the net's other pins, on r74's detailed route: it ends with
+no marker and no antenna net, and its final database passes the sign-off command's eight physical groups
+(routing, antenna, DRC, LVS, parasitics, slack, clocks, electrical; setup +0.613 ns at ss, hold +0.049 ns at ff,
+register clock pins 133.8 ps at tt), `check-trunks` on all 626 trunk nets and `check-clocks` at every corner
+(3.427 ns, 0.431 ns of skew, 0.479 ns of transition at ss). That is the best trunk figure; it is a trial, not one
+make, and the other 26 sign-off groups did not run on it.
 
 ## Exit criteria
 
@@ -238,7 +243,8 @@ The pending list (`signoff/pending`) holds each known miss with its figure.
   ECO that breaks a target) as serious. Run r68 (`runs/r68_one_make.rst`) met the gate without a waiver and
   stopped in the repair stage's second round on a met3 marker of `clk_core_branch_3_58_out` against itself among
   seven antenna diodes that two rounds placed round its one leaf's input; commit 074a364 moves such a diode clear,
-  and no run has yet taken it to sign-off. The gate reads clk_lite's 3.3582 ns as 3.358 ns (review row T32), and
+  and trial r75 took it through the sign-off command's physical groups on r74's detailed route, but no one make
+  has yet reached sign-off. The gate reads clk_lite's 3.3582 ns as 3.358 ns (review row T32), and
   clk_lite's latest sink stays within about 0.004 ns of the gate, since every cell above it is at its strongest
   master. Review rows T30 to T36 list what remains open in the correction, the strap site and the pin-access
   hold.
