@@ -889,3 +889,73 @@ or sign-off of these commits existed.
      - Not changed: the gate stands beside the clock wire estimate, which both stages read, and a change to the gate
        alone rebuilds the tree.
      - Makefile read. Not run
+
+Merge of the trial flow
+-----------------------
+
+Commit bf8f6e4 (the trial flow of ae987ba made the only flow) was reviewed independently of that work, against
+the requirements and the specification's tree for the trunk rule. Every merged script was compared with its trial
+copy at ae987ba, every ``source``, ``exec openroad`` and ``read_constraints`` of each stage was listed against its
+hash list, and four stage hashes were computed again from the Makefile's lists and compared with run r77's. The
+build reports and logs of runs r76 and r77 were compared. No stage, sign-off or OpenROAD session was run for the
+review, and r77's sign-off had not ended when its log was read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T37
+     - Behaviour and hashes of the merge. Apart from the waiver switch, ``eco::script`` and a comment, the merged
+       scripts equal the trial scripts but for their source paths, and the release-only scripts are unchanged. Every
+       script that a stage reads is in its stage's hash list, and the recomputed hashes of cts, route_global,
+       route_detail and eco equal r77's. r76's and r77's reports and logs are equal once paths, threads, times and
+       memory are set aside.
+     - note
+     - None needed.
+     - Comparison of both commits' scripts, the Makefile lists, r76's and r77's build folders (``synth.v``,
+       ``final.def`` and ``abc.constr`` equal)
+   * - T38
+     - Stale names in the documents. At bf8f6e4 the specification still named ``make FLOW_TRIAL=1``, the trial
+       folder's ``calibrate.tcl`` and "the trial flow's trunk pass", and described release 1.4's seven-stage tree as
+       the present one. The README still documented the switch, which ``make`` now ignores without a word.
+     - minor
+     - Changed in 4ef0e64 (specification) and with the release record (README).
+     - ``git grep`` on the branch
+   * - T39
+     - ``checks/checks.mk`` falls back to ``8_cts_trial.odb`` for ``CLOCK_DB`` when there is no ``final.odb``. No stage
+       writes that file, so ``check-clocks`` then fails on a missing file rather than passing.
+     - note
+     - Changed with the release record: the default is ``final.odb`` alone.
+     - ``checks.mk`` read, ``git log -S``
+   * - T40
+     - The gate's reading of the global route stage's reports passes without a word when a line is missing. If the
+       ``all`` row or a clock row of ``9_groute_insertion.txt`` is absent, the latest-sink and skew checks are not
+       made, and an empty ``9_groute_tree_slew.txt`` compares an empty string with the limit, which is false.
+       clk_lite's latest sink, the block's latest in r77 at 0.004 ns under the gate, is checked only through the
+       ``all`` row. Only the saved-guides read stops on a line that it cannot parse. This was so at ae987ba already.
+     - minor
+     - Not changed in release 1.5: a change to ``route_trunks.tcl`` changes the detailed route stage's hash, and the
+       release flow would no longer be the flow that built the release. Listed as open in the README, for the next
+       change of the flow: each of the three reads stops the stage when its line is missing or unparsed.
+     - ``route_trunks.tcl`` read, r77's ``reports/9_groute_*``. No bad input was run
+   * - T41
+     - ``eco_repair.tcl`` now sources the merged ``eco_lib.tcl``, which also sources ``wire_shapes.tcl`` and
+       ``trunk_markers.tcl``. No procedure name clashes, the sourced files set only ``trunk::`` variables at their top
+       level, and ``SESSION_STATUS`` is never set in the repair stage's environment, so the stage behaves as before
+       and its logs match r76's. The merge also closes a gap in ae987ba's trial hash of the repair stage, which
+       lacked the release ``eco_lib.tcl`` that ``eco_repair.tcl`` read.
+     - note
+     - None needed.
+     - ``eco_lib.tcl`` compared at both commits, procedure names listed, r76's and r77's ``11_eco.log``
+   * - T42
+     - The repair stage's hash takes in ``route_trunks.tcl``, which that stage names only in a comment, so a change
+       to the gate alone runs the repair stage again.
+     - note
+     - Not changed: it costs a repair stage when the gate changes, and the detailed route stage, which reads it,
+       runs again then in any case.
+     - Makefile and ``eco_trunks.tcl`` read
