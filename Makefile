@@ -29,16 +29,10 @@ FLOW_LIBRARY := flow/lib.tcl $(FLOW)/setup.tcl
 HASH_DIR := $(BUILD)/hash
 LOG_DIR := $(BUILD)/logs
 
-# TRIAL FLOW
-# FLOW_TRIAL=1 builds the flow of the next release: a stage takes its script
-# from $(FLOW)/trial/ where there is one there, and the release flow's
-# otherwise. The release flow's stage hashes do not change with it.
-FLOW_TRIAL ?= 0
-TRIAL := $(filter 1,$(FLOW_TRIAL))
-stage_script = $(if $(TRIAL),$(firstword $(wildcard $(FLOW)/trial/$(1)) $(FLOW)/$(1)),$(FLOW)/$(1))
-TRIAL_CLOCK := $(if $(TRIAL),$(FLOW)/trial/clock_estimate.tcl)
-TRIAL_ROUTE := $(if $(TRIAL),$(FLOW)/trial/route_trunks.tcl $(FLOW)/trial/trunk_markers.tcl $(FLOW)/trial/eco_trunks.tcl $(FLOW)/trial/eco_lib.tcl $(FLOW)/trial/wire_shapes.tcl $(FLOW)/trial/eco_route.tcl)
-TRIAL_ECO := $(if $(TRIAL),$(FLOW)/trial/eco_clock.tcl $(FLOW)/trial/balance.tcl $(FLOW)/trial/clock_estimate.tcl)
+# Scripts that more than one stage reads: the clock wire estimate and the
+# tree gate, the balancing, and the trunk route's library.
+CLOCK_PLAN := $(FLOW)/clock_estimate.tcl $(FLOW)/balance.tcl
+TRUNK_ROUTE := $(FLOW)/route_trunks.tcl $(FLOW)/trunk_markers.tcl $(FLOW)/eco_trunks.tcl $(FLOW)/eco_lib.tcl $(FLOW)/wire_shapes.tcl $(FLOW)/eco_route.tcl
 
 AGED_LIBS := $(BUILD)/lib/sky130_fd_sc_hd__ss_100C_1v60_aged.lib $(BUILD)/lib/sky130_fd_sc_hd__ff_n40C_1v95_aged.lib
 SRAM_VIEWS := $(foreach sram,$(SRAMS),$(BUILD)/sram/$(sram).lef $(BUILD)/sram/$(sram).lib)
@@ -61,17 +55,17 @@ echo "flow: $(1) done in $$(( $$(date +%s) - start )) s"
 endef
 
 $(eval $(call content_hash,views,scripts/aged_liberty.tcl scripts/sram_views.tcl))
-$(eval $(call content_hash,synth,$(call stage_script,synth.tcl) $(FLOW)/setup.tcl flow/abc_delay.script $(DESIGN_FILE) $(RTL_FILES),$(HASH_DIR)/views.hash))
+$(eval $(call content_hash,synth,$(FLOW)/synth.tcl $(FLOW)/setup.tcl flow/abc_delay.script $(DESIGN_FILE) $(RTL_FILES),$(HASH_DIR)/views.hash))
 $(eval $(call content_hash,floorplan,$(FLOW)/floorplan.tcl $(FLOW_LIBRARY),$(HASH_DIR)/synth.hash))
 $(eval $(call content_hash,pdn,$(FLOW)/pdn.tcl $(FLOW_LIBRARY),$(HASH_DIR)/floorplan.hash))
 $(eval $(call content_hash,scan_replace,$(FLOW)/scan_replace.tcl $(FLOW_LIBRARY),$(HASH_DIR)/pdn.hash))
 $(eval $(call content_hash,place_global,$(FLOW)/place_global.tcl $(FLOW_LIBRARY) constraints/func.sdc,$(HASH_DIR)/scan_replace.hash))
 $(eval $(call content_hash,scan_stitch,$(FLOW)/scan_stitch.tcl $(FLOW_LIBRARY) constraints/func.sdc,$(HASH_DIR)/place_global.hash))
 $(eval $(call content_hash,place_detail,$(FLOW)/place_detail.tcl $(FLOW_LIBRARY) constraints/func.sdc,$(HASH_DIR)/scan_stitch.hash))
-$(eval $(call content_hash,cts,$(call stage_script,cts.tcl) $(call stage_script,balance.tcl) $(TRIAL_CLOCK) $(FLOW_LIBRARY) constraints/func.sdc,$(HASH_DIR)/place_detail.hash))
-$(eval $(call content_hash,route_global,$(call stage_script,route_global.tcl) $(call stage_script,balance.tcl) $(TRIAL_CLOCK) $(if $(TRIAL),$(FLOW)/trial/calibrate.tcl) $(FLOW_LIBRARY) constraints/func.sdc,$(HASH_DIR)/cts.hash))
-$(eval $(call content_hash,route_detail,$(call stage_script,route_detail.tcl) $(TRIAL_ROUTE) $(TRIAL_CLOCK) $(FLOW_LIBRARY),$(HASH_DIR)/route_global.hash))
-$(eval $(call content_hash,eco,$(foreach script,eco.tcl eco_lib.tcl eco_repair.tcl eco_route.tcl,$(call stage_script,$(script))) $(TRIAL_ECO) $(FLOW)/extract.tcl $(FLOW)/cuts.tcl $(TRIAL_ROUTE) $(FLOW_LIBRARY) constraints/func.sdc,$(HASH_DIR)/route_detail.hash))
+$(eval $(call content_hash,cts,$(FLOW)/cts.tcl $(CLOCK_PLAN) $(FLOW_LIBRARY) constraints/func.sdc,$(HASH_DIR)/place_detail.hash))
+$(eval $(call content_hash,route_global,$(FLOW)/route_global.tcl $(CLOCK_PLAN) $(FLOW)/calibrate.tcl $(FLOW_LIBRARY) constraints/func.sdc,$(HASH_DIR)/cts.hash))
+$(eval $(call content_hash,route_detail,$(FLOW)/route_detail.tcl $(TRUNK_ROUTE) $(FLOW)/clock_estimate.tcl $(FLOW_LIBRARY),$(HASH_DIR)/route_global.hash))
+$(eval $(call content_hash,eco,$(FLOW)/eco.tcl $(FLOW)/eco_repair.tcl $(FLOW)/eco_clock.tcl $(CLOCK_PLAN) $(FLOW)/extract.tcl $(FLOW)/cuts.tcl $(TRUNK_ROUTE) $(FLOW_LIBRARY) constraints/func.sdc,$(HASH_DIR)/route_detail.hash))
 $(eval $(call content_hash,finish,$(FLOW)/finish.tcl $(FLOW_LIBRARY) constraints/func.sdc,$(HASH_DIR)/eco.hash))
 $(eval $(call content_hash,gds,scripts/stream_gds.py,$(HASH_DIR)/finish.hash))
 
@@ -81,7 +75,7 @@ $(AGED_LIBS) $(SRAM_VIEWS) &: $(HASH_DIR)/views.hash
 	$(call run_stage,0_sram_views,tclsh scripts/sram_views.tcl $(BUILD)/sram $(SRAMS))
 
 $(BUILD)/synth.v: $(HASH_DIR)/synth.hash | $(AGED_LIBS) $(SRAM_VIEWS)
-	$(call run_stage,1_synth,$(YOSYS) $(call stage_script,synth.tcl))
+	$(call run_stage,1_synth,$(YOSYS) $(FLOW)/synth.tcl)
 	@cat $(BUILD)/reports/synth_cells.txt
 
 $(BUILD)/2_floorplan.odb: $(HASH_DIR)/floorplan.hash | $(BUILD)/synth.v
@@ -103,19 +97,19 @@ $(BUILD)/7_placed.odb: $(HASH_DIR)/place_detail.hash | $(BUILD)/6_stitched.odb
 	$(call run_stage,7_placed,$(OPENROAD) $(FLOW)/place_detail.tcl)
 
 $(BUILD)/8_cts.odb: $(HASH_DIR)/cts.hash | $(BUILD)/7_placed.odb
-	$(call run_stage,8_cts,$(OPENROAD) $(call stage_script,cts.tcl))
+	$(call run_stage,8_cts,$(OPENROAD) $(FLOW)/cts.tcl)
 
 $(BUILD)/9_groute.odb: $(HASH_DIR)/route_global.hash | $(BUILD)/8_cts.odb
-	$(call run_stage,9_groute,$(OPENROAD) $(call stage_script,route_global.tcl))
+	$(call run_stage,9_groute,$(OPENROAD) $(FLOW)/route_global.tcl)
 
 $(BUILD)/10_droute.odb: $(HASH_DIR)/route_detail.hash | $(BUILD)/9_groute.odb
-	$(if $(TRIAL),$(call run_stage,10_droute_trunks,$(OPENROAD) $(FLOW)/trial/route_trunks.tcl))
-	$(call run_stage,10_droute,$(OPENROAD) $(call stage_script,route_detail.tcl))
+	$(call run_stage,10_droute_trunks,$(OPENROAD) $(FLOW)/route_trunks.tcl)
+	$(call run_stage,10_droute,$(OPENROAD) $(FLOW)/route_detail.tcl)
 
 # Repair after routing: antenna diodes and slow pins on the detailed wires,
 # with the untouched trunks held while only what changed is routed again.
 $(BUILD)/11_eco.odb: $(HASH_DIR)/eco.hash | $(BUILD)/10_droute.odb
-	$(call run_stage,11_eco,$(OPENROAD) $(call stage_script,eco.tcl))
+	$(call run_stage,11_eco,$(OPENROAD) $(FLOW)/eco.tcl)
 
 # The final database, with fill. The hand-off views are written from it by
 # flow/handoff.mk.

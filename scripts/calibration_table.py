@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Compare two clock tree timings written by flow/lionrock_spc/trial/calibrate.tcl.
+"""Compare two clock tree timings written by flow/lionrock_spc/calibrate.tcl.
 
     calibration_table.py ESTIMATE.txt SIGNOFF.txt
 

@@ -4,27 +4,12 @@ source $flow_dir/lib.tcl
 # VIEWS
 # Hold is repaired at the fresh fast corner as well as the aged one, since
 # the fresh cells are the faster.
-set fresh_lib $kit_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
-set_thread_count $thread_count
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $sram_lefs {
-    read_lef $lef
-}
-define_corners slow fast fresh
-read_liberty -corner slow $slow_lib
-read_liberty -corner fast $fast_lib
-read_liberty -corner fresh $fresh_lib
-foreach lib $sram_libs {
-    foreach corner {slow fast fresh} {
-        read_liberty -corner $corner $lib
-    }
-}
-read_db $build_dir/7_placed.odb
-flow::apply_dont_use
+source $flow_dir/lionrock_spc/clock_estimate.tcl
+open_corner_session $build_dir/7_placed.odb
 
 flow::read_constraints $func_sdc
 flow::set_wire_estimates
+set_wire_rc -clock -resistance $trunk_resistance -capacitance $trunk_capacitance
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 set db [ord::get_db]
@@ -51,9 +36,11 @@ set band_height [expr {double($band_uy - $band_ly) / $dbu}]
 puts [format "cts: band centre (%.1f, %.1f), %.1f x %.1f um" $band_cx $band_cy $band_width $band_height]
 
 # GROUPING
-# Recursive bisection of {x y item} triples at the median of the longer side
-# of their bounding box, until a group has at most size items and spans at
-# most span um (half perimeter).
+# Recursive bisection of {x y item} triples across the longer side of their
+# bounding box into ceil(n / size) groups of nearly equal count, each of at
+# most size items spanning at most span um (half perimeter). A cut at the
+# median left groups of about half the size: 2,207 of r21's 3,172 clock gates
+# drove one or two flops.
 proc span_of {items} {
     set xs [lmap item $items {lindex $item 0}]
     set ys [lmap item $items {lindex $item 1}]
@@ -62,16 +49,18 @@ proc span_of {items} {
 }
 
 proc bisect {items size {span 1e9}} {
-    if {[llength $items] <= 1 || ([llength $items] <= $size && [span_of $items] <= $span)} {
+    set count [llength $items]
+    if {$count <= 1 || ($count <= $size && [span_of $items] <= $span)} {
         return [list $items]
     }
+    set groups [expr {max(2, ($count + $size - 1) / $size)}]
     set xs [lmap item $items {lindex $item 0}]
     set ys [lmap item $items {lindex $item 1}]
     set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
                     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
     set sorted [lsort -real -index $axis $items]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [bisect [lrange $sorted 0 $half-1] $size $span] [bisect [lrange $sorted $half end] $size $span]]
+    set cut [expr {max(1, int(round(double($count) * ($groups / 2) / $groups)))}]
+    return [concat [bisect [lrange $sorted 0 $cut-1] $size $span] [bisect [lrange $sorted $cut end] $size $span]]
 }
 
 proc centre {items} {
@@ -153,28 +142,33 @@ global_connect
 puts "cts: [llength $gates] clock gates at sdlclkp_4, $split_count of them copies"
 
 # TREE
-# Seven stages from the port to the sinks:
-#   1. two input buffers beside the clock pin, each for half of the
-#      buffers of stage 2;
+# Six stages from the port to the sinks:
+#   1. input buffers beside the clock pin, one for every three buffers of
+#      stage 2;
 #   2. at the band's centre, one buffer for every eight buffers of stage 3 in
-#      an inner column of regions, or three in an outer one (a region is a
+#      an inner column of regions, or two in an outer one (a region is a
 #      quarter of the band's width and half its height);
-#   3. at each column's centre, one buffer for every four roots of a region;
-#   4. one root for every two taps of a region, a third of the way from the
-#      region's centre to the taps, so that the roots and their double-width
-#      wires do not crowd one spot (two trunk nets lost their rule to
-#      congestion there in run r09's first global route);
-#   5. taps, one for every five branches within 350 um, at their centre;
-#   6. branches, one for every eight leaf cells within 150 um;
-#   7. leaf cells: the clock gates, and a clkbuf_16 for every ten ungated
+#   3. column buffers, one for every three taps of a region within 500 um,
+#      each a third of the way from its column's point to its taps, so that
+#      the buffers and their double-width wires do not crowd one spot. An
+#      outer column's point lies a quarter of the way in toward the band's
+#      centre: with 1.1 mm of trunk to the column's centre and the spread
+#      beyond it, the centre buffers' far pins saw 0.53 to 0.59 ns in runs
+#      r26 to r28;
+#   4. taps, one for every five branches within 350 um, at their centre;
+#   5. branches, one for every eight leaf cells within 150 um;
+#   6. leaf cells: the clock gates, and a clkbuf_16 for every ten ungated
 #      flops or SRAM clock pins within 100 um.
-# Stages 1 to 3 form a symmetric spine, so every region is reached through
-# wires of equal length, and no cell drives more than about 0.3 pF. Stages 1
-# and 2 drive wires of up to 1.3 mm: a buf_16 is faster than a clkbuf_16 at
-# that load and gives a sharper edge, which speeds up the stage after it.
-# clk_lite is built the same way, so both trees have equal depth.
+# Stages 1 and 2 form a symmetric spine, so every column is reached through
+# wires of equal length. Stage 2 drives wires of up to 1.3 mm, where a buf_16
+# is faster than a clkbuf_16. Stage 1 uses clkbuf_16, whose transition on
+# those wires is within 0.01 ns of a buf_16's and whose input pin is 7.5 fF
+# against 13.3 fF: the port's buf_4 drove six buf_16 inputs at 0.441 ns in
+# run r47. clk_lite is built the same way, so both trees have equal depth.
 set trunk_cell sky130_fd_sc_hd__clkbuf_16
 set spine_cell sky130_fd_sc_hd__buf_16
+set input_cell $trunk_cell
+set column_cell $trunk_cell
 set leaf_cell sky130_fd_sc_hd__clkbuf_16
 set leaf_size 10
 set leaf_span 100.0
@@ -182,11 +176,14 @@ set branch_size 8
 set branch_span 150.0
 set tap_size 5
 set tap_span 350.0
-set root_size 2
-set root_pull 0.3
-set column_size 4
+set column_size 3
+set column_span 500.0
+set column_pull 0.3
+set outer_column_shift 0.25
 set inner_centre_size 8
-set outer_centre_size 3
+set outer_centre_size 2
+set outer_centre_pull 0.25
+set input_size 3
 set gate_cells {sky130_fd_sc_hd__sdlclkp_4}
 
 set band_lx [expr {$band_cx - $band_width / 2.0}]
@@ -207,6 +204,122 @@ proc region_of {location} {
     return [expr {2 * $column + ($y >= $band_cy)}]
 }
 
+# Branches and taps stay inside the band, 10 um from the macro rows, so that
+# no trunk net runs into the channels between the macro rows and the core's
+# edge. There the SRAMs' port-0 pins crowd the tracks: in run r26 a column
+# net to two taps in the north channel took a 4.6 mm detour on the global
+# route, and r35's global route overflowed there. Only leaf nets, on the
+# default rule, reach the sinks in the channels.
+proc band_row_clamp {y} {
+    global band_ly band_uy dbu
+    return [expr {max($band_ly / double($dbu) + 10.0, min($band_uy / double($dbu) - 10.0, $y))}]
+}
+
+# A branch whose leaf cells include one beyond a macro row, over a macro,
+# stands at the mouth of the nearest gap between that row's macros. The
+# SRAMs block met1 to met4, so such a trunk runs around the macro in any
+# case, and from a branch straight below the leaf its net crossed the macro
+# in the tree stage's estimate only: in trial r61 the branch at (1886.0,
+# 1471.5) um under the SRAM u_check.u_lim0 fed one leaf at (1886.0, 1909.4)
+# um above it, 438 um apart on placement and about 900 um on the global
+# route, and the incremental route after the balancing stopped on that net
+# with GRT-0183 (heap underflow in the 3D maze route, which searches a
+# window around the net's pins that held no way round the macro). 36 leaf
+# cells of r61's tree stood so. From the gap, the net's pins span its
+# route. Branches at one gap stand in a grid four wide, 15 um by 8 um
+# apart, as at the spine (fan_out).
+set macro_rows [dict create north {} south {}]
+foreach inst [flow::macros] {
+    set box [$inst getBBox]
+    dict lappend macro_rows [expr {[$box yMax] < $core_cy ? "south" : "north"}] \
+        [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+              [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+set gap_min_width 20.0
+set gap_capacity 6
+set gap_use [dict create]
+set gap_branches [dict create]
+
+proc gap_location {group at} {
+    global macro_rows band_ly band_uy dbu core gap_min_width gap_use gap_capacity
+    set row ""
+    set over {}
+    foreach item $group {
+        lassign $item x y
+        foreach side {north south} {
+            foreach box [dict get $macro_rows $side] {
+                lassign $box x1 y1 x2 y2
+                if {$x >= $x1 && $x <= $x2 && (($side eq "north" && $y > $y2) || ($side eq "south" && $y < $y1))} {
+                    set row $side
+                    lappend over $box
+                }
+            }
+        }
+    }
+    if {$row eq ""} {
+        return $at
+    }
+    # The free stretches of the row between the core's sides
+    set free {}
+    set from [expr {[$core xMin] / double($dbu)}]
+    foreach box [lsort -real -index 0 [dict get $macro_rows $row]] {
+        lassign $box x1 y1 x2 y2
+        if {$x1 - $from >= $gap_min_width} {
+            lappend free [list $from $x1]
+        }
+        set from [expr {max($from, $x2)}]
+    }
+    set core_rx [expr {[$core xMax] / double($dbu)}]
+    if {$core_rx - $from >= $gap_min_width} {
+        lappend free [list $from $core_rx]
+    }
+    if {![llength $free]} {
+        error "cts: no gap of $gap_min_width um in the $row macro row"
+    }
+    # The nearer of the gaps beside the macros that the leaves stand over,
+    # unless it already holds gap_capacity branches. With 11 branch trunks in
+    # the middle north gap, where the input nets enter too, the global router
+    # gave up the rule on eight of them and the diodes' incremental route
+    # stopped with GRT-0232 (trial r65). A full gap sends a branch only to the
+    # other side of its macro: sent on to any gap with room, two branches of
+    # trial r66 went 1.4 mm west and their leaves' input reached 0.568 ns.
+    lassign $at x y
+    set choices {}
+    foreach stretch $free {
+        lassign $stretch lx ux
+        set beside 0
+        foreach box $over {
+            if {abs($ux - [lindex $box 0]) < 0.01 || abs($lx - [lindex $box 2]) < 0.01} {
+                set beside 1
+            }
+        }
+        if {!$beside} continue
+        set distance [expr {$x < $lx ? $lx - $x : ($x > $ux ? $x - $ux : 0.0)}]
+        lappend choices [list $distance [expr {($lx + $ux) / 2.0}]]
+    }
+    if {![llength $choices]} {
+        error "cts: no gap of $gap_min_width um beside the macros over the leaves at ($x, $y) um"
+    }
+    set choices [lsort -real -index 0 $choices]
+    set gap_x [lindex $choices 0 1]
+    foreach choice $choices {
+        set key "$row [lindex $choice 1]"
+        if {![dict exists $gap_use $key] || [dict get $gap_use $key] < $gap_capacity} {
+            set gap_x [lindex $choice 1]
+            break
+        }
+    }
+    set key "$row $gap_x"
+    set index [expr {[dict exists $gap_use $key] ? [dict get $gap_use $key] : 0}]
+    dict set gap_use $key [expr {$index + 1}]
+    set step [expr {$row eq "north" ? -8.0 : 8.0}]
+    set new_x [expr {$gap_x + 15.0 * ($index % 4 - 1.5)}]
+    set new_y [expr {[band_row_clamp $y] + $step * ($index / 4)}]
+    puts [format "cts: branch for leaves beyond the %s row moves from (%.1f, %.1f) to the gap at (%.1f, %.1f) um" \
+        $row $x $y $new_x $new_y]
+    return [list $new_x $new_y]
+}
+
 # One clock cell of the given master for each group of loads, at its centre
 # or around a fixed location; returns {x y input_pin} of each cell. Cells
 # at one location stand in a grid four wide, 15 um by 8 um apart, so each
@@ -219,6 +332,16 @@ proc fan_out {master prefix groups {location ""} {pull 0.0}} {
     foreach group $groups {
         if {$location eq ""} {
             set at [centre $group]
+            if {[regexp {_(branch|tap)_} $prefix]} {
+                set at [list [lindex $at 0] [band_row_clamp [lindex $at 1]]]
+            }
+            if {[regexp {_branch_} $prefix]} {
+                set moved [gap_location $group $at]
+                if {$moved ne $at} {
+                    dict set ::gap_branches ${prefix}_$index 1
+                }
+                set at $moved
+            }
         } elseif {$pull > 0.0} {
             lassign [centre $group] group_x group_y
             lassign $location x y
@@ -250,7 +373,7 @@ foreach clock {clk_core clk_lite} offset {-40.0 40.0} input_depth {8.0 32.0} {
     }
     set placeholder_net [odb::dbNet_create $db_block ${clock}_unbuilt]
 
-    # Stages 7 to 4, within each region
+    # Stages 6 to 3, within each region
     set leaves [concat $gated [fan_out $leaf_cell ${clock}_leaf [bisect $ungated $leaf_size $leaf_span]]]
     set by_region [dict create]
     foreach item $leaves {
@@ -261,44 +384,94 @@ foreach clock {clk_core clk_lite} offset {-40.0 40.0} input_depth {8.0 32.0} {
         set items [dict get $by_region $region]
         set column [expr {$region / 2}]
         set x [expr {[column_centre $column] + $offset}]
-        set y [row_centre [expr {$region % 2}]]
+        if {$column in {0 3}} {
+            set x [expr {$x + $outer_column_shift * ($band_cx - $x)}]
+        }
         set branches [fan_out $trunk_cell ${clock}_branch_$region [bisect $items $branch_size $branch_span]]
-        set taps [fan_out $trunk_cell ${clock}_tap_$region [bisect $branches $tap_size $tap_span]]
-        set root_groups [bisect $taps $root_size]
-        set roots [fan_out $trunk_cell ${clock}_root_$region $root_groups [list $x $y] $root_pull]
-        dict lappend by_column $column [list $x $y {*}$roots]
-        puts [format "cts: %s region %d has %d leaf cells, %d branches, %d taps, %d roots" $clock $region \
-            [llength $items] [llength $branches] [llength $taps] [llength $roots]]
-    }
 
-    # Stages 3 and 2, the spine
-    set centre_groups {}
-    dict for {column regions} $by_column {
-        set x [expr {[column_centre $column] + $offset}]
-        set root_groups {}
-        foreach region $regions {
-            set roots [lrange $region 2 end]
-            for {set first 0} {$first < [llength $roots]} {incr first $column_size} {
-                lappend root_groups [lrange $roots $first [expr {$first + $column_size - 1}]]
+        # A branch at a gap drives a trunk of 500 to 800 um round the macro
+        # to its leaves, about 0.2 ns slower than a branch in the band, and
+        # in run r62 such a leaf was the latest sink of the tree stage
+        # (3.198 ns), to which the balancing then slowed every other path.
+        # The column buffer drives it directly, a tap stage earlier, and the
+        # balancing delays it like any other early path.
+        set near {}
+        set far {}
+        foreach item $branches {
+            if {[dict exists $gap_branches [[[lindex $item 2] getInst] getName]]} {
+                lappend far $item
+            } else {
+                lappend near $item
             }
         }
-        set buffers [fan_out $trunk_cell ${clock}_column_$column $root_groups [list $x [expr {$band_cy - 6.0}]]]
+        set taps [expr {[llength $near] ? [fan_out $trunk_cell ${clock}_tap_$region [bisect $near $tap_size $tap_span]] : {}}]
+        set buffers [fan_out $column_cell ${clock}_column_$region [bisect [concat $taps $far] $column_size $column_span] \
+            [list $x [expr {$band_cy - 6.0}]] $column_pull]
+        dict lappend by_column $column {*}$buffers
+        puts [format "cts: %s region %d has %d leaf cells, %d branches (%d at gaps), %d taps, %d column buffers" $clock \
+            $region [llength $items] [llength $branches] [llength $far] [llength $taps] [llength $buffers]]
+    }
+
+    # Stage 2, the spine. The buffers of the inner columns stand at the
+    # spine's point, those of each outer column a quarter of the way from it
+    # toward their column buffers, so that the input nets carry part of the
+    # length. With all of them at the spine, the centre nets to the outer
+    # columns were the tree's worst pins on the global route (0.507 ns in run
+    # r37). A quarter of the way out, the worst was 0.458 ns, at an outer
+    # centre buffer's input (run r40); half of the way out put 0.543 ns there
+    # already at the tree stage (run r41).
+    set spine [list [expr {$band_cx + $offset}] [expr {$band_cy - 6.0}]]
+    set centre_sets {}
+    dict for {column buffers} $by_column {
         set size [expr {$column in {0 3} ? $outer_centre_size : $inner_centre_size}]
+        set groups {}
         for {set first 0} {$first < [llength $buffers]} {incr first $size} {
-            lappend centre_groups [lrange $buffers $first [expr {$first + $size - 1}]]
+            lappend groups [lrange $buffers $first [expr {$first + $size - 1}]]
+        }
+        dict lappend centre_sets [expr {$column in {0 3} ? "outer_$column" : "inner"}] {*}$groups
+    }
+    set centre_classes {}
+    if {$outer_centre_pull > 0.0} {
+        dict for {class groups} $centre_sets {
+            if {$class eq "inner"} {
+                lappend centre_classes [fan_out $spine_cell ${clock}_centre $groups $spine]
+            } else {
+                lappend centre_classes [fan_out $spine_cell ${clock}_centre_[string map {_ ""} $class] $groups \
+                    $spine $outer_centre_pull]
+            }
+        }
+    } else {
+        # All at the spine's point, in one grid
+        set all_groups [concat {*}[dict values $centre_sets]]
+        set cells [fan_out $spine_cell ${clock}_centre $all_groups $spine]
+        set first 0
+        dict for {class groups} $centre_sets {
+            lappend centre_classes [lrange $cells $first [expr {$first + [llength $groups] - 1}]]
+            incr first [llength $groups]
         }
     }
-    set centres [fan_out $spine_cell ${clock}_centre $centre_groups [list [expr {$band_cx + $offset}] [expr {$band_cy - 6.0}]]]
+    set centres [concat {*}$centre_classes]
 
-    # Stage 1, driven by the port
+    # Stage 1, driven by the port. With the outer centre buffers pulled out,
+    # each input buffer drives centre buffers of one class, so that its net
+    # runs to one place. A class is split into groups of nearly equal size:
+    # in run r47 an input buffer with four outer centre buffers gave them
+    # 0.472 ns at sign-off, one with two 0.386 ns.
     set pin_box [[lindex [$bterm getBPins] 0] getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
-    set half [expr {([llength $centres] + 1) / 2}]
-    set input_groups [list [lrange $centres 0 $half-1]]
-    if {[llength $centres] > $half} {
-        lappend input_groups [lrange $centres $half end]
+    set input_groups {}
+    if {$outer_centre_pull == 0.0} {
+        set centre_classes [list $centres]
     }
-    set inputs [fan_out $spine_cell ${clock}_input $input_groups [list $pin_x [expr {$core_top - $input_depth}]]]
+    foreach class_centres $centre_classes {
+        set count [llength $class_centres]
+        set groups [expr {($count + $input_size - 1) / $input_size}]
+        for {set group 0} {$group < $groups} {incr group} {
+            lappend input_groups [lrange $class_centres [expr {$group * $count / $groups}] \
+                [expr {($group + 1) * $count / $groups - 1}]]
+        }
+    }
+    set inputs [fan_out $input_cell ${clock}_input $input_groups [list $pin_x [expr {$core_top - $input_depth}]]]
     foreach item $inputs {
         [lindex $item 2] disconnect
         [lindex $item 2] connect $port_net
@@ -315,9 +488,10 @@ puts [exec cat $report_dir/8_cts_built_insertion.txt]
 # CLOCK MATCH
 # clk_lite reaches far fewer sinks than clk_core, so its stages are lighter.
 # Buffers between its pin and its input buffer bring its mean insertion
-# delay up to that of clk_core.
+# delay up to that of clk_core. They stand between two trunk nets, so they
+# are clkbuf_8, the weakest drive there (narrow cells, in the balancing).
 set match_tolerance 0.1
-set delay_cell sky130_fd_sc_hd__clkbuf_4
+set delay_cell sky130_fd_sc_hd__clkbuf_8
 for {set step 0} {$step < 8} {incr step} {
     set core_mean [lindex [flow::clock_insertion clk_core] 0]
     set lite_mean [lindex [flow::clock_insertion clk_lite] 0]
@@ -332,19 +506,26 @@ for {set step 0} {$step < 8} {incr step} {
 }
 
 # BALANCE
-# Stage by stage between the branches and the spine, a buffer whose every
-# sink is clocked more than balance_window ahead of the latest sink takes the
-# next weaker drive, down to a delay cell, which delays its subtree, as long
-# as its output transition stays under 0.45 ns and no sink becomes the
-# latest. Leaf cells keep their drive, since they set the transition at the
-# register clock pins.
+# Stage by stage, a clock cell whose every sink is clocked more than
+# balance_window ahead of the latest sink takes the next weaker drive, down
+# to a delay cell, which delays its subtree, as long as the transition at
+# the pins that it drives stays under the limit and no sink becomes the
+# latest. Leaf cells and clock gates take part too, under the register clock
+# pins' own limit: in run r27's tree the earliest sinks sat behind clkbuf_16
+# leaves with one flop (0.27 ns), against 0.41 ns for a gate with five.
 set balance_window 0.25
 set balance_slew_limit 0.45
+set balance_leaf_slew_limit 0.20
 set balance_estimate {estimate_parasitics -placement}
 source $flow_dir/lionrock_spc/balance.tcl
-balance_clock_tree {branch tap root column centre}
+balance_clock_tree {branch tap column centre gate leaf}
+set delay_window 0.30
+insert_delays $delay_window
+balance_clock_tree {delay leaf}
+report_delay_cells $report_dir/8_cts_delay_cells.txt
 
 flow::report_clock_insertion $report_dir/8_cts_balanced_insertion.txt
+report_tree_slew $report_dir/8_cts_balanced_tree_slew.txt
 puts [exec cat $report_dir/8_cts_balanced_insertion.txt]
 
 set_placement_padding -masters $tie_cell -left 1 -right 1

@@ -13,9 +13,17 @@ read_liberty -lib $slow_lib
 foreach lib $sram_libs {
     read_liberty -lib $lib
 }
+
+# Read the RTL by paths relative to the checkout. The frontend puts the file
+# name into the names of inlined function results, and an absolute path would
+# make the netlist differ between checkout folders.
+set start_dir [pwd]
+cd $design_root
 foreach file [dict get $design files] {
-    read_verilog -sv -defer $design_root/$file
+    read_verilog -sv -defer $file
 }
+cd $start_dir
+
 set parameters {}
 if {[info exists ::env(EVALUATORS)]} {
     lappend parameters -chparam EVALUATORS $::env(EVALUATORS)

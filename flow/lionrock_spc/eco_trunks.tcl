@@ -1,6 +1,6 @@
-source [file dirname [info script]]/../setup.tcl
+source [file dirname [info script]]/setup.tcl
 source $flow_dir/lib.tcl
-source $flow_dir/lionrock_spc/trial/eco_lib.tcl
+source $flow_dir/lionrock_spc/eco_lib.tcl
 
 # TRUNK ROUTE AFTER THE REPAIR
 # A trunk net that the repair changed (an antenna diode, or a marker of the

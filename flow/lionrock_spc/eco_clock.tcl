@@ -1,6 +1,6 @@
-source [file dirname [info script]]/../setup.tcl
+source [file dirname [info script]]/setup.tcl
 source $flow_dir/lib.tcl
-source $flow_dir/lionrock_spc/trial/eco_lib.tcl
+source $flow_dir/lionrock_spc/eco_lib.tcl
 
 # CLOCK ECO
 # One session of the repair stage (see eco.tcl), before its rounds: the
@@ -33,7 +33,7 @@ set input $::env(ECO_INPUT)
 # SESSION
 # The flow's two corners and the fresh fast corner, for the hold check. The
 # flow extracts rc max only, so every corner reads the same parasitics.
-source $flow_dir/lionrock_spc/trial/clock_estimate.tcl
+source $flow_dir/lionrock_spc/clock_estimate.tcl
 open_corner_session $build_dir/$input.odb
 set ::clock_tree_built 1
 flow::read_constraints $func_sdc
@@ -63,7 +63,7 @@ set balance_leaf_slew_limit 0.225
 # min. Hold behind the ECO's changes is therefore mended up to 0.06 ns.
 set hold_target 0.06
 set balance_estimate {}
-source $flow_dir/lionrock_spc/trial/balance.tcl
+source $flow_dir/lionrock_spc/balance.tcl
 set balance_window $skew_target
 
 proc eco::clock_figures {} {

@@ -583,7 +583,7 @@ proc trunk::route_again {stage} {
         for {set try 1} {1} {incr try} {
             exec env ECO_STAGE=$input ECO_TRUNK_STAGE=$output ECO_PASS=$output TRUNK_MARKERS=$input \
                 SESSION_STATUS=$status_file \
-                openroad -no_init -exit $flow_dir/lionrock_spc/trial/eco_trunks.tcl >@ stdout 2>@ stderr
+                openroad -no_init -exit $flow_dir/lionrock_spc/eco_trunks.tcl >@ stdout 2>@ stderr
             if {![file exists $status_file]} {
                 error "trunks: pass $pass wrote no status"
             }

@@ -1,7 +1,7 @@
 # CALIBRATION OF THE TREE ESTIMATE
 # Times one database's clock tree at the aged slow corner, either on a SPEF
 # (sign-off's extraction) or on the global route with the trunk wire RC on
-# met3 and met4 (the estimate that the trial flow's global route stage
+# met3 and met4 (the estimate that the global route stage
 # reports), or with CALIBRATE_PLACEMENT on the tree stage's placement
 # estimate. It writes the register insertion (the sinks that check-clocks
 # takes: flops, latches and SRAM clock pins), the worst transition on the
@@ -11,10 +11,10 @@
 #
 #   BUILD_DIR=<build>/lionrock_spc CALIBRATE_DB=<odb> [CALIBRATE_SPEF=<spef>]
 #   CALIBRATE_OUT=<txt> [CALIBRATE_PINS="a/CLK b/CLK"] [CALIBRATE_PLACEMENT=1]
-#   openroad -no_init -exit flow/lionrock_spc/trial/calibrate.tcl
-source [file dirname [info script]]/../setup.tcl
+#   openroad -no_init -exit flow/lionrock_spc/calibrate.tcl
+source [file dirname [info script]]/setup.tcl
 source $flow_dir/lib.tcl
-source $flow_dir/lionrock_spc/trial/clock_estimate.tcl
+source $flow_dir/lionrock_spc/clock_estimate.tcl
 
 set database $::env(CALIBRATE_DB)
 set spef [expr {[info exists ::env(CALIBRATE_SPEF)] ? $::env(CALIBRATE_SPEF) : ""}]

@@ -1,11 +1,11 @@
-source [file dirname [info script]]/../setup.tcl
+source [file dirname [info script]]/setup.tcl
 source $flow_dir/lib.tcl
-source $flow_dir/lionrock_spc/trial/trunk_markers.tcl
+source $flow_dir/lionrock_spc/trunk_markers.tcl
 
 # TREE GATE
 # The gate of the tree plan, set beside the clock wire estimate, on the
 # global route stage's reports.
-source $flow_dir/lionrock_spc/trial/clock_estimate.tcl
+source $flow_dir/lionrock_spc/clock_estimate.tcl
 set plan $tree_gate
 file delete $build_dir/trunk_hold_pins.txt
 set misses {}
@@ -49,25 +49,14 @@ foreach {figure value} [list latest $saved_max skew $saved_skew slew $saved_slew
 }
 puts "route: tree on the global route: [exec cat $report_dir/9_groute_insertion.txt $report_dir/9_groute_tree_slew.txt]"
 puts "route: on the saved guides: clk_core $saved_min to $saved_max ns, skew $saved_skew ns, tree transition $saved_slew ns"
-# A waiver names the figures (latest, skew, slew) whose miss is let through,
-# for a run whose calibrated estimate is within the caps; each one is printed
-# and written to the reports.
-set waived [expr {[info exists ::env(TRIAL_GATE_WAIVE)] ? $::env(TRIAL_GATE_WAIVE) : ""}]
-set kept {}
+# Every miss is written to the reports and stops the stage.
 set channel [open $report_dir/10_droute_gate.txt w]
 foreach miss $misses {
-    set figure [lindex [regsub {^tree transition} $miss slew] 0]
-    if {$figure in $waived} {
-        puts "route: gate miss waived: $miss"
-        puts $channel "waived $miss"
-    } else {
-        lappend kept $miss
-        puts $channel "miss $miss"
-    }
+    puts $channel "miss $miss"
 }
 close $channel
-if {[llength $kept]} {
-    error "route: the tree misses its gate: [join $kept {, }]"
+if {[llength $misses]} {
+    error "route: the tree misses its gate: [join $misses {, }]"
 }
 
 flow::open_stage 9_groute
