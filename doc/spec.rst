@@ -276,7 +276,7 @@ insertion delay and at most 0.6 ns of skew, in both clocks at every corner, and 
 most 150 ps of transition at tt_025C_1v80. The ``clk_lite`` tree is built the same way and delayed at its pin to
 match ``clk_core``.
 
-The tree has seven stages after the port. Two input buffers stand beside the clock pin, centre buffers at the
+Release 1.4's tree, which the tree for the trunk rule below replaces from release 1.5, has seven stages after the port. Two input buffers stand beside the clock pin, centre buffers at the
 band's centre, and column buffers at the centre of each quarter of the band. Each region (a quarter of the band's
 width and half its height) has roots a third of the way from its centre to their taps, taps over up to five
 branches within 350 um, and branches over up to eight leaf cells within 150 um. The leaf stage holds the clock
@@ -325,9 +325,8 @@ Tree for the trunk rule
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.4's tree meets its caps only where the detailed router breaks the trunk rule: on trunks held to met3
-and met4 (run r22) the same tree reached 3.542 ns of insertion and 0.520 ns of transition. The trial flow (``make
-FLOW_TRIAL=1``) builds the tree below for the rule's own wires. It is the plan for release 1.5 and replaces the
-tree above once a run of it passes in full.
+and met4 (run r22) the same tree reached 3.542 ns of insertion and 0.520 ns of transition. From release 1.5 the flow builds the tree
+below for the rule's own wires, in place of the tree above.
 
 The tree is sized and balanced with the trunk wire's RC as sign-off's extraction gives it at ss_100C_1v60_aged.
 The figures are fitted over the 136 trunk nets of 300 um and more of run r22, whose trunks lie on met3 and met4
@@ -365,7 +364,7 @@ Calibration and gate
 
 Run r22 is the one tree that has been routed to the trunk rule and signed off: release 1.4's tree (run r21) on
 r22's trunk pass. Its global route (r21's) was timed the way the trials are, with the trunk wire's RC on met3
-and met4 (``flow/lionrock_spc/trial/calibrate.tcl``), and compared with r22's final database on sign-off's
+and met4 (``flow/lionrock_spc/calibrate.tcl``), and compared with r22's final database on sign-off's
 extraction at ss_100C_1v60_aged, over the same 10,969 register clock pins (``scripts/calibration_table.py``):
 
 ===============  ========  ========  ==========
@@ -419,7 +418,7 @@ Tree transition     0.5 ns  0.024, 0.014 ns light       0.024 ns    0.025 ns   0
 The first gate, from r22 alone, was 3.40 ns, 0.51 ns and 0.45 ns. On the new gate r40's and r47's global route
 (3.370 ns, 0.355 ns, 0.458 ns) misses the latest sink by 0.012 ns and the transition by 0.007 ns.
 
-The trial flow's trunk pass stops unless the global route stage's last figures meet the gate. Judged on the first
+The trunk pass stops unless the global route stage's last figures meet the gate. Judged on the first
 gate, the best trials of the plan miss: r33 (3.327 ns, 0.676 ns, 0.549 ns) on skew and transition, r36 (3.419 ns, 0.720
 ns, 0.566 ns) on all three, and r37 (3.411 ns, 0.628 ns, 0.507 ns) on all three, by 0.011, 0.078 and 0.057 ns.
 With the measured difference added, r37 would reach 3.453 ns, 0.629 ns and 0.531 ns at sign-off, within 0.1 ns
