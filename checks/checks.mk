@@ -8,7 +8,7 @@
 CHECKS_BUILD := build/checks
 CHECKS_DESIGN_BUILD := build/lionrock_spc
 SCAN_DB ?= $(CHECKS_DESIGN_BUILD)/6_stitched.odb
-CLOCK_DB ?= $(firstword $(wildcard $(CHECKS_DESIGN_BUILD)/final.odb) $(CHECKS_DESIGN_BUILD)/8_cts_trial.odb)
+CLOCK_DB ?= $(CHECKS_DESIGN_BUILD)/final.odb
 CLOCK_SPEF_DIR ?=
 TRUNK_DB ?= $(CHECKS_DESIGN_BUILD)/final.odb
 CLOCK_PORTS := clk_core clk_lite
