@@ -66,6 +66,7 @@
       "+test=reset_frame +seed=7",
       "+test=reset_axi +seed=8",
       "+test=regs +seed=9",
+      "+test=reset_overlap +seed=10",
       "+test=cases"
     ]
   },

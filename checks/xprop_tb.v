@@ -5,7 +5,7 @@ module xprop_tb;
 
     localparam CORE_HALF = 6.4;
     localparam SAMPLE_LEAD = 0.1;
-    localparam RESET_LENGTH = 51.2;
+    localparam RESET_LENGTH = 256.0;
     localparam TIMEOUT_CYCLES = 2000;
 
     reg         clk_core = 1'b0;
@@ -285,7 +285,7 @@ module xprop_tb;
     reg [31:0] read_data;
 
     initial begin
-        // Power-up reset of the minimum length, from an unknown state
+        // Power-up reset of the power-up length, from an unknown state
         repeat (3) @(posedge clk_core);
         #(CORE_HALF / 2.0);
         rst_core_n = 1'b0;

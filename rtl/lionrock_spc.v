@@ -76,12 +76,19 @@ module lionrock_spc #(
 
     assign rst_core_int_n = test_mode ? rst_core_n : core_lag_q2;
 
-    // POWER-UP DETECTION
-    // Both synchronized resets low in one clk_core cycle is the power-up reset. The flag is
-    // registered because the two resets may move in opposite directions on one edge, and a
-    // glitch on rst_both_n would clear the inside-a-frame flop. Test mode takes the port resets.
+    // OVERLAP AND POWER-UP DETECTION
+    // Both synchronized resets low in one clk_core cycle is an overlapping reset, which clears the
+    // frame table. Both low in POWER_UP_CYCLES consecutive clk_core cycles is the power-up reset,
+    // which alone clears the inside-a-frame flop. The overlap history is a shift register, so its
+    // state after POWER_UP_CYCLES cycles of overlap does not depend on its power-on contents. The
+    // flags are registered because the two resets may move in opposite directions on one edge, and
+    // a glitch on either would clear its flops. Test mode takes the port resets for both.
+    localparam POWER_UP_CYCLES = 16;
     reg  both_released;
+    reg  [POWER_UP_CYCLES-1:0] both_history;
+    reg  power_released;
     wire rst_both_n;
+    wire rst_power_n;
     reg  ft_clear;
     wire ft_clear_done;
     wire state_ready;
@@ -89,9 +96,12 @@ module lionrock_spc #(
 
     always @(posedge clk_core) begin
         both_released <= rst_core_early_n | rst_lite_sync_n;
+        both_history <= {both_history[POWER_UP_CYCLES-2:0], ~both_released};
+        power_released <= ~&both_history;
     end
 
     assign rst_both_n = test_mode ? (rst_core_n | rst_lite_n) : both_released;
+    assign rst_power_n = test_mode ? (rst_core_n | rst_lite_n) : power_released;
 
     always @(posedge clk_core or negedge rst_both_n) begin
         if (!rst_both_n)
@@ -241,7 +251,7 @@ module lionrock_spc #(
         .clk            (clk_core),
         .rst_n          (rst_core_int_n),
         .access_hold    (~rst_core_early_n),
-        .rst_both_n     (rst_both_n),
+        .rst_power_n    (rst_power_n),
         .scan_en        (scan_en),
         .core_ready     (frame_ready),
         .fin_tvalid     (fin_tvalid),

@@ -2,7 +2,7 @@
 module spc_frame_in (
     input          clk,
     input          rst_n,
-    input          rst_both_n,
+    input          rst_power_n,
     input          scan_en,
     input          core_ready,
     input          access_hold,
@@ -132,8 +132,8 @@ module spc_frame_in (
     assign discard_beat = discard_pulse;
 
     // FRAME POSITION
-    always @(posedge clk or negedge rst_both_n) begin
-        if (!rst_both_n)
+    always @(posedge clk or negedge rst_power_n) begin
+        if (!rst_power_n)
             inside_frame <= 1'b0;
         else if (accept_header & !fin_tlast)
             inside_frame <= 1'b1;
