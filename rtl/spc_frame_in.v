@@ -339,7 +339,7 @@ module spc_frame_in (
     assign payload0 = payload_all[511:0];
     assign payload1 = payload_all[1023:512];
 
-    // POWER-UP TABLE CLEAR
+    // TABLE CLEAR ON OVERLAPPING RESETS
     wire clear_last = clear_busy & (clear_row == 8'hFF);
     wire clear_start = !clear_busy & !clear_done & ft_clear;
     wire clear_busy_next = clear_busy & !clear_last | clear_start;
