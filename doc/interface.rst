@@ -55,7 +55,8 @@ edge of ``clk_core``. There are no asynchronous crossings. Both clocks must run 
 Each reset is synchronized inside the block on assertion and on release. ``rst_lite_n`` takes effect at the
 second ``clk_lite`` edge after the port changes. ``rst_core_n`` takes effect on the core at the fourth
 ``clk_core`` edge after the port changes. The AXI4-Lite slave sees it earlier: an access accepted after the second
-``clk_core`` edge after ``rst_core_n`` falls is answered SLVERR and has no effect, and the readies are low at
+``clk_core`` edge after ``rst_core_n`` falls is answered SLVERR and has no effect (for a write, when either AW or W
+is taken after that edge or waits across it), and the readies are low at
 every ``clk_lite`` edge after the fourth ``clk_core`` edge until the state clear ends. The minimum assertion length of each reset is two ``clk_lite`` periods
 (51.2 ns). A shorter pulse may be ignored or may act in part, and is not supported.
 
@@ -64,7 +65,7 @@ Reset                          Effect
 =============================  =====================================================================
 ``rst_core_n`` alone           Clears the pipeline, the verdict and alert FIFOs, counters, cross rules and
                                operand slots, control registers and the 64-bit write staging register.
-                               Then clears every state entry (256 cycles). The frame, descriptor and limit
+                               Then clears every state entry to zero (256 cycles). The frame, descriptor and limit
                                tables keep their contents. ``fin_tready`` and the AXI4-Lite ready outputs
                                stay low until the state clear ends. Frames accepted before the reset get no
                                verdict. An AXI4-Lite access in progress completes with OKAY if
@@ -81,7 +82,7 @@ cycle. Asserting both resets together for the minimum length is the power-up res
 
 A frame that a core reset cuts in the middle is discarded to its end. After the state clear, beats are accepted
 and dropped up to and including the beat with ``fin_tlast``, and the next beat is taken as a header. This state
-is cleared only by the power-up reset. Each dropped beat increments BEATS_DISCARDED.
+is cleared only by the power-up reset. Each dropped beat increments DISCARDED.
 
 After a reset ends, the first access can be made in the first cycle in which the ready output is high.
 
@@ -102,7 +103,8 @@ timestamp             [63:32], unsigned, the frame's time in any unit
 Payload byte ``n`` (0 to 63) is ``fin_tdata[8*(n%8)+7 : 8*(n%8)]`` of payload beat ``n/8``. The number of
 payload bytes received is 8 for each payload beat before the last, plus, for the last payload beat, the index of
 the highest asserted bit of ``fin_tkeep`` plus one (zero if ``fin_tkeep`` is zero). ``fin_tkeep`` is read only on
-the beat with ``fin_tlast`` and only when that beat is a payload beat. A header with ``fin_tlast`` is a frame
+the beat with ``fin_tlast`` and only when that beat is a payload beat. Null bytes are not supported, except above
+the highest kept byte of the last beat. A header with ``fin_tlast`` is a frame
 with no payload.
 
 A frame with more than eight payload beats is overlong. Its extra beats are accepted and dropped, and the frame
@@ -110,10 +112,12 @@ gets the OVERLONG verdict with no signal checked.
 
 ``fin_tready`` follows these rules, which keep the verdict latency bound.
 
-* Beats other than the last arrive at up to one beat every two cycles while the block cannot yet start the
-  frame's checks. The block raises ``fin_tready`` only after it has seen a waiting beat without ``fin_tlast``.
+* While the block cannot yet start the frame's checks, ``fin_tready`` rises only after a waiting beat without
+  ``fin_tlast`` has been seen, so earlier beats arrive at up to one beat every two cycles. Once it can, and while
+  it drops a cut frame, ``fin_tready`` may be high with no beat waiting.
 * The beat with ``fin_tlast`` is accepted only when the frame can start its checks within three cycles.
-* ``fin_tready`` is low during a core reset and the state clear, and while both payload buffers are in use.
+* ``fin_tready`` is low during a core reset and the state clear, and for payload beats while both payload
+  buffers are in use.
 
 A source may hold ``fin_tvalid`` and the beat as long as it likes. The block never takes a beat while
 ``fin_tready`` is low.
@@ -218,7 +222,7 @@ reserved  [15]     0
 ========  =======  =============================================
 
 The verdict FIFO holds eight verdicts. While ``vrd_ready`` is low and the FIFO is full, the block stops starting
-frames, and ``fin_tready`` falls once both payload buffers are full. For a frame of up to 16 signals,
+frames, so the next frame's last beat waits at the router. For a frame of up to 16 signals,
 ``vrd_valid`` rises at most 32 cycles after its last beat is accepted, when ``vrd_ready`` has been high. The
 figure is 28 cycles for 16 signals. Frames of 16 signals sent back to back clear in 17 cycles each.
 
@@ -230,8 +234,9 @@ Each alert is one 64-bit beat with ``alt_tlast`` high.
 ==========  =======  ==================================================================
 Field       Bits     Meaning
 ==========  =======  ==================================================================
-value       [63:40]  the signal's scaled value; for CROSS the relation's sum saturated
-                     to 24 bits; 0 for LENGTH and frame kinds
+value       [63:40]  the signal's scaled value; for CROSS ``a*x + b*y + c`` saturated
+                     to 24 bits, in units of 1/256 of the scaled value; 0 for LENGTH
+                     and frame kinds
 kind        [39:37]  0 RANGE, 1 RATE, 2 LENGTH, 3 CROSS, 4 UNKNOWN, 5 BUS, 6 OVERLONG
 index       [36:28]  signal index; rule number for CROSS; handle for frame kinds
 timestamp   [27:0]   bits 27:0 of the frame's timestamp; for CROSS, of the frame whose
@@ -258,7 +263,8 @@ with ``a`` and ``b`` signed with 8 fractional bits, ``c`` signed and ``tol`` uns
 scaled value, all computed at full width.
 
 * A signal that passes its length check is copied into every operand slot that names it. The copies of a
-  frame are committed together in the cycle its last signal is copied, so a rule never sees part of a frame.
+  frame are committed together in the cycle of its last signal, whether or not that signal is copied, so a rule
+  never sees part of a frame.
 * A commit that writes a slot of an enabled rule whose slots are both valid makes the rule pending. A pending
   rule is evaluated on exactly the values of that commit, and raises one CROSS alert if it fails.
 * Writing a rule's INDEX register clears both its slots' valid bits and its pending state. The write wins over
@@ -280,9 +286,9 @@ from an earlier commit. Frames of 16 signals never wait for this.
 Register map
 ------------
 
-AXI4-Lite, 16-bit byte address, 32-bit data. Address bits 1:0 are ignored. Unlisted addresses read 0 and return SLVERR; writes to them are
-ignored with SLVERR. A write with ``wstrb`` other than 4'b1111 is ignored and returns SLVERR. Read-only
-registers ignore writes and return OKAY.
+AXI4-Lite, 16-bit byte address, 32-bit data. Address bits 1:0 are ignored. Unlisted addresses read 0 and return
+SLVERR, and writes to them are ignored with SLVERR. A write with ``wstrb`` other than 4'b1111 to any address is
+ignored and returns SLVERR. Read-only registers ignore other writes and return OKAY.
 
 ===============  ============  ====  ============================================================
 Address          Name          Type  Content
@@ -315,11 +321,13 @@ Address          Name          Type  Content
 0x6000 + 8*i     STATE         RW    low word: [23:0] last value, [31] valid; high word: last timestamp
 ===============  ============  ====  ============================================================
 
-Counters are 32 bits, wrap, and are cleared by a core reset and by CTRL. Unused bits of every register read 0.
+Counters are 32 bits, wrap, and are cleared by a core reset and by CTRL. ALERT_LO and ALERT_HI read 0 after a
+core reset until an alert is written. Unused bits of every register read 0.
 
 64-bit entries (DESC, LIM, STATE) are written as two words, low word first. A write to a low word stores it in
 the write staging register. A write to a high word writes the whole entry at once from the staged low word and
-the written high word, whatever entry the low word was written for. Each word of an entry is read on its own.
+the written high word, whatever entry the low word was written for. The staged low word is kept after a high
+word write. Each word of an entry is read on its own.
 
 Access order
 ------------
@@ -345,5 +353,8 @@ Rule INDEX write against a copy or commit        The write wins; the rule's slot
 Two cross alerts in one cycle                    The lower rule number enters the alert FIFO first.
 ===============================================  ===============================================================
 
-A register state write or read waits for a frame-end slot or an idle cycle, at most 18 cycles under full
-traffic.
+The response time runs from the ``clk_lite`` edge that takes an access (AR, or the later of AW and W) to the edge
+of its R or B handshake, with ``rready`` and ``bready`` held high. It is at most 6 ``clk_core`` cycles for a
+register, 10 for a frame table, descriptor or limit entry, and 12 for a state read or a state high word write
+when no frame is in flight. A state access waits for a frame-end slot or an idle cycle, at most 16 cycles, so
+under full traffic it is answered within 28 cycles.

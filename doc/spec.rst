@@ -58,7 +58,7 @@ covers the two synchronizer stages of the slower clock, and the transfer reset t
 least one ``clk_lite`` edge.
 
 A core reset clears the pipeline and every control register, then sweeps the four state SRAMs for 256 cycles,
-both banks at once, to clear their valid flags. When the two synchronized resets overlap, the same sweep also
+both banks at once, and clears every state entry to zero. When the two synchronized resets overlap, the same sweep also
 clears the 256 frame-table rows. Core ready, a registered flag, rises when the sweep ends. ``fin_tready`` and the
 AXI4-Lite readies wait for it.
 
