@@ -60,9 +60,11 @@ First review
    * - L4
      - A core reset in mid-frame turns the frame's tail into a header.
      - serious
-     - An inside-a-frame flop, cleared only by the power-up reset, discards beats up to ``fin_tlast`` after a core
-       reset.
-     - ``test=reset_frame``: core reset after each beat of a frame
+     - An inside-a-frame flop, cleared only by the power-up reset (both synchronized resets low for 16
+       ``clk_core`` cycles), discards beats up to ``fin_tlast`` after a core reset, also when the lite reset
+       overlaps it.
+     - ``test=reset_frame``: core reset after each beat of a frame; ``test=reset_overlap``: lite resets that
+       overlap a core reset in mid-frame
    * - B1
      - The scaler's final stage and the rate stage each held two adds, 10.3 ns at the aged corner.
      - serious
@@ -134,7 +136,8 @@ Second review
    * - S4
      - At power-up the frame table holds random words, so frames are checked against random tables.
      - serious
-     - The power-up reset (both resets together) also clears the 256 frame-table rows during the state sweep.
+     - Overlapping resets (both synchronized resets low together) also clear the 256 frame-table rows during the
+       state sweep.
      - ``test=reset_frame``: frames after a power-up reset get UNKNOWN; gate-level runs start from random memories
    * - S5
      - A rule's index is changed in mid-frame; the old signal's staged value becomes valid at the commit.

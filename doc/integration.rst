@@ -173,10 +173,12 @@ Port                Domain      Minimum assertion          Effect when asserted 
                                                            and gets no response.
 ==================  ==========  =========================  ===========================================================
 
-* Power-up asserts both resets together for at least the minimum length. Overlapping resets also clear every
-  frame table entry, so every handle starts disabled, and software must write the tables, limits and rules before
-  it enables a handle.
-* A shorter pulse may be ignored or act in part, and is not supported.
+* Power-up holds both resets low together for at least ten ``clk_lite`` periods (256 ns), and the router then
+  starts with a new frame. A shorter overlap is not a power-up reset, so a frame that it cuts is dropped to its
+  end.
+* Overlapping resets also clear every frame table entry, so every handle starts disabled, and software must write
+  the tables, limits and rules before it enables a handle.
+* A pulse shorter than the minimum assertion may be ignored or act in part, and is not supported.
 * The block constrains the wire from each reset port to its synchronizer's first stage to 6.4 ns. The Liberty
   model shows a setup arc from ``rst_core_n`` to ``clk_core`` and from ``rst_lite_n`` to ``clk_lite``, to that
   first stage. The top can treat both ports as asynchronous.

@@ -78,11 +78,15 @@ both, overlapping              As a core reset, and in addition every frame tabl
 =============================  =====================================================================
 
 "Both, overlapping" means that the two synchronized resets are asserted together for at least one ``clk_core``
-cycle. Asserting both resets together for the minimum length is the power-up reset.
+cycle. The power-up reset is an overlap of at least 16 consecutive ``clk_core`` cycles. Holding both ports low
+together for at least ten ``clk_lite`` periods (256 ns) gives it, and a port overlap shorter than six ``clk_lite``
+periods (153.6 ns) never does. A port overlap between the two is not supported. After a power-up reset the router
+must start with a new frame.
 
 A frame that a core reset cuts in the middle is discarded to its end. After the state clear, beats are accepted
 and dropped up to and including the beat with ``fin_tlast``, and the next beat is taken as a header. This state
-is cleared only by the power-up reset. Each dropped beat increments DISCARDED.
+is cleared only by the power-up reset, and a shorter overlap of the resets keeps it. Each dropped beat increments
+DISCARDED.
 
 After a reset ends, the first access can be made in the first cycle in which the ready output is high.
 

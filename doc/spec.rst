@@ -59,7 +59,10 @@ least one ``clk_lite`` edge.
 
 A core reset clears the pipeline and every control register, then sweeps the four state SRAMs for 256 cycles,
 both banks at once, and clears every state entry to zero. When the two synchronized resets overlap, the same sweep also
-clears the 256 frame-table rows. Core ready, a registered flag, rises when the sweep ends. ``fin_tready`` and the
+clears the 256 frame-table rows. Only the power-up reset, both synchronized resets low in 16 consecutive
+``clk_core`` cycles, clears the inside-a-frame flop. A 16-bit shift register holds the overlap history, so the
+power-up reset is found whatever the register held at power-on, and a minimum-length overlap of two or three
+cycles never reaches it. Core ready, a registered flag, rises when the sweep ends. ``fin_tready`` and the
 AXI4-Lite readies wait for it.
 
 The transfer between the clocks uses a request toggle in the lite domain and an acknowledge toggle in the core
@@ -224,7 +227,7 @@ Units
 Unit              Job
 ================  ==============================================================================================
 spc_frame_in      header parse, FT lookup, two payload buffers, byte count, two frame contexts, last-beat pacing,
-                  the inside-a-frame flop, power-up FT clear
+                  the inside-a-frame flop, FT clear on overlapping resets
 spc_sequencer     descriptor fetch ahead (four-entry queue), signal issue, frame-end slots, verdict credits,
                   commit spacing, state register slots, length check
 spc_extract       byte window, byte order, shift, mask, sign

@@ -276,11 +276,14 @@ class SpcModel:
         self.header = None
         self.payload = []
 
+    def overlapping_reset(self):
+        self.core_reset()
+        self.frame_table = [FrameEntry() for _ in range(HANDLES)]
+
     def power_up_reset(self):
         self.header = None
         self.discarding = False
-        self.core_reset()
-        self.frame_table = [FrameEntry() for _ in range(HANDLES)]
+        self.overlapping_reset()
 
     def copy(self):
         return copy.deepcopy(self)

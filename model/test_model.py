@@ -248,5 +248,29 @@ class RegisterTest(unittest.TestCase):
                     self.assertEqual(model.read(address), (expected, response))
 
 
+RESET_ROWS = [
+    ("core_reset", [0x0905], 2),
+    ("overlapping_reset", [0x1105], 2),
+    ("power_up_reset", [0x1100, 0x1105], 0),
+]
+
+
+class ResetTest(unittest.TestCase):
+    def test_reset_in_a_frame(self):
+        for reset, verdicts, discarded in RESET_ROWS:
+            with self.subTest(reset=reset):
+                model = spc.SpcModel()
+                for address, data in SINGLE_FRAME["writes"]:
+                    model.write(address, data)
+                model.beat(0x1234567800000205, 0x00, 0)
+                model.beat(0, 0xFF, 0)
+                getattr(model, reset)()
+                model.beat(0, 0xFF, 0)
+                model.beat(0, 0xFF, 1)
+                model.beat(0x1234567900000205, 0xFF, 1)
+                self.assertEqual(model.verdicts, verdicts)
+                self.assertEqual(model.read(0x0064), (discarded, spc.OKAY))
+
+
 if __name__ == "__main__":
     unittest.main()

@@ -68,6 +68,8 @@ localparam int MAX_CROSS_PASS = 16;
 localparam int MAX_OUTSTANDING = 10;   // eight verdict FIFO entries and two payload buffers
 localparam longint NEVER = 64'sh1000_0000_0000;
 localparam int CLEAR_CYCLES = 256;
+localparam int POWER_UP_CYCLES = 16;   // both synchronized resets asserted together
+localparam real POWER_UP_NS = 256.0;   // ten clk_lite periods of both port resets
 localparam int READY_SLACK = 10;       // core ready flag, slave state and registered readies
 
 // TRANSACTIONS
@@ -343,6 +345,8 @@ class Bench;
   longint core_prev_end = -1;
   longint lite_l0 = 0;
   longint lite_r0 = NEVER;
+  longint lite_p0 = 0;           // edges that first sample rst_lite_n low and high, for test mode
+  longint lite_p1 = NEVER;
   bit     bypass = 0;            // test_mode high
   bit     ready_watch = 1;       // the first access after a core reset is still to come
   longint      vrd_low_last = -1000;
@@ -1203,7 +1207,7 @@ class Bench;
   endfunction
 
   // The readies return when the 256-cycle state clear ends, so an access that was already waiting is taken
-  // within READY_SLACK cycles of it. The frame table clear of a power-up reset runs beside it and ends with it.
+  // within READY_SLACK cycles of it. The frame table clear of an overlapping reset runs beside it and ends with it.
   function void check_ready_rise(AxiReq q);
     longint due;
     if (!ready_watch || core_r0 == NEVER || q.t_acc < core_c0 + 4) return;
@@ -1365,6 +1369,7 @@ class Bench;
   bit   src_fire = 0;
   int   src_gap_pct = 0;
   int   src_stop_beats = -1;
+  int   src_spacing = 0;       // idle cycles after every beat
   bit   src_pause = 0;
   bit   src_abandon = 0;
   longint src_wait = 0;
@@ -1401,7 +1406,10 @@ class Bench;
         src_cur = null;
         src_busy = 0;
       end
-      else if (src_beat == src_cur.bdata.size() - 1) src_delay = src_cur.tail_delay;
+      else begin
+        src_delay = src_spacing;
+        if (src_beat == src_cur.bdata.size() - 1 && src_cur.tail_delay > src_delay) src_delay = src_cur.tail_delay;
+      end
     end
     if (src_abandon) begin
       src_abandon = 0;
@@ -1536,7 +1544,7 @@ class Bench;
   // RESETS
 
   // Bookkeeping once a core reset has reached every output.
-  function void model_core_reset(bit power);
+  function void model_core_reset();
     Frame  f;
     Result r;
     XGroup g;
@@ -1582,7 +1590,7 @@ class Bench;
     stw_v.delete();
     stw_t.delete();
     for (int n = amb.size() - 1; n >= 0; n--)
-      if (!survives_core_reset(amb[n].kind) || (power && amb[n].kind == R_FT)) amb.delete(n);
+      if (!survives_core_reset(amb[n].kind)) amb.delete(n);
     for (int q = 0; q < 16; q++) begin
       m_rindex[q] = 32'h0;
       m_rcoef[q] = 32'h0;
@@ -1596,10 +1604,6 @@ class Bench;
       m_svld[s] = 0;
       m_sval[s] = 24'h0;
     end
-    if (power) begin
-      for (int n = 0; n < 256; n++) m_ft[n] = 32'h0;
-      foreach (pw[n]) if (pw[n].kind == R_FT) pw[n].val = 64'h0;
-    end
     reg_staging = 32'h0;
     processed = 0;
     hdr_count = 0;
@@ -1607,11 +1611,42 @@ class Bench;
     cum_base = 0;
     last_alert_valid = 0;
     alt_bp_seen = alt_mode != 0;
-    if (src_cur != null && src_cur.sent > 0 && src_cur.sent < src_cur.bdata.size()) begin
-      if (power) src_abandon = 1;
-      else src_discarding = 1;
+    if (frame_cut()) src_discarding = 1;
+  endfunction
+
+  function bit frame_cut();
+    return src_cur != null && src_cur.sent > 0 && src_cur.sent < src_cur.bdata.size();
+  endfunction
+
+  // Cycles in which both synchronized resets are asserted. The core reset counts from the second clk_core edge
+  // (c0 + 1), where the slave sees it, to r0 + 1, and the register interface reset from l0 + 2 to lr0 + 2. Test
+  // mode takes the port resets.
+  function longint overlap_cycles();
+    longint from;
+    longint to;
+    if (bypass) begin
+      from = core_c0 > lite_p0 ? core_c0 : lite_p0;
+      to = core_r0 < lite_p1 ? core_r0 : lite_p1;
     end
-    if (power) src_discarding = 0;
+    else begin
+      from = core_c0 + 1 > lite_l0 + 2 ? core_c0 + 1 : lite_l0 + 2;
+      to = core_r0 + 1 < lite_r0 + 2 ? core_r0 + 1 : lite_r0 + 2;
+    end
+    return to > from ? to - from : 0;
+  endfunction
+
+  // An overlapping reset clears every frame table entry. Only the power-up reset also ends the dropping of a cut
+  // frame, and the router then starts a new frame.
+  function void model_overlap(bit power);
+    while (pw.size() > 0 && pw[0].t_resp >= 0) apply_write(pw.pop_front());
+    for (int n = 0; n < 256; n++) m_ft[n] = 32'h0;
+    foreach (pw[n]) if (pw[n].kind == R_FT) pw[n].val = 64'h0;
+    for (int n = amb.size() - 1; n >= 0; n--)
+      if (amb[n].kind == R_FT) amb.delete(n);
+    if (power) begin
+      if (frame_cut()) src_abandon = 1;
+      src_discarding = 0;
+    end
   endfunction
 
   // Accesses are queued and run in order; reads are checked when they are answered.
@@ -2201,6 +2236,7 @@ module lionrock_spc_tb;
   task automatic reset_pulse(bit core, bit lite, real len_ns = 51.2, real offset_ns = 1.0);
     longint first;
     longint last;
+    longint overlap;
     offset_ns = off_edge(offset_ns);
     len_ns = off_edge(offset_ns + len_ns) - offset_ns;
     @(negedge clk_core);
@@ -2220,6 +2256,8 @@ module lionrock_spc_tb;
       rst_lite_n = 1'b0;
       tb.lite_l0 = first + first % 2;
       tb.lite_r0 = NEVER;
+      tb.lite_p0 = first;
+      tb.lite_p1 = NEVER;
     end
     fork
       begin
@@ -2232,13 +2270,22 @@ module lionrock_spc_tb;
         if (lite) begin
           rst_lite_n = 1'b1;
           tb.lite_r0 = last + last % 2;
+          tb.lite_p1 = last;
         end
       end
       begin
         while (tb.cyc < first + 5) @(negedge clk_core);
-        if (core) tb.model_core_reset(core && lite);
+        if (core) tb.model_core_reset();
       end
     join
+
+    // Overlap with a register interface reset, which may come from another call. One that starts after the core
+    // reset is released cannot overlap it.
+    if (core) begin
+      while (tb.lite_r0 == NEVER) @(negedge clk_core);
+      overlap = tb.overlap_cycles();
+      if (overlap > 0) tb.model_overlap(overlap >= POWER_UP_CYCLES);
+    end
   endtask
 
   // REGISTER ACCESS TASKS
@@ -2346,7 +2393,7 @@ module lionrock_spc_tb;
     axi_sync();
   endtask
 
-  task automatic power_up(real len_ns = 51.2);
+  task automatic power_up(real len_ns = POWER_UP_NS);
     reset_pulse(1, 1, len_ns, 1.0);
     tb.rd_expect(A_ID, ID_VALUE);
     axi_sync();
@@ -3151,6 +3198,8 @@ module lionrock_spc_tb;
       cycles(tb.urange(30, 400));
       kind = it < 3 ? it : tb.urange(0, 2);
       len = it < 6 ? 51.2 : 51.2 + real'(tb.urange(0, 300));
+      // port overlaps from six to ten clk_lite periods are not supported
+      if (kind == 2 && len >= 153.6 && len < POWER_UP_NS) len = len + 102.4;
       // an access in flight when the reset comes
       q = tb.issue(0, A_COUNT + 16'(4 * tb.urange(0, 9)), 32'h0, 4'hF, 0);
       cycles(tb.urange(0, 8));
@@ -3208,7 +3257,7 @@ module lionrock_spc_tb;
         tb.src_q.push_back(f);
         while (f.sent < b || tb.src_q.size() > 0 || fin_tvalid) @(posedge clk_core);
         // a power-up reset in mode 2, else a core reset; in mode 1 a second one comes before the tail is dropped
-        reset_pulse(1, mode == 2, 51.2, real'(tb.urange(5, 120)) / 10.0);
+        reset_pulse(1, mode == 2, mode == 2 ? POWER_UP_NS : 51.2, real'(tb.urange(5, 120)) / 10.0);
         if (mode == 1 && b > 0 && b < total) begin
           cycles(tb.urange(10, 200));
           reset_pulse(1, 0, 51.2, 3.0);
@@ -3235,7 +3284,7 @@ module lionrock_spc_tb;
     // a power-up reset leaves every handle disabled
     tb.set_ft(8'h72, tb.mk_ft(1, 4, 0, 2));
     settle_sync();
-    reset_pulse(1, 1, 51.2, 2.0);
+    reset_pulse(1, 1, POWER_UP_NS, 2.0);
     for (int h = 0; h < 256; h++) tb.rd_expect(A_FT + 16'(4 * h), 32'h0);
     for (int n = 0; n < 3; n++) begin
       f = tb.new_frame(8'h70 + 8'(n), 4'd4, tb.next_ts());
@@ -3259,6 +3308,122 @@ module lionrock_spc_tb;
       wait_frames();
     end
     check_quiet();
+  endtask
+
+  // TEST: OVERLAPPING RESETS IN THE MIDDLE OF A FRAME
+
+  // rst_lite_n falls lead cycles before rst_core_n, or after it for a negative lead
+  task automatic reset_pair(real lite_ns, real core_ns, int lead);
+    fork
+      begin
+        if (lead < 0) repeat (-lead) @(negedge clk_core);
+        reset_pulse(0, 1, lite_ns, 1.0);
+      end
+      begin
+        if (lead > 0) repeat (lead) @(negedge clk_core);
+        reset_pulse(1, 0, core_ns, 1.0);
+      end
+    join
+  endtask
+
+  // A frame of handle 0 is cut by the two resets. Unless they make a power-up reset, the router sends the tail
+  // after the state clear and every beat of it is dropped. Software then rewrites the frame table entry, and the
+  // router sends a frame of one payload beat, which alone gets a verdict. With clear at -1 the bench's overlap
+  // decides whether the frame table is cleared.
+  task automatic overlap_case(logic [31:0] entry, real lite_ns, real core_ns, int lead, bit power, int clear,
+                              output longint overlap);
+    Frame f;
+    Frame g;
+    int   left;
+    f = tb.new_frame(8'h00, 4'd0, tb.next_ts());
+    foreach (f.raw[n]) f.raw[n] = 8'h00;
+    tb.build_beats(f, 8, 8'hFF);
+    tb.src_q.push_back(f);
+    while (f.sent == 0) @(posedge clk_core);
+
+    // the core reset falls eleven cycles after the header
+    while (tb.cyc < f.t_hdr + 11 - (lead > 0 ? lead : 0)) @(posedge clk_core);
+    reset_pair(lite_ns, core_ns, lead);
+    overlap = tb.overlap_cycles();
+    left = f.bdata.size() - f.sent;
+    if (f.sent == 0 || left == 0)
+      tb.fail($sformatf("resets %0d cycles apart did not cut the frame (%0d of %0d beats sent)", lead, f.sent, f.bdata.size()));
+    if ((overlap >= POWER_UP_CYCLES) != power || (clear >= 0 && (overlap > 0) != clear))
+      tb.fail($sformatf("resets of %.1f ns (register interface) and %.1f ns (core), %0d cycles apart, overlap for %0d synchronized cycles",
+                        lite_ns, core_ns, lead, overlap));
+    wait_frames();
+
+    // software after the reset
+    tb.rd_expect(A_FT, overlap > 0 ? 32'h0 : entry);
+    tb.rd_check(A_DESC + 16'h4);
+    tb.set_ft(0, entry);
+    settle_sync();
+
+    g = tb.new_frame(8'h00, 4'd0, tb.next_ts());
+    tb.build_beats(g, 1, 8'hFF);
+    tb.src_q.push_back(g);
+    wait_frames();
+    check_quiet();
+    if (tb.m_discarded != (power ? 0 : left))
+      tb.fail($sformatf("bench counted %0d discarded beats with %0d left of the cut frame", tb.m_discarded, left));
+    if (tb.m_cnt[C_FRAMES] != 1)
+      tb.fail($sformatf("%0d verdicts after resets %0d cycles apart, expected one", tb.m_cnt[C_FRAMES], lead));
+  endtask
+
+  task automatic t_reset_overlap();
+    logic [31:0] entry;
+    real         period;
+    longint      overlap;
+    int          apart;
+    int          kept;
+    int          low;
+    int          high;
+    period = 2.0 * half_ns;
+    entry = tb.mk_ft(1, 0, 0, 1);
+    tb.cross_drop_ok = 0;
+    tb.set_desc(0, tb.mk_desc(0, 16, 0, 1, 256, 0, 1, 1));
+    tb.set_lim(0, tb.mk_lim(-100, 100, 10));
+    tb.set_ft(0, entry);
+    settle_sync();
+    tb.src_spacing = 1;
+
+    // ports overlapping for one cycle
+    overlap_case(entry, 4.0 * period, 4.0 * period, 3, 0, 1, overlap);
+
+    // register interface reset from eight cycles ahead of the core reset to two cycles after it
+    apart = 0;
+    kept = 0;
+    low = 1000;
+    high = 0;
+    for (int lite_cycles = 4; lite_cycles <= 8; lite_cycles += 4)
+      for (int lead = 8; lead >= -2; lead--) begin
+        overlap_case(entry, real'(lite_cycles) * period, 4.0 * period, lead, 0, -1, overlap);
+        if (overlap == 0) apart++;
+        else kept++;
+        if (overlap > 0 && overlap < low) low = int'(overlap);
+        if (overlap > high) high = int'(overlap);
+      end
+    $display("NOTE cut frame kept dropping after %0d overlapping resets (%0d to %0d synchronized cycles) and %0d apart",
+             kept, low, high, apart);
+
+    // longer overlaps at the ports: just under six clk_lite periods, and ten
+    overlap_case(entry, 153.5, 153.5, 0, 0, 1, overlap);
+    overlap_case(entry, POWER_UP_NS, POWER_UP_NS, 0, 1, 1, overlap);
+    overlap_case(entry, 26.0 * period, POWER_UP_NS, 3, 1, 1, overlap);
+
+    // A core reset inside a longer register interface reset overlaps it for exactly its own length, which puts
+    // the synchronized resets at either side of the power-up length.
+    overlap_case(entry, real'(POWER_UP_CYCLES + 7) * period, real'(POWER_UP_CYCLES - 1) * period, 4, 0, 1, overlap);
+    overlap_case(entry, real'(POWER_UP_CYCLES + 8) * period, real'(POWER_UP_CYCLES) * period, 4, 1, 1, overlap);
+
+    // test mode takes the port resets, and a core reset alone still keeps the dropping
+    test_mode = 1'b1;
+    tb.bypass = 1;
+    overlap_case(entry, 4.0 * period, 4.0 * period, -6, 0, 0, overlap);
+    test_mode = 1'b0;
+    tb.bypass = 0;
+    power_up();
+    tb.src_spacing = 0;
   endtask
 
   // TEST: RESETS IN EACH CYCLE OF A REGISTER ACCESS
@@ -3655,7 +3820,7 @@ module lionrock_spc_tb;
     end
     test_mode = 1'b0;
     tb.bypass = 0;
-    reset_pulse(1, 1);
+    reset_pulse(1, 1, POWER_UP_NS);
     tb.rd_expect(A_FT + 16'(4 * 8'h33), 32'h0);
     check_quiet();
   endtask
@@ -3794,7 +3959,8 @@ module lionrock_spc_tb;
       return;
     end
     frames_of_case(nbeats);
-    tb.model_core_reset(1);
+    tb.model_core_reset();
+    tb.model_overlap(1);
     model_replay(name, nregs, nvrd, nalerts);
     power_up();
     frames_of_case(nbeats);
@@ -3862,12 +4028,14 @@ module lionrock_spc_tb;
     tb.init_model();
     rst_core_n = 1'b0;
     rst_lite_n = 1'b0;
-    repeat (6) @(negedge clk_core);
+    #(POWER_UP_NS);
+    @(negedge clk_core);
     #1.0;
     rst_core_n = 1'b1;
     rst_lite_n = 1'b1;
     tb.core_r0 = next_edge();
     tb.lite_r0 = tb.core_r0 + tb.core_r0 % 2;
+    tb.lite_p1 = tb.core_r0;
     tb.rd_expect(A_ID, ID_VALUE);
     axi_sync();
     case (test_name)
@@ -3879,6 +4047,7 @@ module lionrock_spc_tb;
       "reset_traffic": t_reset_traffic();
       "reset_frame":   t_reset_frame();
       "reset_axi":     t_reset_axi();
+      "reset_overlap": t_reset_overlap();
       "regs":          t_regs();
       "cases":         t_cases();
       default:         tb.fail($sformatf("unknown test %s", test_name));
