@@ -9,6 +9,15 @@ SRAM macros, built for 78.125 MHz at the aged slow corner.
 
 ![routed layout, run r76](runs/r75_layout.png)
 
+**The current RTL is not signed off.** Since commit d81e491 only the power-up reset (both synchronized resets low
+in 16 consecutive `clk_core` cycles) clears the dropping of a cut frame, so a lite reset that overlaps a core reset
+no longer turns the frame's tail into a header (bench `test=reset_overlap`). Run r78 built this RTL from a fresh
+clone of commit a94c6d5 and ran `make signoff` at commit 115a862: the sign-off command reads SIGNOFF FAIL with 27
+groups passed. The antenna group fails on one net (`u_frame_in.beat_data[55]`, ratio 556.72 against 400 on met1)
+and the gate-level group on `test=regs` (a handle read as disabled after the bench's reset, on both netlists),
+while DRC, LVS, timing (setup +0.039 ns, hold +0.066 ns) and every own check pass (`runs/r78_power_up_reset.rst`).
+Both items stand in `signoff/pending`. The figures below are still those of release 1.5, the RTL before the fix.
+
 **Release 1.5: signed off by the sign-off command, with every clock trunk on met3 and met4.** Its layout and
 figures are those of run r76: RTL of commit 5c96f41, built from a fresh clone of commit ae987ba with an empty
 build folder by one `make signoff FLOW_TRIAL=1 SIGNOFF_ARGS=--record` in 3 h 30 min at eight threads
@@ -74,7 +83,8 @@ antenna diodes, which commit 074a364's diode move clears (trial r75).
 
 ## RTL freeze
 
-The RTL is frozen at commit 5c96f41, with the outline: die 2945.38 x 1980.16 um, core 2904.90 x 1936.64 um from
+Release 1.5's RTL is commit 5c96f41. The power-up reset fix (commits d81e491 and a94c6d5) is the only change
+since, made for a failing test. The outline is unchanged: die 2945.38 x 1980.16 um, core 2904.90 x 1936.64 um from
 (20.24, 21.76) um. Its last changes came from two reports: the `rtl` check of r06 (registers that stored constant
 or unread bits) and the setup check of r07 (the register read multiplexers decoding the AXI4-Lite slave's address
 across the die). After the freeze an RTL change needs a reason from a report, a review or a failing test.
@@ -123,8 +133,17 @@ from the committed files, and a stage runs again only when the content of its in
 
 ## Open items
 
-The pending list (`signoff/pending`) is empty: every item of the sign-off command and every own check passes on
-run r76. What remains open is listed here.
+The pending list (`signoff/pending`) holds the two failures of run r78: the antenna net and the gate-level
+`test=regs`. Every other item of the sign-off command and every own check passes on r78. What remains open is
+listed here.
+
+- The antenna net of r78 needs an ECO stage on the routed database: its met1 run from the scan pin is 125 um, and
+  the repair stage's diodes join it through met2. `repair_antennas -jumper_only` on the routed database changed
+  nothing.
+- The gate-level failure of `test=regs` in r78 is not traced. The bench's reset model was changed for the new
+  power-up rule in commit 115a862, and the test passes on the RTL.
+- `signoff run --release` was not run on r78, and r78 has no layout picture.
+- CI at commit 115a862 passed in 1,663 s, beside run r78's global route, over the 20-minute target.
 
 - The gate before the detailed route reads the global route stage's reports at three decimals (review row T32),
   and clk_lite's latest sink stays within about 0.004 ns of it (3.354 ns against 3.358 ns in r76), since every
