@@ -90,6 +90,11 @@ DISCARDED.
 
 After a reset ends, the first access can be made in the first cycle in which the ready output is high.
 
+``test_mode`` is static: it may change only while both resets are asserted, and the reset that is under way
+completes in the new mode. In test mode each reset acts at once, without the synchronizers. A change of
+``test_mode`` while a reset is released may glitch the selected resets, which may then clear the frame table and
+end the dropping of a cut frame.
+
 Frame input
 -----------
 

@@ -2399,6 +2399,26 @@ module lionrock_spc_tb;
     axi_sync();
   endtask
 
+  // test_mode is static at the ports, so it changes only while both resets are asserted: halfway through a
+  // power-up reset, at a falling clk_core edge. Changed at a rising edge while the block runs, it made the frame
+  // table clear start in the gate-level simulation (a race with the clock, and in the netlist a hazard of the
+  // reset selection). The model takes the mode in which the block leaves the reset.
+  task automatic switch_test_mode(bit on);
+    fork
+      reset_pulse(1, 1, POWER_UP_NS, 1.0);
+      begin
+        #(POWER_UP_NS / 2.0);
+        @(negedge clk_core);
+        if (rst_core_n !== 1'b0 || rst_lite_n !== 1'b0)
+          tb.fail("test_mode would change outside a power-up reset");
+        test_mode = on;
+        tb.bypass = on;
+      end
+    join
+    tb.rd_expect(A_ID, ID_VALUE);
+    axi_sync();
+  endtask
+
   // TEST: SUSTAINED WORKLOAD
 
   task automatic t_workload();
@@ -3417,12 +3437,11 @@ module lionrock_spc_tb;
     overlap_case(entry, real'(POWER_UP_CYCLES + 8) * period, real'(POWER_UP_CYCLES) * period, 4, 1, 1, overlap);
 
     // test mode takes the port resets, and a core reset alone still keeps the dropping
-    test_mode = 1'b1;
-    tb.bypass = 1;
+    switch_test_mode(1'b1);
+    tb.set_ft(0, entry);
+    settle_sync();
     overlap_case(entry, 4.0 * period, 4.0 * period, -6, 0, 0, overlap);
-    test_mode = 1'b0;
-    tb.bypass = 0;
-    power_up();
+    switch_test_mode(1'b0);
     tb.src_spacing = 0;
   endtask
 
@@ -3799,16 +3818,18 @@ module lionrock_spc_tb;
     check_quiet();
 
     // test mode bypasses the reset synchronizers; each reset then acts at once, and the block works as before
-    test_mode = 1'b1;
-    tb.bypass = 1;
+    switch_test_mode(1'b1);
     for (int kind = 0; kind < 3; kind++) begin
-      reset_pulse(kind != 1, kind != 0, 51.2, 2.0);
-      tb.rd_expect(A_ID, ID_VALUE);
-      if (kind == 2) begin
+      // the power-up reset that starts test mode, and the overlapping reset of kind 2, clear the frame table
+      if (kind == 0) begin
         tb.set_desc(0, tb.mk_desc(0, 8, 0, 1, 256, 0, 1, 1));
         tb.set_lim(0, tb.mk_lim(-10, 10, 1));
         tb.set_ft(8'h33, tb.mk_ft(1, 2, 0, 1));
+        settle_sync();
       end
+      reset_pulse(kind != 1, kind != 0, 51.2, 2.0);
+      tb.rd_expect(A_ID, ID_VALUE);
+      if (kind == 2) tb.set_ft(8'h33, tb.mk_ft(1, 2, 0, 1));
       settle_sync();
       for (int n = 0; n < 3; n++) begin
         f = tb.new_frame(8'h33, 4'd2, tb.next_ts());
@@ -3818,9 +3839,7 @@ module lionrock_spc_tb;
       wait_frames();
       check_quiet();
     end
-    test_mode = 1'b0;
-    tb.bypass = 0;
-    reset_pulse(1, 1, POWER_UP_NS);
+    switch_test_mode(1'b0);
     tb.rd_expect(A_FT + 16'(4 * 8'h33), 32'h0);
     check_quiet();
   endtask
