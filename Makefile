@@ -66,7 +66,8 @@ $(eval $(call content_hash,cts,$(FLOW)/cts.tcl $(CLOCK_PLAN) $(FLOW_LIBRARY) con
 $(eval $(call content_hash,route_global,$(FLOW)/route_global.tcl $(CLOCK_PLAN) $(FLOW)/calibrate.tcl $(FLOW_LIBRARY) constraints/func.sdc,$(HASH_DIR)/cts.hash))
 $(eval $(call content_hash,route_detail,$(FLOW)/route_detail.tcl $(TRUNK_ROUTE) $(FLOW)/clock_estimate.tcl $(FLOW_LIBRARY),$(HASH_DIR)/route_global.hash))
 $(eval $(call content_hash,eco,$(FLOW)/eco.tcl $(FLOW)/eco_repair.tcl $(FLOW)/eco_clock.tcl $(CLOCK_PLAN) $(FLOW)/extract.tcl $(FLOW)/cuts.tcl $(TRUNK_ROUTE) $(FLOW_LIBRARY) constraints/func.sdc,$(HASH_DIR)/route_detail.hash))
-$(eval $(call content_hash,finish,$(FLOW)/finish.tcl $(FLOW_LIBRARY) constraints/func.sdc,$(HASH_DIR)/eco.hash))
+$(eval $(call content_hash,antenna,$(FLOW)/antenna.tcl $(FLOW)/antenna_repair.tcl $(TRUNK_ROUTE) $(FLOW_LIBRARY),$(HASH_DIR)/eco.hash))
+$(eval $(call content_hash,finish,$(FLOW)/finish.tcl $(FLOW_LIBRARY) constraints/func.sdc,$(HASH_DIR)/antenna.hash))
 $(eval $(call content_hash,gds,scripts/stream_gds.py,$(HASH_DIR)/finish.hash))
 
 $(AGED_LIBS) $(SRAM_VIEWS) &: $(HASH_DIR)/views.hash
@@ -111,9 +112,14 @@ $(BUILD)/10_droute.odb: $(HASH_DIR)/route_detail.hash | $(BUILD)/9_groute.odb
 $(BUILD)/11_eco.odb: $(HASH_DIR)/eco.hash | $(BUILD)/10_droute.odb
 	$(call run_stage,11_eco,$(OPENROAD) $(FLOW)/eco.tcl)
 
+# Antenna ECO: a net with a gate pin that the repair stage left over the
+# antenna rule is split by a buffer, and the changed nets are routed again.
+$(BUILD)/11_antenna.odb: $(HASH_DIR)/antenna.hash | $(BUILD)/11_eco.odb
+	$(call run_stage,11_antenna,$(OPENROAD) $(FLOW)/antenna.tcl)
+
 # The final database, with fill. The hand-off views are written from it by
 # flow/handoff.mk.
-$(BUILD)/final.odb: $(HASH_DIR)/finish.hash | $(BUILD)/11_eco.odb
+$(BUILD)/final.odb: $(HASH_DIR)/finish.hash | $(BUILD)/11_antenna.odb
 	$(call run_stage,12_final,$(OPENROAD) $(FLOW)/finish.tcl)
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
@@ -124,7 +130,7 @@ $(BUILD)/final.gds: $(HASH_DIR)/gds.hash | $(BUILD)/final.odb
 	$(call run_stage,13_gds,klayout -zz -r scripts/stream_gds.py -rd def_file=$(BUILD)/final.def -rd out_file=$@ \
 		-rd lyt=$(PLATFORM_DIR)/sky130hd.lyt -rd lef_files="$(GDS_LEFS)" -rd gds_files="$(GDS_CELLS)")
 
-.PHONY: views synth floorplan pdn global-place place cts global-route detail-route eco final gds clock-picture layout-picture floorplan-rules early FORCE
+.PHONY: views synth floorplan pdn global-place place cts global-route detail-route eco antenna final gds clock-picture layout-picture floorplan-rules early FORCE
 views: $(AGED_LIBS) $(SRAM_VIEWS)
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -135,6 +141,7 @@ cts: $(BUILD)/8_cts.odb
 global-route: $(BUILD)/9_groute.odb
 detail-route: $(BUILD)/10_droute.odb
 eco: $(BUILD)/11_eco.odb
+antenna: $(BUILD)/11_antenna.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 

@@ -1,7 +1,7 @@
 source [file dirname [info script]]/setup.tcl
 source $flow_dir/lib.tcl
 
-flow::open_stage 11_eco
+flow::open_stage 11_antenna
 set ::clock_tree_built 1
 flow::read_constraints $func_sdc
 set_propagated_clock [all_clocks]
