@@ -3,17 +3,15 @@ Lionrock-SPC integration notes
 
 Lionrock-SPC is delivered as one hardened block, ``lionrock_spc``, on sky130hd. The die is 2945.38 x 1980.16 um.
 Signals route on met1 to met4 inside it, and met5 carries only its power straps, so the top can route met5 over
-the block between the straps. Release 1.5 is the layout of run r76, with the RTL of commit 5c96f41. Run r76
-built it from a fresh clone of commit ae987ba with an empty build folder, in one ``make signoff``. Run r77 built it
-again from a fresh clone of commit bf8f6e4, where that flow became the only flow: its databases, DEF, netlists,
-LEF abstract, Liberty model and SDC files are byte for byte r76's, and its GDS and SPEF differ only in their time
-stamps. The figures in this note come from r76. Synthesis reads the RTL by paths relative to the checkout, so
-the netlists and the SPEF no longer depend on the checkout's folder (r76 and r77 ran in different folders).
+the block between the straps. Release 1.6 is the layout of run r79, with the RTL of commit a94c6d5, built from a
+fresh clone with an empty build folder by the flow of commit 2947dad (``runs/r79_release_1_6.rst``). The figures
+in this note come from r79. Synthesis reads the RTL by paths relative to the checkout, so the netlists and the
+SPEF do not depend on the checkout's folder.
 
-Sign-off of run r76 ends in SIGNOFF PASS with 29 groups passed, antenna and electrical included, and every check
-of the project's own passes. No net breaks the antenna rule, and every pin meets the 0.75 ns transition limit at
-ss_100C_1v60_aged in both modes, the worst ``sram_input_23827621/A`` at 0.711 ns. ``make check-trunks`` finds
-every one of the 626 trunk nets on met3 and met4 at double width, with no fault.
+Sign-off of run r79 ends in SIGNOFF PASS with 29 groups passed, antenna and electrical included, and every check of the project's own
+passes. No net breaks the antenna rule, and every pin meets the 0.75 ns transition limit at ss_100C_1v60_aged in
+both modes, the worst ``u_check.lim_rdata[47]$_DFF_P_/D`` at 0.727 ns. ``make check-trunks`` finds every one of the 469 trunk
+nets on met3 and met4 at double width, with no fault.
 
 Views
 -----
@@ -36,10 +34,11 @@ SDC after the tree, shift mode          ``handoff/lionrock_spc_shift.sdc``      
 Model against the block's own timing    ``reports/handoff_model_compare.txt``             ``handoff``
 ======================================  ================================================  ===========
 
-The released copies are those that run r76's ``make signoff`` wrote (release 1.5). None is kept in the
+The released copies are those that run r79's ``make signoff`` wrote (release 1.6). None is kept in the
 repository. The netlists leave out the fill cells, and the one without supply pins also leaves out the tap cells. The SPEF
 files are extracted with the kit's max and min OpenRCX rules and the kit's cut resistances. They match the
-parasitics that sign-off extracts at ss_100C_1v60_aged and at both fast corners (run r21; not compared again for r76). The SDC files are the
+parasitics that sign-off extracts at ss_100C_1v60_aged and at both fast corners (compared in run r21, and not
+compared again since). The SDC files are the
 constraints of each mode as read after clock tree synthesis, with propagated clocks and every port budget given
 against a register clock pin near the mean arrival at both extraction corners. The run records are in ``runs/``
 of the repository.
@@ -49,12 +48,11 @@ Outline and pins
 
 The LEF abstract gives the outline, every signal pin with its layer, VDD and VSS as pins on the full length of
 every met5 strap, and obstructions on the wells, li1 and met1 to met4 over the whole outline above
-y = 19.39 um, where the block's shapes begin (18.71 um in release 1.4). No obstruction covers met5.
+y = 19.05 um, where the block's shapes begin. No obstruction covers met5.
 
 Positions below are pin centres along the edge, in um: y from the south edge for the west and east edges, and
 x from the west edge for the north edge. The table is written by ``scripts/pin_table.tcl`` from the LEF abstract
-of run r21. Run r76's abstract has the same pins in the same places; it differs from r21's only in the
-obstructions' lower edge.
+of run r79.
 
 ====================  =====================  =========  =====  =====  ====  ==================
 Interface             Port                   Direction  Side   Layer  Pins  Position (um)
@@ -108,10 +106,10 @@ Clocks
 ------
 
 ==============  ===========  ==========================================  ===================================
-Port            Period       Source                                      Pin capacitance, ss (run r76)
+Port            Period       Source                                      Pin capacitance, ss (run r79)
 ==============  ===========  ==========================================  ===================================
-``clk_core``    12.8 ns      the gateway's core clock                    72.4 fF
-``clk_lite``    25.6 ns      ``clk_core`` divided by two outside         9.3 fF
+``clk_core``    12.8 ns      the gateway's core clock                    72.2 fF
+``clk_lite``    25.6 ns      ``clk_core`` divided by two outside         10.2 fF
 ==============  ===========  ==========================================  ===================================
 
 * The rising edges of ``clk_lite`` coincide with every other rising edge of ``clk_core``. The paths between the
@@ -130,24 +128,24 @@ latch and SRAM clock pin, with 5% of late OCV. Clock gates are not counted as si
 ===================  =============  =============  =============  =============
 Corner               clk_core min   clk_core max   clk_lite min   clk_lite max
 ===================  =============  =============  =============  =============
-ss_100C_1v60_aged    2.995 ns       3.427 ns       3.122 ns       3.409 ns
-tt_025C_1v80         1.564 ns       1.784 ns       1.615 ns       1.797 ns
-ff_n40C_1v95         1.030 ns       1.179 ns       1.056 ns       1.194 ns
-ff_n40C_1v95_aged    1.089 ns       1.248 ns       1.118 ns       1.262 ns
+ss_100C_1v60_aged    2.825 ns       3.290 ns       2.955 ns       3.150 ns
+tt_025C_1v80         1.479 ns       1.717 ns       1.552 ns       1.642 ns
+ff_n40C_1v95         0.981 ns       1.135 ns       1.026 ns       1.084 ns
+ff_n40C_1v95_aged    1.037 ns       1.200 ns       1.087 ns       1.147 ns
 ===================  =============  =============  =============  =============
 
-All figures are from run r76, and both modes give the same. The skew over both clocks is 0.431 ns at
-ss_100C_1v60_aged, within 0.6 ns, and the latest sink is at 3.427 ns, within 3.5 ns by 73 ps. The skew is 0.233 ns
-at tt_025C_1v80 and 0.164 ns and 0.173 ns at the fast corners. The slowest clock edge at a pin of the tree is
-0.479 ns at ss_100C_1v60_aged, within the 0.5 ns clock slew limit, and the slowest at a register clock pin is
-133.8 ps at tt_025C_1v80, within 150 ps.
+All figures are from run r79, and both modes give the same. The skew over both clocks is 0.465 ns at
+ss_100C_1v60_aged, within 0.6 ns, and the latest sink is at 3.290 ns, within 3.5 ns by 210 ps. The skew is 0.238 ns
+at tt_025C_1v80 and 0.154 ns and 0.163 ns at the fast corners. The slowest clock edge at a pin of the tree is
+0.476 ns at ss_100C_1v60_aged, within the 0.5 ns clock slew limit, and the slowest at a register clock pin is
+129.8 ps at tt_025C_1v80, within 150 ps.
 
-Part of these figures is the SDC's buf_4 driver, its own delay and the slower edge it gives the first buffers. In
-release 1.4 that was about 0.22 ns of the ``clk_core`` figures and 0.07 ns of the ``clk_lite`` figures at
-ss_100C_1v60_aged (the change in the mean insertion when the driver is left out, run r21); with clk_core's pin at
-72.4 fF it is larger now, and it was not measured again for r76. The top's own tree takes the driver's place. The
+Part of these figures is the SDC's buf_4 driver, its own delay and the slower edge it gives the first buffers,
+together with the OCV that the model leaves out: the Liberty model's clock tree path arcs below lie 0.43 to
+0.54 ns under the ``clk_core`` figures and 0.22 to 0.23 ns under the ``clk_lite`` figures at ss_100C_1v60_aged
+(run r79). How much of that is the driver was not measured. The top's own tree takes the driver's place. The
 Liberty model carries the insertion without that driver and without OCV, as its clock tree path arcs:
-``clk_core`` 2.45 to 3.02 ns and ``clk_lite`` 2.90 to 3.17 ns for a rising edge (run r76).
+``clk_core`` 2.29 to 2.86 ns and ``clk_lite`` 2.74 to 2.92 ns for a rising edge (run r79).
 
 Resets
 ------
@@ -187,9 +185,9 @@ Port                Domain      Minimum assertion          Effect when asserted 
 Shift mode and scan
 -------------------
 
-Eight scan chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``. Seven hold 1,382 flops on ``clk_core``. Chain 7
-holds 1,276 ``clk_core`` flops, a lockup latch and 101 ``clk_lite`` flops, so ``scan_out[7]`` changes on
-``clk_lite`` (run r76, ``make check-scan``).
+Eight scan chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``. Seven hold 1,384 flops on ``clk_core``. Chain 7
+holds 1,279 ``clk_core`` flops, a lockup latch and 101 ``clk_lite`` flops, so ``scan_out[7]`` changes on
+``clk_lite`` (run r79, ``make check-scan``).
 
 * The tester shifts both clocks at 25 MHz (40 ns) from one time zero.
 * ``test_mode`` is high throughout scan test. It hands the reset ports straight to the flops, past the
@@ -211,12 +209,12 @@ the top's grid must join the straps there. The LEF abstract gives each strap as 
 it anywhere along its length.
 
 =============================  ==========================================================
-Item                           Figure (run r76)
+Item                           Figure (run r79)
 =============================  ==========================================================
-Static drop, VDD               5.66 mV, 0.31% of 1.8 V
-Static drop, VSS               5.54 mV, 0.31% of 1.8 V
-Share of the 3% budget         10.5%, leaving 2.69% for the top's grid up to the strap ends
-Power on the workload          123.7 mW, 68.4 mW of it in the SRAMs and 36.0 mW in the clock network
+Static drop, VDD               5.71 mV, 0.32% of 1.8 V
+Static drop, VSS               5.59 mV, 0.31% of 1.8 V
+Share of the 3% budget         10.6%, leaving 2.68% for the top's grid up to the strap ends
+Power on the workload          126.6 mW, 68.4 mW of it in the SRAMs and 38.7 mW in the clock network
 =============================  ==========================================================
 
 Sign-off takes the drop with the strap ends as ideal sources, at the workload's power and 4 mW for each SRAM
@@ -257,27 +255,28 @@ It leaves out:
 direction of each interface with the largest figures. Setup is the data delay from the port to the register,
 less the capture clock latency, plus the library setup time. The output figure is the arrival after the
 launching clock edge, at the SDC's 10 fF load. "STA" is the functional SDC as signed off, and "STA, no OCV" is the
-same without derates (run r76).
+same without derates (run r79).
 
 ===================  =======  ==========  ===========  ========  =================
 Port                 Figure   Clock       Model (ns)   STA (ns)  STA, no OCV (ns)
 ===================  =======  ==========  ===========  ========  =================
-``fin_tlast``        setup    clk_core    1.746        1.741     1.408
-``fin_tvalid``       setup    clk_core    1.525        1.794     1.459
-``fin_tready``       output   clk_core    4.664        5.299     5.047
-``vrd_ready``        setup    clk_core    2.847        2.936     2.541
-``vrd_valid``        output   clk_core    5.260        5.926     5.644
-``vrd_data[3]``      output   clk_core    4.849        5.485     5.224
-``alt_tready``       setup    clk_core    1.558        1.537     1.211
-``alt_tlast``        output   clk_core    4.572        5.203     4.956
-``alt_tvalid``       output   clk_core    4.536        5.162     4.916
-``axil_wvalid``      setup    clk_lite    2.836        3.226     2.807
-``axil_awvalid``     setup    clk_lite    1.874        2.232     1.849
-``axil_bresp[1]``    output   clk_lite    5.074        5.378     5.122
-``axil_rdata[14]``   output   clk_lite    5.009        5.309     5.056
+``fin_tlast``        setup    clk_core    1.880        1.859     1.536
+``fin_tvalid``       setup    clk_core    1.544        1.790     1.471
+``fin_tready``       output   clk_core    4.494        5.117     4.873
+``vrd_ready``        setup    clk_core    2.264        2.565     2.189
+``vrd_data[1]``      output   clk_core    4.944        5.585     5.319
+``vrd_data[3]``      output   clk_core    4.863        5.500     5.238
+``alt_tready``       setup    clk_core    1.549        1.509     1.197
+``alt_tlast``        output   clk_core    4.944        5.589     5.323
+``alt_tvalid``       output   clk_core    4.789        5.424     5.166
+``axil_wvalid``      setup    clk_lite    3.268        3.667     3.233
+``axil_awvalid``     setup    clk_lite    2.145        2.487     2.125
+``axil_rdata[8]``    output   clk_lite    4.734        5.020     4.781
+``axil_rdata[24]``   output   clk_lite    4.676        4.958     4.722
 ===================  =======  ==========  ===========  ========  =================
 
-On ``clk_lite`` the model agrees with the timing without OCV within 0.05 ns. On ``clk_core`` the buf_4 at the
-clock port, which now drives 72.4 fF, delays the capture and launch edges in the STA columns, so the model's
-output figures are 0.38 ns earlier (0.18 to 0.19 ns in release 1.4) and its setup figures 0.07 to 0.35 ns larger.
-The OCV adds 0.25 to 0.42 ns to the block's own figures. The top must add its own OCV and clock edge to the model.
+On ``clk_lite`` the model's output figures lie within 0.05 ns of the timing without OCV, and its setup figures
+0.02 to 0.04 ns above it. On ``clk_core`` the buf_4 at the clock port, which drives 72.2 fF, delays the capture
+and launch edges in the STA columns, so the model's output figures are 0.37 to 0.38 ns earlier than the timing
+without OCV, and its setup figures 0.07 to 0.35 ns larger. The OCV adds 0.24 to 0.43 ns to the block's
+own figures. The top must add its own OCV and clock edge to the model.

@@ -84,6 +84,7 @@ r75    r75_repair_stage_trial.rst       sign-off        +0.61   0      +0.049  \
 r76    r76_one_make.rst                 sign-off        +0.61   0      +0.049  0          0      719,752 um2
 r77    r77_merged_flow_rebuild.rst      sign-off        +0.61   0      +0.049  0          0      719,752 um2
 r78    r78_power_up_reset.rst           sign-off        +0.04   0      +0.066  0          0      730,503 um2
+r79    r79_release_1_6.rst              sign-off        +0.04   0      +0.066  0          0      730,508 um2
 =====  ===============================  ==============  ======  =====  ======  =========  =====  ==========
 
 r02's slack is from ideal clocks at detailed placement; its hold figure is at the slow corner only. r04's and
@@ -91,7 +92,7 @@ r05's figures are the flow's extraction, and their DRC is the router's count, no
 sign-off command on the r05 layout, with its own extraction and the kit's deck, and r07 on that layout's detailed
 route before the repair stage. r08 is the sign-off command on the layout of the frozen RTL. r09's figures are
 the flow's own at global route, after repair, with the rebuilt clock tree. r10 stopped in its global route
-stage; its overflow is that of the first global route. r11 is the release commit rebuilt from a fresh clone, with figures equal to r08's. r12 is the closure flow (rebuilt tree, SRAM pin buffers, repair after the diodes) from a fresh clone. r13 adds balancing on the global route and is release 1.1 (``release_1_1.rst``). r14 is a trial of the detailed route on r12's global route, stopped with 15 router markers. r15 rebuilds the flow from an empty folder with the trunk rule on the nets into delay cells. r16 holds the trials of the repair stage and the trunk pass on r13's databases; its DRC figure is the repair route's last marker count. r17 is the first full run of the trunk pass and the repair stage; its DRC figure is the kit's deck. r18 is the repair stage on r15's detailed route and is release 1.2 (``release_1_2.rst``). r19 is built from an empty folder, with the repair stage in rounds, and is release 1.3 (``release_1_3.rst``), the first that the sign-off command signs off. r20 holds three trials of the trunk pass on r17's database, with the nets of its markers routed again; its DRC figure is the router's marker count. r21 is release 1.3's flow in one ``make signoff`` from an empty folder, and is release 1.4 (``release_1_4.rst``); its figures equal r19's. r22 runs the trunk pass with its marker nets given back and the held patches, from r21's global route; its record holds trials r23 (the given-back nets' guides moved up to met3) and r24 (the held trunks grown by the rule's spacing). r25 is a trial of the repair stage on r22's route, with the trunk nets that it changes routed alone on met3 and met4; its DRC figure is the last route's marker count. r26 to r38 build the clock tree for the trunk rule's wires in the trial flow on r21's placement: r29 and r30 were full runs from empty folders stopped in their tree stage, r31 a trial stopped with r30, and the others end at the global route, whose flow figures (setup at ss, hold at the fast corners) they give; r35's global route stopped on 12 overflows and r38's in a legalization. r39 to r42 are trials of the delay cells, the last balancing after the repair and the outer centre placement, and r43 the clock ECO on r22's detailed route (its DRC figure is the signal route's marker count), all in ``r39_tree_trials.rst``, with r46, a trial of the balancing's swaps before the incremental route; r44 and r45 were full runs stopped in their tree stage and placement. r47 is the trial flow's tree taken to sign-off, which fails it on the register clock pins at tt, two trunk shorts to VDD and one met3 spacing fault (``r47_trial_full_run.rst``); its DRC figure is the kit's deck. r48 is a trial of the clkbuf_16 input stage and the 0.20 ns leaf limit on r47's placement, up to the global route and a short test of the trunk pass (``r48_tree_trial.rst``). r49 is one ``make signoff FLOW_TRIAL=1`` of commit f22f648 from a fresh clone, stopped at the gate on the skew (``r49_one_make.rst``). r50 is the repair stage of commit f22f648 on r47's detailed route, stopped on one marker left after three passes (``r50_repair_stage_trial.rst``); its DRC figure is that marker. r51 to r55 are trials on r47's databases (``r51_trunk_marker_trials.rst``): the trunk pass with its marker nets routed again alone (r51, r52, whose DRC figure is the last pass's marker count), the repair stage's trunk route with them (r53, without result), and the clock ECO on r47's and r43's routes (r54, r55). r56 is a trial of the delay cells' batch rule on r49's placement, judged on its balanced global route (``r56_delay_cell_trial.rst``). r57 is one ``make signoff FLOW_TRIAL=1`` of commit ac96173 from a fresh clone, stopped at the gate on the latest sink (``r57_one_make.rst``). r58, r59 and r61 are trials of the global route stage on r49's placement, all stopped by GRT-0183 after the balancing (``r58_narrow_rule_trial.rst``, ``r59_global_route_trials.rst``). r60 is the trunk pass and detailed route on r57's global route with the gate waived for the trial, stopped on signal markers at an SRAM pin (``r60_detailed_route_trial.rst``); its DRC figure is the marker count after the marker net's second route. r62 is one ``make signoff FLOW_TRIAL=1`` of commit d091086 from a fresh clone, stopped at the gate on the latest sink and the skew (``r62_one_make.rst``). r63 and r64 take the trunk pass, the detailed route and the repair stage on r57's and r62's global routes with the gate waived for the trial, and r65 to r67 are tree trials on r62's placement (``r63_route_and_repair_trials.rst``); r63's DRC figure is the router's marker count after its repair stage's signal routes, and r64 stopped in its repair stage with DRT-1231. r68 is one ``make signoff FLOW_TRIAL=1`` of commit c54d8e5 from a fresh clone, past the gate without a waiver, stopped in its repair stage's round 1 on one trunk marker among antenna diodes (``r68_one_make.rst``); its DRC figure is that marker, and its flow figures are the global route's. r69 to r71 are trials of the latest-sink correction, the strap move's free site and the pin-access hold, and r72 and r73 one makes stopped by hand in placement for later commits (``r69_correction_trials.rst``); r70's and r71's DRC figures are the marker counts of the trunk pass and of the clock ECO's routes. r74 is one ``make signoff FLOW_TRIAL=1`` of commit af989ee from a fresh clone at seven threads, past the gate without a waiver, stopped in its repair stage's round 1 on r68's trunk marker (``r74_one_make.rst``); its DRC figure is the three markers of that stop, and its flow figures are the global route's. r75 is a trial of commit 074a364's repair stage, final database and GDS on r74's detailed route, taken through the sign-off command's eight physical groups, which pass, with ``check-trunks`` and ``check-clocks`` passing on it (``r75_repair_stage_trial.rst``); its DRC figure is the kit's deck. r76 is one ``make signoff FLOW_TRIAL=1`` of commit ae987ba from a fresh clone, signed off with every own check passing, and is release 1.5 (``release_1_5.rst``); r77 is one ``make signoff`` of the merged flow (commit bf8f6e4) from a fresh clone, which made r76's layout again (``r77_merged_flow_rebuild.rst``). r78 is the layout of the power-up reset fix (commit a94c6d5's RTL, signed off at commit 115a862), which fails the sign-off command's antenna group on one net and its gate-level group on ``test=regs`` (``r78_power_up_reset.rst``). Release 1.0 is r08's layout (``release_1_0.rst``). The area of r01 to r04 is the
+stage; its overflow is that of the first global route. r11 is the release commit rebuilt from a fresh clone, with figures equal to r08's. r12 is the closure flow (rebuilt tree, SRAM pin buffers, repair after the diodes) from a fresh clone. r13 adds balancing on the global route and is release 1.1 (``release_1_1.rst``). r14 is a trial of the detailed route on r12's global route, stopped with 15 router markers. r15 rebuilds the flow from an empty folder with the trunk rule on the nets into delay cells. r16 holds the trials of the repair stage and the trunk pass on r13's databases; its DRC figure is the repair route's last marker count. r17 is the first full run of the trunk pass and the repair stage; its DRC figure is the kit's deck. r18 is the repair stage on r15's detailed route and is release 1.2 (``release_1_2.rst``). r19 is built from an empty folder, with the repair stage in rounds, and is release 1.3 (``release_1_3.rst``), the first that the sign-off command signs off. r20 holds three trials of the trunk pass on r17's database, with the nets of its markers routed again; its DRC figure is the router's marker count. r21 is release 1.3's flow in one ``make signoff`` from an empty folder, and is release 1.4 (``release_1_4.rst``); its figures equal r19's. r22 runs the trunk pass with its marker nets given back and the held patches, from r21's global route; its record holds trials r23 (the given-back nets' guides moved up to met3) and r24 (the held trunks grown by the rule's spacing). r25 is a trial of the repair stage on r22's route, with the trunk nets that it changes routed alone on met3 and met4; its DRC figure is the last route's marker count. r26 to r38 build the clock tree for the trunk rule's wires in the trial flow on r21's placement: r29 and r30 were full runs from empty folders stopped in their tree stage, r31 a trial stopped with r30, and the others end at the global route, whose flow figures (setup at ss, hold at the fast corners) they give; r35's global route stopped on 12 overflows and r38's in a legalization. r39 to r42 are trials of the delay cells, the last balancing after the repair and the outer centre placement, and r43 the clock ECO on r22's detailed route (its DRC figure is the signal route's marker count), all in ``r39_tree_trials.rst``, with r46, a trial of the balancing's swaps before the incremental route; r44 and r45 were full runs stopped in their tree stage and placement. r47 is the trial flow's tree taken to sign-off, which fails it on the register clock pins at tt, two trunk shorts to VDD and one met3 spacing fault (``r47_trial_full_run.rst``); its DRC figure is the kit's deck. r48 is a trial of the clkbuf_16 input stage and the 0.20 ns leaf limit on r47's placement, up to the global route and a short test of the trunk pass (``r48_tree_trial.rst``). r49 is one ``make signoff FLOW_TRIAL=1`` of commit f22f648 from a fresh clone, stopped at the gate on the skew (``r49_one_make.rst``). r50 is the repair stage of commit f22f648 on r47's detailed route, stopped on one marker left after three passes (``r50_repair_stage_trial.rst``); its DRC figure is that marker. r51 to r55 are trials on r47's databases (``r51_trunk_marker_trials.rst``): the trunk pass with its marker nets routed again alone (r51, r52, whose DRC figure is the last pass's marker count), the repair stage's trunk route with them (r53, without result), and the clock ECO on r47's and r43's routes (r54, r55). r56 is a trial of the delay cells' batch rule on r49's placement, judged on its balanced global route (``r56_delay_cell_trial.rst``). r57 is one ``make signoff FLOW_TRIAL=1`` of commit ac96173 from a fresh clone, stopped at the gate on the latest sink (``r57_one_make.rst``). r58, r59 and r61 are trials of the global route stage on r49's placement, all stopped by GRT-0183 after the balancing (``r58_narrow_rule_trial.rst``, ``r59_global_route_trials.rst``). r60 is the trunk pass and detailed route on r57's global route with the gate waived for the trial, stopped on signal markers at an SRAM pin (``r60_detailed_route_trial.rst``); its DRC figure is the marker count after the marker net's second route. r62 is one ``make signoff FLOW_TRIAL=1`` of commit d091086 from a fresh clone, stopped at the gate on the latest sink and the skew (``r62_one_make.rst``). r63 and r64 take the trunk pass, the detailed route and the repair stage on r57's and r62's global routes with the gate waived for the trial, and r65 to r67 are tree trials on r62's placement (``r63_route_and_repair_trials.rst``); r63's DRC figure is the router's marker count after its repair stage's signal routes, and r64 stopped in its repair stage with DRT-1231. r68 is one ``make signoff FLOW_TRIAL=1`` of commit c54d8e5 from a fresh clone, past the gate without a waiver, stopped in its repair stage's round 1 on one trunk marker among antenna diodes (``r68_one_make.rst``); its DRC figure is that marker, and its flow figures are the global route's. r69 to r71 are trials of the latest-sink correction, the strap move's free site and the pin-access hold, and r72 and r73 one makes stopped by hand in placement for later commits (``r69_correction_trials.rst``); r70's and r71's DRC figures are the marker counts of the trunk pass and of the clock ECO's routes. r74 is one ``make signoff FLOW_TRIAL=1`` of commit af989ee from a fresh clone at seven threads, past the gate without a waiver, stopped in its repair stage's round 1 on r68's trunk marker (``r74_one_make.rst``); its DRC figure is the three markers of that stop, and its flow figures are the global route's. r75 is a trial of commit 074a364's repair stage, final database and GDS on r74's detailed route, taken through the sign-off command's eight physical groups, which pass, with ``check-trunks`` and ``check-clocks`` passing on it (``r75_repair_stage_trial.rst``); its DRC figure is the kit's deck. r76 is one ``make signoff FLOW_TRIAL=1`` of commit ae987ba from a fresh clone, signed off with every own check passing, and is release 1.5 (``release_1_5.rst``); r77 is one ``make signoff`` of the merged flow (commit bf8f6e4) from a fresh clone, which made r76's layout again (``r77_merged_flow_rebuild.rst``). r78 is the layout of the power-up reset fix (commit a94c6d5's RTL, signed off at commit 115a862), which fails the sign-off command's antenna group on one net and its gate-level group on ``test=regs`` (``r78_power_up_reset.rst``). r79 is r78's layout with the antenna stage, signed off with every own check passing, and is release 1.6 (``r79_release_1_6.rst``). Release 1.0 is r08's layout (``release_1_0.rst``). The area of r01 to r04 is the
 synthesized cell area; from r05 it is the placed cell area with buffers, clock tree and repair cells, without fill
 and taps.
 
