@@ -172,8 +172,8 @@ Port                Domain      Minimum assertion          Effect when asserted 
 ==================  ==========  =========================  ===========================================================
 
 * Power-up holds both resets low together for at least ten ``clk_lite`` periods (256 ns), and the router then
-  starts with a new frame. A shorter overlap is not a power-up reset, so a frame that it cuts is dropped to its
-  end.
+  starts with a new frame. An overlap shorter than six ``clk_lite`` periods (153.6 ns) is not a power-up reset,
+  so a frame that it cuts is dropped to its end. An overlap between the two is not supported.
 * Overlapping resets also clear every frame table entry, so every handle starts disabled, and software must write
   the tables, limits and rules before it enables a handle.
 * A pulse shorter than the minimum assertion may be ignored or act in part, and is not supported.

@@ -366,4 +366,5 @@ The response time runs from the ``clk_lite`` edge that takes an access (AR, or t
 of its R or B handshake, with ``rready`` and ``bready`` held high. It is at most 6 ``clk_core`` cycles for a
 register, 10 for a frame table, descriptor or limit entry, and 12 for a state read or a state high word write
 when no frame is in flight. A state access waits for a frame-end slot or an idle cycle, at most 16 cycles, so
-under full traffic it is answered within 28 cycles.
+under full traffic it is answered within 28 cycles. An access taken after a lite reset can also wait for an access
+that the core still holds, and its bound then counts from the end of that access's bound.

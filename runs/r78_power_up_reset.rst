@@ -59,3 +59,9 @@ three diodes sit 17 to 19 um away and join the net through met2, so they do not 
 ``test=regs`` failure reads a handle as disabled after the bench's reset, on both netlists and from every initial
 memory state, while the test passes on the RTL. Neither cause was traced further in this run, and no layout
 picture was made.
+
+Both failures were traced after this run. The bench set ``test_mode`` at the rising ``clk_core`` edge that ends
+an AXI4-Lite access; in the zero-delay netlist simulation that race started the frame table clear, so
+``test=regs`` read handle 0x33 as disabled. Reasoning from it found the static hazard in the netlist's reset
+selection when ``test_mode`` changes with the resets released. The bench of commit 8ebb081 changes ``test_mode``
+only inside a power-up reset, and the antenna stage of commit 4d2657a splits the antenna net; run r79 judges both.

@@ -122,9 +122,8 @@ remains open is listed here.
 - `test_mode` may change only while both resets are asserted (the interface, Clocks and resets). The reset
   selection, `rst_both_n = (~test_mode & both_released) | (test_mode & (rst_core | rst_lite))` in the netlist,
   has a static hazard when `test_mode` changes with the resets released: the selected resets may glitch, clear
-  the frame table and end the dropping of a cut frame. It was found by reasoning from the gate-level failure of
-  run r78, where the bench changed `test_mode` at a rising clock edge while the block ran. The RTL is not
-  changed for it; the bench changes `test_mode` only inside a power-up reset.
+  the frame table and end the dropping of a cut frame. The RTL is not changed for it; the bench changes
+  `test_mode` only inside a power-up reset.
 - CI at commit 8ebb081 passed in 1,446 s in a fresh clone with an empty HOME, at low priority beside run r79's
   flow, over the 20-minute target. The flow to placement takes about 1,150 s of it at eight threads.
 - The gate before the detailed route reads the global route stage's reports at three decimals (review row T32),
