@@ -16,6 +16,94 @@ proc eco::status {text} {
     close $channel
 }
 
+# CHANGED NETS
+# The pins of a net with their places and masters, to find the nets that an
+# ECO changed.
+proc eco::net_signature {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[[$inst getMaster] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
+# The signature of every signal net, by net name.
+proc eco::net_signatures {} {
+    set signatures [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial]} {
+            dict set signatures [$net getName] [eco::net_signature $net]
+        }
+    }
+    return $signatures
+}
+
+# Removes the wires of each signal net that is new or whose signature
+# differs from the one in SIGNATURES, so that the routers take it again, and
+# returns the names of those nets.
+proc eco::unroute_changed {signatures} {
+    set rerouted {}
+    foreach net [[ord::get_db_block] getNets] {
+        set name [$net getName]
+        if {[$net isSpecial]} continue
+        if {[dict exists $signatures $name] && [dict get $signatures $name] eq [eco::net_signature $net]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        lappend rerouted $name
+    }
+    return $rerouted
+}
+
+# The place of a pin: the middle of its shapes, or of its cell where it has
+# none.
+proc eco::iterm_xy {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list $x $y]
+}
+
+# LEGALIZATION
+# The instances whose names match PATTERN, as a dict by name.
+proc eco::named {pattern} {
+    set found [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match $pattern [$inst getName]]} {
+            dict set found [$inst getName] 1
+        }
+    }
+    return $found
+}
+
+# Detailed placement that moves only the cells named in MOVABLE, a dict by
+# instance name: every other placed cell is LOCKED for it and PLACED again
+# after it. With PLACE 0 the placement is only checked.
+proc eco::place_only {movable {place 1}} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $movable [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    if {$place} {
+        detailed_placement
+    }
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+}
+
 # Holds a net for the route: its shapes, at the width of the net's rule,
 # become special wires, and its pins are taken off the net. The rule's
 # double spacing is not drawn around the shapes: grown by 0.3 um a side, the
