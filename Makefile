@@ -64,7 +64,7 @@ $(eval $(call content_hash,scan_stitch,$(FLOW)/scan_stitch.tcl $(FLOW_LIBRARY) c
 $(eval $(call content_hash,place_detail,$(FLOW)/place_detail.tcl $(FLOW_LIBRARY) constraints/func.sdc,$(HASH_DIR)/scan_stitch.hash))
 $(eval $(call content_hash,cts,$(FLOW)/cts.tcl $(CLOCK_PLAN) $(FLOW_LIBRARY) constraints/func.sdc,$(HASH_DIR)/place_detail.hash))
 $(eval $(call content_hash,route_global,$(FLOW)/route_global.tcl $(CLOCK_PLAN) $(FLOW)/calibrate.tcl $(FLOW_LIBRARY) constraints/func.sdc,$(HASH_DIR)/cts.hash))
-$(eval $(call content_hash,route_detail,$(FLOW)/route_detail.tcl $(TRUNK_ROUTE) $(FLOW)/tree_gate.tcl $(FLOW)/clock_estimate.tcl $(FLOW_LIBRARY),$(HASH_DIR)/route_global.hash))
+$(eval $(call content_hash,route_detail,$(FLOW)/route_detail.tcl $(TRUNK_ROUTE) $(FLOW)/clock_estimate.tcl $(FLOW_LIBRARY),$(HASH_DIR)/route_global.hash))
 $(eval $(call content_hash,eco,$(FLOW)/eco.tcl $(FLOW)/eco_repair.tcl $(FLOW)/eco_clock.tcl $(CLOCK_PLAN) $(FLOW)/extract.tcl $(FLOW)/cuts.tcl $(TRUNK_ROUTE) $(FLOW_LIBRARY) constraints/func.sdc,$(HASH_DIR)/route_detail.hash))
 $(eval $(call content_hash,antenna,$(FLOW)/antenna.tcl $(FLOW)/antenna_repair.tcl $(TRUNK_ROUTE) $(FLOW_LIBRARY),$(HASH_DIR)/eco.hash))
 $(eval $(call content_hash,finish,$(FLOW)/finish.tcl $(FLOW_LIBRARY) constraints/func.sdc,$(HASH_DIR)/antenna.hash))
@@ -161,12 +161,6 @@ layout-picture: $(BUILD)/final.odb
 floorplan-rules: $(BUILD)/7_placed.odb
 	FLOORPLAN_DB=$(FLOORPLAN_CHECK_DB) $(OPENROAD) scripts/check_floorplan.tcl
 
-# The tree gate's reader on hand-written reports (tests/cases/tree_gate):
-# each case must give its misses or stop with its error.
-.PHONY: test-tree-gate
-test-tree-gate:
-	tclsh tests/tree_gate.tcl
-
 early: $(BUILD)/7_placed.odb
 	signoff run -j 8 signoff/$(BLOCK).toml --early $(BUILD)/7_placed.odb --out build/signoff-early
 
@@ -203,31 +197,18 @@ signoff:
 # ---------------------------------------------------------------------------
 
 # The sign-off groups and the flow to placement share no files, so they run
-# side by side. The early run reads the globally placed, stitched database
-# while the detailed placement runs beside it; it calls signoff directly, so
-# that no second make rewrites the stage hashes at the same time. The floorplan
-# rules read the detailed placement, since a cell in a macro halo is legal only
-# after it. The logs are printed once everything has ended.
+# side by side; the sign-off output is printed once both have ended.
 CI_SIGNOFF_LOG := build/signoff-ci.log
-CI_EARLY_LOG := build/signoff-early.log
 
 .PHONY: ci
 ci:
 	$(MAKE) views
 	@mkdir -p build; failed=""; \
-	$(MAKE) test-tree-gate || failed="$$failed test-tree-gate"; \
 	signoff run -j 6 signoff/$(BLOCK).toml --only lock,design,bench,mutants,coverage --out build/signoff-ci \
 		> $(CI_SIGNOFF_LOG) 2>&1 & checks=$$!; \
-	early=""; \
-	if $(MAKE) global-place; then \
-		signoff run -j 4 signoff/$(BLOCK).toml --early $(BUILD)/6_stitched.odb --out build/signoff-early \
-			> $(CI_EARLY_LOG) 2>&1 & early=$$!; \
-		$(MAKE) place || failed="$$failed place"; \
-		$(MAKE) floorplan-rules || failed="$$failed floorplan-rules"; \
-	else \
-		failed="$$failed global-place"; \
-	fi; \
-	if [ -n "$$early" ]; then wait $$early || failed="$$failed early"; cat $(CI_EARLY_LOG); else failed="$$failed early"; fi; \
+	$(MAKE) place || failed="$$failed place"; \
+	$(MAKE) early || failed="$$failed early"; \
+	$(MAKE) floorplan-rules || failed="$$failed floorplan-rules"; \
 	wait $$checks || failed="$$failed signoff"; \
 	cat $(CI_SIGNOFF_LOG); \
 	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi; \

@@ -942,12 +942,10 @@ review, and r77's sign-off had not ended when its log was read.
        clk_lite's latest sink, the block's latest in r77 at 0.004 ns under the gate, is checked only through the
        ``all`` row. Only the saved-guides read stops on a line that it cannot parse. This was so at ae987ba already.
      - minor
-     - Changed after release 1.6: the gate's reading moved to ``flow/lionrock_spc/tree_gate.tcl``, which stops the
-       stage on a missing report, a missing or repeated row, a line that it does not understand and a figure that
-       is not a number. ``make test-tree-gate`` (in CI) runs it on ten hand-written cases in
-       ``tests/cases/tree_gate``, each of which must give its misses or its error.
-     - ``make test-tree-gate``: 10 of 10 cases pass; with the missing-row check taken out of a copy, no_all and
-       no_lite fail. r79's reports give no miss, as before
+     - Not changed in release 1.5: a change to ``route_trunks.tcl`` changes the detailed route stage's hash, and the
+       release flow would no longer be the flow that built the release. Listed as open in the README, for the next
+       change of the flow: each of the three reads stops the stage when its line is missing or unparsed.
+     - ``route_trunks.tcl`` read, r77's ``reports/9_groute_*``. No bad input was run
    * - T41
      - ``eco_repair.tcl`` now sources the merged ``eco_lib.tcl``, which also sources ``wire_shapes.tcl`` and
        ``trunk_markers.tcl``. No procedure name clashes, the sourced files set only ``trunk::`` variables at their top

@@ -23,11 +23,29 @@ set antenna_rounds 3
 
 namespace eval antenna {}
 
-# Runs SCRIPT in a session of its own and returns the status that it wrote
-# (trunk::session).
+# Runs SCRIPT in a session of its own and returns the status that it wrote.
+# A route that stops on a pin without access (status no_access, see
+# eco::route_or_hold) runs again, at most trunk::access_tries times.
 proc antenna::session {script} {
     global build_dir flow_dir
-    return [trunk::session antenna $script $flow_dir/lionrock_spc/$script $build_dir/11_antenna.status]
+    set status_file $build_dir/11_antenna.status
+    set ::env(SESSION_STATUS) $status_file
+    for {set try 1} {1} {incr try} {
+        file delete $status_file
+        exec openroad -no_init -exit $flow_dir/lionrock_spc/$script >@ stdout 2>@ stderr
+        if {![file exists $status_file]} {
+            error "antenna: $script wrote no status"
+        }
+        set channel [open $status_file r]
+        set status [string trim [read $channel]]
+        close $channel
+        if {$status ne "no_access"} {
+            return $status
+        }
+        if {$try == $trunk::access_tries} {
+            error "antenna: $script found a pin without access in each of $try sessions"
+        }
+    }
 }
 
 foreach path [glob -nocomplain $build_dir/11_antenna*.odb $build_dir/11_eco_routed_antenna_*.odb $build_dir/11_antenna.status] {

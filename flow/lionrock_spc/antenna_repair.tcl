@@ -116,6 +116,16 @@ set buffer_cell sky130_fd_sc_hd__buf_2
 set split_reach_um 20.0
 set split_pin_um 40.0
 
+proc antenna::xy {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list $x $y]
+}
+
 proc antenna::distance {a b} {
     lassign $a xa ya
     lassign $b xb yb
@@ -126,7 +136,24 @@ proc antenna::pin_name {iterm} {
     return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-set signatures [eco::net_signatures]
+proc antenna::net_signature {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[[$inst getMaster] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
+set signatures [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set signatures [$net getName] [antenna::net_signature $net]
+    }
+}
 
 global_route -start_incremental
 set step 0
@@ -149,14 +176,14 @@ foreach violation $violations {
     if {$driver eq "NULL"} {
         error "antenna: the net $net_name has no driver"
     }
-    set driver_xy [eco::iterm_xy $driver]
-    set pin_xy [eco::iterm_xy $iterm]
+    set driver_xy [antenna::xy $driver]
+    set pin_xy [antenna::xy $iterm]
     set pin_distance [antenna::distance $driver_xy $pin_xy]
     set reach [expr {max($split_reach_um * $dbu, 1.5 * $pin_distance)}]
     set far {}
     foreach load [$net getITerms] {
         if {$load eq $driver || $load eq $iterm || ![$load isInputSignal]} continue
-        if {[antenna::distance $driver_xy [eco::iterm_xy $load]] > $reach} {
+        if {[antenna::distance $driver_xy [antenna::xy $load]] > $reach} {
             lappend far $load
         }
     }
@@ -193,7 +220,18 @@ foreach violation $violations {
 
 # LEGALIZATION
 # Only the new buffers move; every other cell is locked in place.
-eco::place_only [eco::named antenna_eco_${pass}_*]
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match antenna_eco_${pass}_* [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
 foreach inst [$block getInsts] {
     if {![string match antenna_eco_${pass}_* [$inst getName]]} continue
     set box [$inst getBBox]
@@ -204,7 +242,16 @@ foreach inst [$block getInsts] {
 # ROUTE
 # The wires of each net whose pins changed are removed, so that the global
 # router takes it again; the detailed route runs in a session of its own.
-set rerouted [eco::unroute_changed $signatures]
+set rerouted {}
+foreach net [$block getNets] {
+    set net_name [$net getName]
+    if {[$net isSpecial]} continue
+    if {[dict exists $signatures $net_name] && [dict get $signatures $net_name] eq [antenna::net_signature $net]} continue
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    lappend rerouted $net_name
+}
 puts "antenna: $step buffers, [llength $rerouted] nets to route again: $rerouted"
 global_route -end_incremental -congestion_report_file $report_dir/11_antenna_${pass}_congestion.rpt
 global_connect

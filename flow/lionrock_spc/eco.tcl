@@ -32,10 +32,28 @@ proc eco::script {name} {
     return $flow_dir/lionrock_spc/$name
 }
 
-# Runs one session and returns the status that it wrote (trunk::session).
+# Runs one session and returns the status that it wrote.
+# A session that stops on a pin without access (status no_access, see
+# eco::route_or_hold) runs again, at most trunk::access_tries times.
 proc eco::session {script} {
-    global build_dir
-    return [trunk::session eco $script [eco::script $script] $build_dir/11_eco.status]
+    global build_dir flow_dir
+    set status_file $build_dir/11_eco.status
+    for {set try 1} {1} {incr try} {
+        file delete $status_file
+        exec openroad -no_init -exit [eco::script $script] >@ stdout 2>@ stderr
+        if {![file exists $status_file]} {
+            error "eco: $script wrote no status"
+        }
+        set channel [open $status_file r]
+        set status [string trim [read $channel]]
+        close $channel
+        if {$status ne "no_access"} {
+            return $status
+        }
+        if {$try == $trunk::access_tries} {
+            error "eco: $script found a pin without access in each of $try sessions"
+        }
+    }
 }
 
 # Routes the trunk nets without a wire in STAGE, and again those with a

@@ -151,6 +151,20 @@ proc eco::verdict_lines {before after} {
     return $lines
 }
 
+# The pins of a net with their places and masters, to find the nets that the
+# ECO changed.
+proc eco::clock_net_signature {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[[$inst getMaster] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
 # Why the pins of a net differ between two signatures.
 proc eco::signature_change {before after} {
     set old [dict create]
@@ -435,7 +449,12 @@ if {[dict get $before max] <= $latest_target && [dict get $before skew] <= $skew
 # latest sink took the wires of four trunk nets and one leaf net whose pins
 # never changed. So the wires and guides of the nets on the clock cells are
 # kept here, and a net whose pins did not change gets them back.
-set signatures [eco::net_signatures]
+set signatures [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set signatures [$net getName] [eco::clock_net_signature $net]
+    }
+}
 set old_masters [dict create]
 foreach inst [$block getInsts] {
     dict set old_masters [$inst getName] [[$inst getMaster] getName]
@@ -612,11 +631,32 @@ foreach inst [$block getInsts] {
         dict set movable $name 1
     }
 }
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $movable [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 set_placement_padding -masters $tie_cell -left 1 -right 1
-eco::place_only $movable
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
 
 # WIRES
-set rerouted [eco::unroute_changed $signatures]
+set rerouted {}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial]} continue
+    if {[dict exists $signatures $name] && [dict get $signatures $name] eq [eco::clock_net_signature $net]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    lappend rerouted $name
+}
 global_route -end_incremental -congestion_report_file $report_dir/11_eco_clock_congestion.rpt
 
 set restored {}
@@ -650,11 +690,11 @@ foreach net [$block getNets] {
     if {[$net isSpecial] || $rule eq "NULL" || [$rule getName] ne "clock_trunk"} continue
     set name [$net getName]
     if {![dict exists $trunk_digests $name]} {
-        lappend trunk_lines "$name new net: [join [eco::signature_change {} [eco::net_signature $net]] {, }]"
+        lappend trunk_lines "$name new net: [join [eco::signature_change {} [eco::clock_net_signature $net]] {, }]"
         continue
     }
     if {$name in $rerouted} {
-        lappend trunk_lines "$name [join [eco::signature_change [dict get $signatures $name] [eco::net_signature $net]] {, }]"
+        lappend trunk_lines "$name [join [eco::signature_change [dict get $signatures $name] [eco::clock_net_signature $net]] {, }]"
         continue
     }
     set digest [expr {[$net getWire] eq "NULL" ? "none" : [eco::wire_digest [$net getWire]]}]

@@ -86,6 +86,30 @@ proc eco::find_iterm {pin} {
     error "eco: no pin $pin in the database"
 }
 
+proc eco::iterm_xy {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list $x $y]
+}
+
+# The pins of a net with their places, to find the nets that a repair
+# changed.
+proc eco::net_signature {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[[$inst getMaster] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
 # The pins over the transition limit less a margin at the slow corner that
 # a buffer can mend, by net. A driver, a clock or special pin and a diode,
 # which must stay on the net of the gate that it guards, are left to the
@@ -142,7 +166,12 @@ if {$last || ($antenna_count == 0 && [dict size $by_net] == 0)} {
 
 # ANTENNA DIODES
 # On the detailed wires, beside the gates; the router joins them.
-set signatures [eco::net_signatures]
+set signatures [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set signatures [$net getName] [eco::net_signature $net]
+    }
+}
 set cells_before [llength [$block getInsts]]
 set old_cells [dict create]
 foreach inst [$block getInsts] {
@@ -219,11 +248,34 @@ dict for {name iterms} $by_net {
 # LEGALIZATION
 # Only the new buffers move; every other cell, the new diodes too, is
 # locked in place.
-eco::place_only [eco::named eco_slew_${pass}_*] [expr {$step > 0}]
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_slew_${pass}_* [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+if {$step > 0} {
+    detailed_placement
+}
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
 
 # The wires of each net that a diode or a buffer changed are removed, so
 # that the global and detailed routers take it again.
-set rerouted [eco::unroute_changed $signatures]
+set rerouted {}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial]} continue
+    if {[dict exists $signatures $name] && [dict get $signatures $name] eq [eco::net_signature $net]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    lappend rerouted $name
+}
 puts "eco: $step buffers, [llength $rerouted] nets to route again"
 global_route -end_incremental -congestion_report_file $report_dir/11_eco_${pass}_congestion.rpt
 

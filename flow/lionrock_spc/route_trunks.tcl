@@ -8,9 +8,47 @@ source $flow_dir/lionrock_spc/trunk_markers.tcl
 source $flow_dir/lionrock_spc/clock_estimate.tcl
 set plan $tree_gate
 file delete $build_dir/trunk_hold_pins.txt
-source $flow_dir/lionrock_spc/tree_gate.tcl
-set misses [tree_gate::misses $report_dir $plan]
+set misses {}
+set channel [open $report_dir/9_groute_insertion.txt r]
+foreach line [split [read $channel] \n] {
+    if {[lindex $line 0] in {clk_core clk_lite}} {
+        set sink_slew [lindex $line end]
+        if {$sink_slew > [dict get $plan slew]} {
+            lappend misses "[lindex $line 0] sink transition $sink_slew ns"
+        }
+    } elseif {[lindex $line 0] eq "all"} {
+        lassign $line name all_min all_max skew
+        if {$all_max > [dict get $plan latest]} {
+            lappend misses "latest sink $all_max ns"
+        }
+        if {$skew > [dict get $plan skew]} {
+            lappend misses "skew $skew ns"
+        }
+    }
+}
+close $channel
+set channel [open $report_dir/9_groute_tree_slew.txt r]
+set tree_slew [lindex [read $channel] 1]
+close $channel
+if {$tree_slew > [dict get $plan slew]} {
+    lappend misses "tree transition $tree_slew ns"
+}
+# The same figures of clk_core on the saved guides, timed in a session of
+# their own
+set channel [open $report_dir/9_groute_saved_clock.txt r]
+set saved [read $channel]
+close $channel
+if {![regexp -line {^insertion clk_core min (\S+) max (\S+) skew (\S+)$} $saved match saved_min saved_max saved_skew] ||
+    ![regexp -line {^tree_slew_ns (\S+)} $saved match saved_slew]} {
+    error "route: 9_groute_saved_clock.txt holds no insertion or tree transition"
+}
+foreach {figure value} [list latest $saved_max skew $saved_skew slew $saved_slew] {
+    if {$value > [dict get $plan $figure]} {
+        lappend misses "$figure $value ns on the saved guides"
+    }
+}
 puts "route: tree on the global route: [exec cat $report_dir/9_groute_insertion.txt $report_dir/9_groute_tree_slew.txt]"
+puts "route: on the saved guides: clk_core $saved_min to $saved_max ns, skew $saved_skew ns, tree transition $saved_slew ns"
 # Every miss is written to the reports and stops the stage.
 set channel [open $report_dir/10_droute_gate.txt w]
 foreach miss $misses {

@@ -568,30 +568,6 @@ set trunk::passes 3
 # (DRT-1231) and hold its net for the next.
 set trunk::access_tries 4
 
-# Runs SCRIPT in an openroad of its own, with SETTINGS (NAME=VALUE words) and
-# SESSION_STATUS=STATUS_FILE in its environment, and returns the status that
-# the session wrote to that file. A session that stops on a pin without
-# access (status no_access, see eco::route_or_hold) runs again, at most
-# trunk::access_tries times. TAG and WHAT name the session in an error.
-proc trunk::session {tag what script status_file {settings {}}} {
-    for {set try 1} {1} {incr try} {
-        file delete $status_file
-        exec env {*}$settings SESSION_STATUS=$status_file openroad -no_init -exit $script >@ stdout 2>@ stderr
-        if {![file exists $status_file]} {
-            error "$tag: $what wrote no status"
-        }
-        set channel [open $status_file r]
-        set status [string trim [read $channel]]
-        close $channel
-        if {$status ne "no_access"} {
-            return $status
-        }
-        if {$try == $trunk::access_tries} {
-            error "$tag: $what found a pin without access in each of $try sessions"
-        }
-    }
-}
-
 proc trunk::route_again {stage} {
     global build_dir report_dir flow_dir
     set input $stage
@@ -604,9 +580,22 @@ proc trunk::route_again {stage} {
         set status_file $build_dir/$output.status
         file delete $build_dir/$output.odb $status_file
         puts "trunks: pass $pass routes [llength $nets] nets of $input again"
-        set status [trunk::session trunks "pass $pass" $flow_dir/lionrock_spc/eco_trunks.tcl $status_file \
-            [list ECO_STAGE=$input ECO_TRUNK_STAGE=$output ECO_PASS=$output TRUNK_MARKERS=$input]]
-        file delete $status_file
+        for {set try 1} {1} {incr try} {
+            exec env ECO_STAGE=$input ECO_TRUNK_STAGE=$output ECO_PASS=$output TRUNK_MARKERS=$input \
+                SESSION_STATUS=$status_file \
+                openroad -no_init -exit $flow_dir/lionrock_spc/eco_trunks.tcl >@ stdout 2>@ stderr
+            if {![file exists $status_file]} {
+                error "trunks: pass $pass wrote no status"
+            }
+            set channel [open $status_file r]
+            set status [string trim [read $channel]]
+            close $channel
+            file delete $status_file
+            if {$status ne "no_access"} break
+            if {$try == $trunk::access_tries} {
+                error "trunks: pass $pass found a pin without access in each of $try sessions"
+            }
+        }
         if {$status ne "routed"} {
             error "trunks: pass $pass wrote the status '$status'"
         }
