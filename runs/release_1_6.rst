@@ -43,6 +43,20 @@ throughput, verdict latency       17 cycles, at most 32               17, 27
 Release bars
 ------------
 
-``signoff run signoff/lionrock_spc.toml --release`` on r79's build, with its own output folder, was started at
-07:05 UTC and had not ended when this record was written (its DRC group alone took 2,985 s in the plain run), so
-the release bars, the record's comparison with ``runs/signoff.csv`` among them, are not judged for release 1.6.
+``signoff run signoff/lionrock_spc.toml --release`` on r79's build, with its own output folder, ran from a clone
+of commit 5d88452 (whose flow and sign-off configuration are those of 2947dad) from 08:23 to 09:18 UTC and passed::
+
+   PASS  mutants      4 of 4 items passed, 493 s
+   PASS  gatesim      24 of 24 items passed, 515 s
+   PASS  lvs          11 of 11 items passed, 1821 s
+   PASS  drc          3 of 3 items passed, 3306 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS lionrock_spc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The record group found every measured figure in ``runs/signoff.csv`` and each within its tolerance of r79's
+recorded value (setup slack 0.03886 ns, hold slack 0.06641 ns, power 126.62 mW, wire length 4.3383e+06 um,
+51,238 synthesized cells). The goals group read 17 cycles per frame (at most 17), a verdict latency of 27 cycles
+(at most 32), a cross pass of 15 cycles (at most 16) and a die area of 5.8323e+06 um2 (5.83e+06 to 5.835e+06).
+The mutants group kept its two survivors (``u_state.e2_write`` never reset, and ``u_sequencer.transfer`` stuck at 1
+in the logic of ``u_sequencer.frame_buffer``), which the README lists.

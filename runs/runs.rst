@@ -85,6 +85,7 @@ r76    r76_one_make.rst                 sign-off        +0.61   0      +0.049  0
 r77    r77_merged_flow_rebuild.rst      sign-off        +0.61   0      +0.049  0          0      719,752 um2
 r78    r78_power_up_reset.rst           sign-off        +0.04   0      +0.066  0          0      730,503 um2
 r79    r79_release_1_6.rst              sign-off        +0.04   0      +0.066  0          0      730,508 um2
+r80    r80_shared_repair_scripts.rst    sign-off (LVS)  \-      \-     \-      0          \-     730,508 um2
 =====  ===============================  ==============  ======  =====  ======  =========  =====  ==========
 
 r02's slack is from ideal clocks at detailed placement; its hold figure is at the slow corner only. r04's and

@@ -12,12 +12,13 @@ SRAM macros, built for 78.125 MHz at the aged slow corner.
 **Release 1.6: signed off by the sign-off command.** Release 1.6 is the layout of run r79, with the RTL of commit a94c6d5: only the
 power-up reset (both synchronized resets low in 16 consecutive `clk_core` cycles) clears the dropping of a cut
 frame, so a lite reset that overlaps a core reset keeps it. `make signoff SIGNOFF_ARGS=--record` at commit
-2947dad builds it from the committed files and signs it off; run r79 did so at eight threads from a fresh clone
+2947dad builds it from the committed files and signs it off (the flow, the Makefile and the sign-off configuration in
+this checkout are those of 2947dad); run r79 did so at eight threads from a fresh clone
 with an empty build folder (the stages up to the repair stage at commit 699ec89, whose scripts for them are
 the same, then the antenna stage and sign-off at 2947dad; `runs/r79_release_1_6.rst`). The sign-off command reads SIGNOFF PASS with 29 groups passed in both
 modes at all four corners, and every own check passes: `check-trunks` finds no fault on the 469 trunk nets, and
 `check-clocks` reads 2.825 to 3.290 ns of insertion, 0.465 ns of skew and 0.476 ns of tree transition at ss.
-`signoff run --release` has not been judged on r79 (see the open items). The figures below come from run r79. The hand-off views are written by `make handoff`
+`signoff run --release` on r79's build passes with 30 groups, the record's comparison with `runs/signoff.csv` and the goals among them. The figures below come from run r79. The hand-off views are written by `make handoff`
 (`doc/integration.rst`), and `runs/release_1_6.rst` is the release record.
 
 The clock tree is the specification's tree for the trunk rule, sized and balanced on the trunk wire's RC as
@@ -115,9 +116,6 @@ from the committed files, and a stage runs again only when the content of its in
 
 The pending list is empty: every group of the sign-off command and every own check passes on run r79. What
 remains open is listed here.
-
-- `signoff run --release` on r79's build was started and had not ended when this state was written, so the
-  release bars (the record's comparison with `runs/signoff.csv` among them) are not judged for release 1.6.
 
 - `test_mode` may change only while both resets are asserted (the interface, Clocks and resets). The reset
   selection, `rst_both_n = (~test_mode & both_released) | (test_mode & (rst_core | rst_lite))` in the netlist,
