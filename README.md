@@ -61,7 +61,7 @@ RTL by paths relative to the checkout, so that two clones at different paths wri
 | Utilization | 45% at the start | 51.2% routed | r79 |
 | Coverage | 90% lines and branches | 99.7% lines, 99.4% branches | r79 |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | r79 |
-| CI time | 20 minutes | 1,446 s in a fresh clone of commit 8ebb081 with an empty HOME, at low priority beside run r79 | commit 8ebb081 |
+| CI time | 20 minutes | 1,365 s in a fresh clone of commit 85c764e with an empty HOME, alone on the machine | commit 85c764e |
 
 ## RTL freeze
 
@@ -98,7 +98,7 @@ signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage` beside the flow through placement, then `signoff run --early` on the placed database and the floorplan and scan rules (1,446 s in a fresh clone of commit 8ebb081, at low priority beside a full run) |
+| `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage` beside the flow through placement, then `signoff run --early` on the placed database and the floorplan and scan rules (1,365 s in a fresh clone of commit 85c764e) |
 | `make signoff` | the flow to GDS, the hand-off views, the whole sign-off command (both modes, four corners) and every own check; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; the global route stage must meet the tree's gate before the detailed route starts |
 | `make place` | synthesis to detailed placement in `build/lionrock_spc/` |
 | `make cts`, `make detail-route`, `make eco`, `make antenna`, `make final`, `make gds` | clock tree, routing, the repair after routing, the antenna stage, the final database with fill, and GDS |
@@ -122,8 +122,8 @@ remains open is listed here.
   has a static hazard when `test_mode` changes with the resets released: the selected resets may glitch, clear
   the frame table and end the dropping of a cut frame. The RTL is not changed for it; the bench changes
   `test_mode` only inside a power-up reset.
-- CI at commit 8ebb081 passed in 1,446 s in a fresh clone with an empty HOME, at low priority beside run r79's
-  flow, over the 20-minute target. The flow to placement takes about 1,150 s of it at eight threads.
+- CI at commit 85c764e passed in 1,365 s in a fresh clone with an empty HOME, alone on the machine, over the
+  20-minute target. The flow to placement takes 1,120 s of it, 763 s of that in global placement.
 - The gate before the detailed route reads the global route stage's reports at three decimals (review row T32),
   and clk_lite's latest sink stays within a few picoseconds of it, since every cell above it is at its strongest
   master. A tree that comes out a few picoseconds later stops the flow at the gate, as the one makes r57 and r62
